@@ -1,0 +1,272 @@
+# Barisal-XTC reference model
+
+SAMPLE_BITS = 12
+COEFFICIENT_BITS = 12
+ENTRY_BITS = 16
+RESIDUAL_BITS = 13
+PI_BITS = 18
+GAIN_BITS = 18
+K_MIN = 4
+K_MAX = 10
+
+# Upper triangle of P in record order
+ENTRY_INDEX = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3)]
+DIAGONAL_SLOTS = [0, 4, 7, 9]
+
+# Window positions in tile port order
+WINDOW_NAMES = ["C0", "C1", "N0", "N1", "S0", "S1", "W0", "W1", "E0", "E1"]
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+# Reciprocal seed table
+def seed_entry(index):
+    divisor = 129 + 2 * index
+    return min(65535, ((1 << 24) + divisor) // (2 * divisor))
+
+
+SEED = [seed_entry(index) for index in range(64)]
+
+
+def reciprocal(alpha, seed=SEED):
+    """Return (r, n) with 1/alpha close to r * 2^-(16+n), alpha in Q7.16."""
+    leading = alpha.bit_length() - 1
+    if leading < 15 or leading > 22:
+        raise ValueError("alpha %d outside the reciprocal range" % alpha)
+    exponent = leading - 16
+
+    # Normalize to a Q1.15 mantissa
+    mantissa = (alpha >> (leading - 15)) & 0xFFFF
+
+    # Look up the seed
+    first = seed[(mantissa >> 9) & 0x3F]
+
+    # Refine with one Newton step
+    product = rnd(mantissa * first, 15)
+    correction = (1 << 17) - product
+    result = min(65535, rnd(first * correction, 16))
+    return result, exponent
+
+
+# Record fields
+def unpack_record(record):
+    entries = [to_signed(record >> (16 * slot), 16) for slot in range(10)]
+    coefficients = []
+    for channel in range(2):
+        row = []
+        for i in range(4):
+            offset = 160 + 12 * (4 * channel + i)
+            row.append(to_signed(record >> offset, 12))
+        coefficients.append(row)
+    return entries, coefficients
+
+
+def pack_record(entries, coefficients):
+    record = 0
+    for slot, entry in enumerate(entries):
+        record |= to_unsigned(entry, 16) << (16 * slot)
+    for channel in range(2):
+        for i in range(4):
+            offset = 160 + 12 * (4 * channel + i)
+            record |= to_unsigned(coefficients[channel][i], 12) << offset
+    return record
+
+
+def full_matrix(entries):
+    matrix = [[0] * 4 for _ in range(4)]
+    for slot, (i, j) in enumerate(ENTRY_INDEX):
+        matrix[i][j] = entries[slot]
+        matrix[j][i] = entries[slot]
+    return matrix
+
+
+# Regressors and pulse flag
+def regressors(window):
+    c0, c1, n0, n1, s0, s1, w0, w1, e0, e1 = window
+    return [n0 + s0, e0 + w0, n1 + s1, e1 + w1]
+
+
+def pulse_flag(center0, center1, threshold0, threshold1):
+    return center0 > threshold0 or center1 > threshold1
+
+
+def predict(window, coefficients):
+    x = regressors(window)
+    residuals = []
+    for channel in range(2):
+        accumulator = sum(coefficients[channel][i] * x[i] for i in range(4))
+        residuals.append(sat(window[channel] - rnd(accumulator, 11), RESIDUAL_BITS))
+    return residuals
+
+
+def rls_update(x, residuals, entries, coefficients, k, seed=SEED, trace=None):
+    matrix = full_matrix(entries)
+
+    # Step 1, pi = P x
+    pi = [sat(rnd(sum(matrix[i][j] * x[j] for j in range(4)), 12), PI_BITS) for i in range(4)]
+
+    # Step 2, alpha = lambda + x'P x, floored at lambda
+    quadratic = rnd(sum(x[i] * pi[i] for i in range(4)), 9)
+    floor = 65536 - (1 << (16 - k))
+    alpha = max(floor + quadratic, floor)
+
+    # Steps 3 and 4, gain
+    r, exponent = reciprocal(alpha, seed)
+    gain = [sat(rnd(pi[i] * r, 16 + exponent), GAIN_BITS) for i in range(4)]
+
+    # Steps 5 and 6, downdate and division by lambda
+    downdated = []
+    scaled = []
+    for (i, j), entry in zip(ENTRY_INDEX, entries):
+        u = entry - rnd(gain[i] * pi[j], 13)
+        downdated.append(u)
+        scaled.append(u + rnd(u, k) + rnd(u, 2 * k))
+
+    # Step 7, scale the whole matrix or none of it
+    overflow = any(scaled[slot] > 32767 for slot in DIAGONAL_SLOTS)
+    chosen = downdated if overflow else scaled
+    new_entries = [sat(value, ENTRY_BITS) for value in chosen]
+    for slot in DIAGONAL_SLOTS:
+        new_entries[slot] = max(0, new_entries[slot])
+
+    # Step 8, coefficients
+    new_coefficients = []
+    for channel in range(2):
+        row = []
+        for i in range(4):
+            step = rnd(gain[i] * residuals[channel], 14)
+            row.append(sat(coefficients[channel][i] + step, COEFFICIENT_BITS))
+        new_coefficients.append(row)
+
+    if trace is not None:
+        trace.update(pi=pi, quadratic=quadratic, alpha=alpha, r=r, exponent=exponent,
+                     gain=gain, downdated=downdated, scaled=scaled, overflow=overflow)
+    return new_entries, new_coefficients
+
+
+def tile_well(window, record, pulse, k, seed=SEED, trace=None):
+    """One well through the tile: returns (new_record, e0, e1)."""
+    if not K_MIN <= k <= K_MAX:
+        raise ValueError("k %d outside %d to %d" % (k, K_MIN, K_MAX))
+    entries, coefficients = unpack_record(record)
+    residuals = predict(window, coefficients)
+    if pulse:
+        return record, residuals[0], residuals[1]
+    new_entries, new_coefficients = rls_update(regressors(window), residuals, entries,
+                                               coefficients, k, seed, trace)
+    return pack_record(new_entries, new_coefficients), residuals[0], residuals[1]
+
+
+# Stream beats
+def pack_sample_beat(well0, well1):
+    beat = 0
+    for position, value in enumerate([well0[0], well0[1], well1[0], well1[1]]):
+        beat |= to_unsigned(value, 12) << (12 * position)
+    return beat
+
+
+def unpack_sample_beat(beat):
+    values = [to_signed(beat >> (12 * position), 12) for position in range(4)]
+    return (values[0], values[1]), (values[2], values[3])
+
+
+def pack_state_beat(record0, record1):
+    return record0 | (record1 << 256)
+
+
+def unpack_state_beat(beat):
+    mask = (1 << 256) - 1
+    return beat & mask, (beat >> 256) & mask
+
+
+def pack_compensated_beat(residuals0, residuals1):
+    beat = 0
+    for position, value in enumerate([residuals0[0], residuals0[1], residuals1[0], residuals1[1]]):
+        beat |= to_unsigned(value, 13) << (13 * position)
+    return beat
+
+
+def unpack_compensated_beat(beat):
+    values = [to_signed(beat >> (13 * position), 13) for position in range(4)]
+    return (values[0], values[1]), (values[2], values[3])
+
+
+# Frame
+def window_of(samples, row, column):
+    rows = len(samples)
+    columns = len(samples[0])
+
+    def read(r, c, channel):
+        if 0 <= r < rows and 0 <= c < columns:
+            return samples[r][c][channel]
+        return 0
+
+    return [read(row, column, 0), read(row, column, 1),
+            read(row - 1, column, 0), read(row - 1, column, 1),
+            read(row + 1, column, 0), read(row + 1, column, 1),
+            read(row, column - 1, 0), read(row, column - 1, 1),
+            read(row, column + 1, 0), read(row, column + 1, 1)]
+
+
+def run_frame(columns, rows, thresholds, k, samples, records):
+    """Return the records, residual pairs and pulse flags of a frame in row-major order."""
+    if columns < 16 or columns > 4096 or columns % 8:
+        raise ValueError("columns %d not in 16 to 4096 in steps of 8" % columns)
+    if rows < 2 or rows > 3072:
+        raise ValueError("rows %d not in 2 to 3072" % rows)
+    if len(samples) != rows or len(records) != rows:
+        raise ValueError("frame does not match its geometry")
+
+    out_records = []
+    residuals = []
+    pulses = []
+    for row in range(rows):
+        for column in range(columns):
+            window = window_of(samples, row, column)
+            pulse = pulse_flag(window[0], window[1], thresholds[0], thresholds[1])
+            record, e0, e1 = tile_well(window, records[row][column], pulse, k)
+            out_records.append(record)
+            residuals.append((e0, e1))
+            pulses.append(pulse)
+    return out_records, residuals, pulses
+
+
+def frame_beats(columns, rows, thresholds, k, samples, records):
+    """Return the stream beats of a frame: samples, state in, state out, compensated, pulse pairs."""
+    out_records, residuals, pulses = run_frame(columns, rows, thresholds, k, samples, records)
+    flat_records = [records[row][column] for row in range(rows) for column in range(columns)]
+    sample_beats = []
+    for row in range(rows):
+        for column in range(0, columns, 2):
+            sample_beats.append(pack_sample_beat(samples[row][column], samples[row][column + 1]))
+    state_in = []
+    state_out = []
+    compensated = []
+    pulse_pairs = []
+    for index in range(0, rows * columns, 2):
+        state_in.append(pack_state_beat(flat_records[index], flat_records[index + 1]))
+        state_out.append(pack_state_beat(out_records[index], out_records[index + 1]))
+        compensated.append(pack_compensated_beat(residuals[index], residuals[index + 1]))
+        pulse_pairs.append(int(pulses[index]) | (int(pulses[index + 1]) << 1))
+    return sample_beats, state_in, state_out, compensated, pulse_pairs
