@@ -1,0 +1,249 @@
+Barisal-XTC interface
+=====================
+
+This document gives what you see at every port and register of ``xtc_top``
+and ``xtc_tile``. Bit layouts and arithmetic are in the specification.
+
+Ports of xtc_top
+----------------
+
+All streams are AXI4-Stream on ``core_clk``. The registers are AXI4-Lite on
+``axi_clk``. ``SCAN_CHAINS`` is ``2 * NUM_TILES + 3``.
+
+===================  ===  =====  ==========================================
+Port                 Dir  Width  Use
+===================  ===  =====  ==========================================
+core_clk             in   1      core clock, 943 ps
+axi_clk              in   1      register clock, core_clk divided by two
+core_rst_n           in   1      core reset, synchronous, active low
+axi_rst_n            in   1      register reset, synchronous, active low
+s_smp_tdata          in   48     two wells, two channels each
+s_smp_tvalid         in   1
+s_smp_tready         out  1
+s_smp_tlast          in   1      last beat of a row
+s_smp_tuser          in   1      first beat of a frame
+s_st_tdata           in   512    two records
+s_st_tvalid          in   1
+s_st_tready          out  1
+s_st_tlast           in   1      last beat of a row
+s_st_tuser           in   1      first beat of a frame
+m_st_tdata           out  512    two updated records
+m_st_tvalid          out  1
+m_st_tready          in   1
+m_st_tlast           out  1
+m_st_tuser           out  1
+m_cmp_tdata          out  52     two compensated wells
+m_cmp_tvalid         out  1
+m_cmp_tready         in   1
+m_cmp_tlast          out  1
+m_cmp_tuser          out  1
+s_axil_awaddr        in   12
+s_axil_awvalid       in   1
+s_axil_awready       out  1
+s_axil_wdata         in   32
+s_axil_wstrb         in   4
+s_axil_wvalid        in   1
+s_axil_wready        out  1
+s_axil_bresp         out  2
+s_axil_bvalid        out  1
+s_axil_bready        in   1
+s_axil_araddr        in   12
+s_axil_arvalid       in   1
+s_axil_arready       out  1
+s_axil_rdata         out  32
+s_axil_rresp         out  2
+s_axil_rvalid        out  1
+s_axil_rready        in   1
+scan_en              in   1      test enable, 0 in functional mode
+scan_in              in   35     scan chain inputs (16 tiles)
+scan_out             out  35     scan chain outputs (16 tiles)
+===================  ===  =====  ==========================================
+
+Every output comes from a register, and every input is registered before it
+is used. No path runs from an input port to an output port.
+
+Streams
+-------
+
+Frames
+~~~~~~
+
+A frame has ``ROWS`` rows of ``COLUMNS`` wells, so every stream carries
+``ROWS * COLUMNS / 2`` beats per frame. On each stream ``tuser`` marks the first
+beat of a frame and ``tlast`` the last beat of every row. The records of a
+frame arrive in the same row-major order as the samples.
+
+The block accepts the samples of row r+1 before it asks for the records of row
+r, because a window needs its south neighbor. Row 0 of the samples and the
+flush at the end of the frame pair with no samples. In steady state the block
+accepts one sample beat and one record beat per cycle with 16 tiles.
+
+Outputs
+~~~~~~~
+
+``m_st`` returns one beat for every accepted record beat, in order. ``m_cmp``
+returns one beat for every processed well pair. Both carry the frame's
+``tuser`` on the beat of row 0, columns 0 and 1, and ``tlast`` on the last
+beat of each row. The two output streams are independent: each has its own
+buffer, and either sink may hold ``TREADY`` low for any time, or wait for
+``TVALID`` before raising it. ``TVALID``, ``TDATA``, ``TLAST`` and ``TUSER``
+hold until the beat is taken.
+
+From the handshake of a record beat to the handshake of its output beats, with
+both sinks ready, at most 48 cycles pass.
+
+Ready
+~~~~~
+
+``s_smp_tready`` and ``s_st_tready`` come from registers. ``s_smp_tready`` is
+low while the core is in reset (see below), during the flush row of each
+frame, while the previous frame drains, and while the window buffer is full.
+``s_st_tready`` is high only when the record beat can be issued at once. Both
+inputs follow the AXI4-Stream rules: a beat moves on a rising edge with
+``TVALID`` and ``TREADY`` high. The block never depends on ``TVALID`` staying
+high.
+
+Framing errors and discard
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat whose ``tuser`` or ``tlast`` disagrees with the block's count sets the
+matching bit of ``ERROR`` and abandons the frame on both streams. Well pairs
+already issued complete normally. After that:
+
+- Sample beats are accepted and dropped until a beat with ``s_smp_tuser``,
+  which starts the next frame. If the offending beat itself carries
+  ``tuser``, it is that start.
+- Record beats are accepted and returned on ``m_st`` unchanged, in order, with
+  the ``tlast`` and ``tuser`` that they came with, until a beat with
+  ``s_st_tuser``, which starts the next frame. No ``m_cmp`` beat is made for
+  them.
+
+After a core reset both streams start in this state without an error.
+
+Registers
+---------
+
+The register file sits on ``axi_clk``. Addresses are byte addresses of 32-bit
+words. Address bits [1:0] are ignored.
+
+=======  ==========  ======  ===========  ====================================
+Offset   Name        Access  Reset        Field and range
+=======  ==========  ======  ===========  ====================================
+0x000    ID          RO      0x58544331   block identifier
+0x004    COLUMNS     RW      4096         16 to 4096, a multiple of 8
+0x008    ROWS        RW      3072         2 to 3072
+0x00C    K           RW      6            forgetting exponent, 4 to 10
+0x010    THRESHOLD0  RW      2047         channel 0 pulse threshold, -2048 to 2047
+0x014    THRESHOLD1  RW      2047         channel 1 pulse threshold, -2048 to 2047
+0x018    ERROR       RW1C    0            sticky framing errors, bits [3:0]
+0x01C    FRAMES      RO      0            frames completed, wraps
+0x020    PULSES      RO      0            pulse wells issued, wraps
+=======  ==========  ======  ===========  ====================================
+
+A write value is read as a 32-bit number, two's complement for the
+thresholds. A write to COLUMNS, ROWS, K, THRESHOLD0 or THRESHOLD1 whose value
+lies outside the range is answered with SLVERR and changes nothing. A write
+with ``s_axil_wstrb`` other than 4'b1111, or to ID, FRAMES or PULSES, is
+answered with SLVERR and changes nothing. An address outside the map is
+answered with DECERR on both channels, and a read of it returns zero.
+
+=====  ====================================================================
+Bit    ERROR
+=====  ====================================================================
+0      ``s_smp_tuser`` disagreed with the count
+1      ``s_smp_tlast`` disagreed with the count
+2      ``s_st_tuser`` disagreed with the count
+3      ``s_st_tlast`` disagreed with the count
+=====  ====================================================================
+
+Writing 1 to a bit of ERROR clears it. Bits [31:4] of the write are ignored.
+
+FRAMES counts frames whose last result has entered the output buffers.
+PULSES counts wells issued with the pulse flag. Both count on ``core_clk``,
+are cleared by ``core_rst_n`` and are not cleared by ``axi_rst_n``.
+
+Settings take effect at the next start of frame. COLUMNS, ROWS, K, THRESHOLD0
+and THRESHOLD1 are copied into the core when a beat with ``s_smp_tuser`` is
+accepted, and a frame uses its copy from its first issue to its last result.
+A read returns the register, not the core's copy.
+
+Handshakes
+~~~~~~~~~~
+
+``AWREADY``, ``WREADY`` and ``ARREADY`` come from registers. The address and
+data of a write may arrive in either order or together. The write takes
+effect on the ``axi_clk`` edge that completes the later of the two, and
+``BVALID`` rises on the next edge. A read is answered with ``RVALID`` on the
+edge after ``ARVALID`` and ``ARREADY`` meet. Each channel takes a new request
+only once its previous response has been taken.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================  ===============================
+Case                                           Outcome
+=============================================  ===============================
+Read and write of one address on one edge      the read returns the old value
+Write of 1 to an ERROR bit on the edge that    the bit stays set
+the core sets it
+Read of FRAMES or PULSES while it counts       a value the counter held
+                                               between the read's acceptance
+                                               and its response
+Write of a setting in mid-frame                the register changes at once,
+                                               the core's copy at the next
+                                               start of frame
+``axi_rst_n`` in mid-frame                     registers return to reset
+                                               values, the frame in progress
+                                               keeps its copy
+=============================================  ===============================
+
+Resets
+------
+
+=============  ===============  ==============================================
+Reset          Minimum length   Effect
+=============  ===============  ==============================================
+core_rst_n     4 core_clk       drops the frame in progress and every record
+                                in flight, clears FRAMES, PULSES, ERROR and
+                                every buffer; the other registers keep their
+                                values
+axi_rst_n      2 axi_clk        returns every register to its reset value and
+                                ends any transfer in progress without a
+                                response
+=============  ===============  ==============================================
+
+While ``core_rst_n`` is low, and until every tile has left reset (at most 8
+cycles after it rises), ``s_smp_tready`` and ``s_st_tready`` are low and
+``m_st_tvalid`` and ``m_cmp_tvalid`` are low. While ``axi_rst_n`` is low, and
+in the cycle it rises, the AXI4-Lite ready and valid outputs are low.
+The first access after either reset ends is served normally. A reset of one
+domain does not disturb the other. ERROR is the one register that either
+reset clears.
+
+Ports of xtc_tile
+-----------------
+
+==================  ===  =====  ===============================================
+Port                Dir  Width  Use
+==================  ===  =====  ===============================================
+core_clk            in   1      clock, gated inside at one root gate
+core_rst_n          in   1      reset from the top's reset pipeline
+wake                in   1      high in the cycle before each issue
+hold                in   1      freezes the stages one cycle later
+issue_valid         in   1      a well is on the issue ports
+issue_record        in   256    its record
+issue_window        in   120    C0, C1, N0, N1, S0, S1, W0, W1, E0, E1 from bit 0
+issue_pulse         in   1      the well carries a pulse
+issue_k             in   4      forgetting exponent of the frame
+result_valid        out  1      one cycle per well, 34 cycles after issue
+result_record       out  256    updated record, zero when not valid
+result_residual     out  26     e0 in [12:0], e1 in [25:13], zero when not valid
+scan_en             in   1      test enable of every clock gate
+scan_in             in   2      scan chain inputs
+scan_out            out  2      scan chain outputs
+==================  ===  =====  ===============================================
+
+While the tile's registered ``hold`` is high, no stage advances and the issue
+ports are not sampled. A result then leaves one cycle later for each such
+cycle. The top issues to a tile no sooner than eight advancing cycles after
+its previous issue.
