@@ -1,0 +1,330 @@
+# Reference model self-checks
+
+import random
+import sys
+import time
+
+import numpy
+
+import xtc_model as model
+
+LOWEST_ALPHA = 65536 - (1 << 12)
+HIGHEST_ALPHA = 65536 - (1 << 6) + ((4 * 4096 * (1 << 17)) >> 9)
+
+
+def reciprocal_bounds(seed):
+    """Return the failures of the seed and Newton bounds over every alpha in range."""
+    failures = []
+    worst_seed = 0.0
+    worst_newton = 0.0
+    worst_alpha = 0.0
+
+    # Check every mantissa against 1/m
+    # The bounds are 2^-7 for the seed and 1.25 * 2^-14 for r. The midpoint seed of the
+    # first interval is 1.98 * 2^-8 off at m = 1.0, so r reaches 1.09 * 2^-14 there.
+    for mantissa in range(32768, 65536):
+        first = seed[(mantissa >> 9) & 0x3F]
+        r, exponent = model.reciprocal(mantissa, seed)
+        target = 1 << 31
+        seed_error = abs(first * mantissa - target) / mantissa
+        newton_error = abs(r * mantissa - target) / mantissa
+        worst_seed = max(worst_seed, seed_error)
+        worst_newton = max(worst_newton, newton_error)
+        if seed_error >= 512:
+            failures.append("seed of mantissa %d is %.1f LSB off" % (mantissa, seed_error))
+        if newton_error >= 5:
+            failures.append("r of mantissa %d is %.2f LSB off" % (mantissa, newton_error))
+
+    # Check every alpha against 1/alpha
+    for leading in range(15, 23):
+        start = max(LOWEST_ALPHA, 1 << leading)
+        stop = min(HIGHEST_ALPHA + 1, 1 << (leading + 1))
+        for alpha in range(start, stop):
+            r, exponent = model.reciprocal(alpha, seed)
+            if exponent != leading - 16:
+                failures.append("alpha %d gives exponent %d" % (alpha, exponent))
+                continue
+            target = 1 << (32 + exponent)
+            error = abs(r * alpha - target) / target
+            worst_alpha = max(worst_alpha, error)
+            if error >= 2.0 ** -13:
+                failures.append("alpha %d has relative error %.3g" % (alpha, error))
+        print("  alpha %7d to %7d, worst relative error %.3f * 2^-14"
+              % (start, stop - 1, worst_alpha * 2 ** 14), flush=True)
+
+    print("  seed error at most %.3f * 2^-8, r error at most %.3f * 2^-14"
+          % (worst_seed / 256, worst_newton / 4), flush=True)
+    return failures
+
+
+def check_reciprocal(seed):
+    failures = reciprocal_bounds(seed)
+    return failures[:5] + (["%d more" % (len(failures) - 5)] if len(failures) > 5 else [])
+
+
+def check_seed_table():
+    failures = []
+    for index, entry in enumerate(model.SEED):
+        middle = 64 + index + 0.5
+        expected = min(65535, int(2 ** 22 / middle + 0.5))
+        if entry != expected:
+            failures.append("SEED[%d] = %d, expected %d" % (index, entry, expected))
+    return failures
+
+
+def check_record_fields():
+    failures = []
+    names = ["p00", "p01", "p02", "p03", "p11", "p12", "p13", "p22", "p23", "p33"]
+
+    # Place one field at a time
+    for slot, name in enumerate(names):
+        entries = [0] * 10
+        entries[slot] = -1
+        record = model.pack_record(entries, [[0] * 4, [0] * 4])
+        if record != 0xFFFF << (16 * slot):
+            failures.append("%s lands at 0x%x" % (name, record))
+    for channel in range(2):
+        for i in range(4):
+            coefficients = [[0] * 4, [0] * 4]
+            coefficients[channel][i] = -1
+            record = model.pack_record([0] * 10, coefficients)
+            if record != 0xFFF << (160 + 12 * (4 * channel + i)):
+                failures.append("w%d%d lands at 0x%x" % (channel, i, record))
+
+    # Round-trip random records
+    generator = random.Random(1)
+    for _ in range(2000):
+        record = generator.getrandbits(256)
+        entries, coefficients = model.unpack_record(record)
+        if model.pack_record(entries, coefficients) != record:
+            failures.append("record 0x%x does not round-trip" % record)
+    return failures
+
+
+def check_beats():
+    failures = []
+    generator = random.Random(2)
+
+    # Place the lowest well field
+    if model.pack_sample_beat((-1, 0), (0, 0)) != 0xFFF:
+        failures.append("sample well 0 channel 0 misplaced")
+    if model.pack_sample_beat((0, 0), (0, -2048)) != 0x800 << 36:
+        failures.append("sample well 1 channel 1 misplaced")
+    if model.pack_compensated_beat((0, 0), (0, -1)) != 0x1FFF << 39:
+        failures.append("compensated well 1 channel 1 misplaced")
+
+    # Round-trip random beats
+    for _ in range(2000):
+        beat = generator.getrandbits(48)
+        if model.pack_sample_beat(*model.unpack_sample_beat(beat)) != beat:
+            failures.append("sample beat 0x%x does not round-trip" % beat)
+        beat = generator.getrandbits(52)
+        if model.pack_compensated_beat(*model.unpack_compensated_beat(beat)) != beat:
+            failures.append("compensated beat 0x%x does not round-trip" % beat)
+        beat = generator.getrandbits(512)
+        if model.pack_state_beat(*model.unpack_state_beat(beat)) != beat:
+            failures.append("state beat does not round-trip")
+    return failures[:5]
+
+
+def dark_window():
+    return [0] * 10
+
+
+def check_step7_scaling():
+    failures = []
+    entries = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    for k in range(4, 11):
+        new_record, e0, e1 = model.tile_well(dark_window(), record, False, k)
+        new_entries, _ = model.unpack_record(new_record)
+        expected = [u + model.rnd(u, k) + model.rnd(u, 2 * k) for u in entries]
+        if new_entries != expected or (e0, e1) != (0, 0):
+            failures.append("k=%d scales the dark record to %s" % (k, new_entries))
+    return failures
+
+
+def check_step7_overflow():
+    failures = []
+
+    # One diagonal overflows, so no entry is scaled
+    entries = [32000, 9000, -7000, 100, 12000, 300, -50, 5000, 20, 7000]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    new_record, _, _ = model.tile_well(dark_window(), record, False, 4)
+    if model.unpack_record(new_record)[0] != entries:
+        failures.append("overflowing diagonal did not freeze the matrix")
+
+    # Off-diagonal above range saturates to 16 bits
+    entries = [1000, 32767, -32768, 0, 1000, 0, 0, 1000, 0, 1000]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    new_record, _, _ = model.tile_well(dark_window(), record, False, 4)
+    new_entries = model.unpack_record(new_record)[0]
+    if new_entries[1] != 32767 or new_entries[2] != -32768 or new_entries[0] != 1067:
+        failures.append("off-diagonal saturation gives %s" % new_entries)
+
+    # Negative diagonal is stored as zero
+    entries = [-5, 0, 0, 0, -300, 0, 0, 50, 0, 50]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    new_record, _, _ = model.tile_well(dark_window(), record, False, 6)
+    new_entries = model.unpack_record(new_record)[0]
+    if new_entries[0] != 0 or new_entries[4] != 0 or new_entries[7] != 51:
+        failures.append("negative diagonal gives %s" % new_entries)
+    return failures
+
+
+def check_dark_period():
+    failures = []
+    entries = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    frozen = None
+    for update in range(200):
+        record, _, _ = model.tile_well(dark_window(), record, False, 4)
+        entries = model.unpack_record(record)[0]
+        lowest = numpy.linalg.eigvalsh(numpy.array(model.full_matrix(entries), dtype=float))[0]
+        if lowest < 0:
+            failures.append("update %d leaves P with eigenvalue %.3f" % (update, lowest))
+            break
+        if frozen is None and max(entries[slot] for slot in model.DIAGONAL_SLOTS) > 30000:
+            frozen = update
+    print("  diagonal reaches %d after %s updates and stays, P = %s"
+          % (max(entries[slot] for slot in model.DIAGONAL_SLOTS), frozen, entries), flush=True)
+    return failures
+
+
+def check_prediction():
+    failures = []
+    coefficients = [[2047, -2048, 100, -1], [0, 0, 0, 0]]
+    window = [2047, -2048, 2047, 2047, 2047, 2047, -2048, -2048, -2048, -2048]
+    record = model.pack_record([0] * 10, coefficients)
+    new_record, e0, e1 = model.tile_well(window, record, True, 5)
+    x = [4094, -4096, 4094, -4096]
+    q = 2047 * 4094 + 2048 * 4096 + 100 * 4094 + 4096
+    expected = max(-4096, min(4095, 2047 - ((q + 1024) >> 11)))
+    if (e0, e1) != (expected, -2048) or new_record != record:
+        failures.append("pulse well gives %d %d" % (e0, e1))
+    if model.regressors(window) != x:
+        failures.append("regressors %s" % model.regressors(window))
+
+    # Half-up rounding of a negative tie
+    coefficients = [[1, 0, 0, 0], [-1, 0, 0, 0]]
+    window = [0, 0, 512, 0, 512, 0, 0, 0, 0, 0]
+    record = model.pack_record([0] * 10, coefficients)
+    _, e0, e1 = model.tile_well(window, record, True, 5)
+    if (e0, e1) != (-1, 0):
+        failures.append("tie rounding gives %d %d" % (e0, e1))
+    return failures
+
+
+def check_against_float():
+    """Compare one update with double-precision RLS in the same scales."""
+    failures = []
+    generator = random.Random(3)
+    worst_entry = 0.0
+    worst_coefficient = 0.0
+    for _ in range(300):
+        k = generator.randint(4, 10)
+        base = [generator.randint(4000, 12000) for _ in range(4)]
+        entries = [base[0], 500, -300, 200, base[1], 400, -100, base[2], 250, base[3]]
+        coefficients = [[generator.randint(-200, 200) for _ in range(4)] for _ in range(2)]
+        window = [generator.randint(-2048, 2047) for _ in range(10)]
+        record = model.pack_record(entries, coefficients)
+        new_record, e0, e1 = model.tile_well(window, record, False, k)
+        new_entries, new_coefficients = model.unpack_record(new_record)
+
+        # Run the same step in floating point
+        forgetting = 1.0 - 2.0 ** -k
+        matrix = numpy.array(model.full_matrix(entries), dtype=float) / 8192
+        x = numpy.array(model.regressors(window), dtype=float) / 4096
+        pi = matrix @ x
+        gain = pi / (forgetting + x @ pi)
+        updated = (matrix - numpy.outer(gain, pi)) / forgetting
+        if numpy.max(numpy.diag(updated)) * 8192 > 32767:
+            continue
+        for slot, (i, j) in enumerate(model.ENTRY_INDEX):
+            worst_entry = max(worst_entry, abs(updated[i, j] * 8192 - new_entries[slot]))
+        for channel, residual in enumerate([e0, e1]):
+            for i in range(4):
+                target = coefficients[channel][i] + gain[i] * residual / 4096 * 2048
+                if -2048 <= target <= 2047:
+                    worst_coefficient = max(worst_coefficient,
+                                            abs(target - new_coefficients[channel][i]))
+    print("  largest deviation from floating point: P %.2f LSB, w %.2f LSB"
+          % (worst_entry, worst_coefficient), flush=True)
+    if worst_entry > 4:
+        failures.append("P deviates %.2f LSB" % worst_entry)
+    if worst_coefficient > 1.5:
+        failures.append("w deviates %.2f LSB" % worst_coefficient)
+    return failures
+
+
+def check_frame_borders():
+    failures = []
+    columns = 16
+    rows = 3
+    samples = [[(0, 0) for _ in range(columns)] for _ in range(rows)]
+    samples[0][0] = (100, -7)
+    samples[2][15] = (-3, 9)
+    windows = {}
+    for row in range(rows):
+        for column in range(columns):
+            windows[(row, column)] = model.window_of(samples, row, column)
+    if windows[(0, 0)] != [100, -7, 0, 0, 0, 0, 0, 0, 0, 0]:
+        failures.append("corner window %s" % windows[(0, 0)])
+    if windows[(1, 0)][2:4] != [100, -7]:
+        failures.append("south neighbor of the corner misses it")
+    if windows[(0, 1)][6:8] != [100, -7]:
+        failures.append("east neighbor of the corner misses it")
+    if windows[(2, 14)][8:10] != [-3, 9] or windows[(1, 15)][4:6] != [-3, 9]:
+        failures.append("far corner neighbors miss it")
+
+    # Beat counts and order
+    record = model.pack_record([16384, 0, 0, 0, 16384, 0, 0, 16384, 0, 16384], [[0] * 4, [0] * 4])
+    records = [[record] * columns for _ in range(rows)]
+    beats = model.frame_beats(columns, rows, (2047, 2047), 6, samples, records)
+    if any(len(stream) != rows * columns // 2 for stream in beats):
+        failures.append("frame gives %s beats" % [len(stream) for stream in beats])
+    first = model.unpack_compensated_beat(beats[3][0])
+    if first != ((100, -7), (0, 0)):
+        failures.append("first compensated beat %s" % (first,))
+    return failures
+
+
+def main():
+    bad = "--self-test-bad" in sys.argv[1:]
+    seed = list(model.SEED)
+    if bad:
+        seed[17] -= 900
+        print("running with a corrupted seed entry, the reciprocal check must fail", flush=True)
+
+    checks = [
+        ("seed table", check_seed_table),
+        ("reciprocal over every alpha", lambda: check_reciprocal(seed)),
+        ("record fields", check_record_fields),
+        ("beat packing", check_beats),
+        ("step 7 scaling", check_step7_scaling),
+        ("step 7 overflow and clamps", check_step7_overflow),
+        ("dark period", check_dark_period),
+        ("prediction", check_prediction),
+        ("update against floating point", check_against_float),
+        ("frame borders", check_frame_borders),
+    ]
+    passed = 0
+    failed = 0
+    for name, check in checks:
+        print("%s ..." % name, flush=True)
+        start = time.time()
+        failures = check()
+        if failures:
+            failed += 1
+            for failure in failures:
+                print("  FAIL %s" % failure)
+        else:
+            passed += 1
+        print("%s %s (%.1f s)" % (name, "failed" if failures else "ok", time.time() - start),
+              flush=True)
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
