@@ -169,6 +169,11 @@ def tile_well(window, record, pulse, k, seed=SEED, trace=None):
     """One well through the tile: returns (new_record, e0, e1)."""
     if not K_MIN <= k <= K_MAX:
         raise ValueError("k %d outside %d to %d" % (k, K_MIN, K_MAX))
+
+    # Take plain integers, because numpy integers would wrap in the record shifts
+    window = [int(value) for value in window]
+    record = int(record)
+    k = int(k)
     entries, coefficients = unpack_record(record)
     residuals = predict(window, coefficients)
     if pulse:
