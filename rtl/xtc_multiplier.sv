@@ -1,0 +1,162 @@
+// Two-stage multiplier
+
+module xtc_multiplier #(
+  parameter int A_WIDTH = 16,
+  parameter int B_WIDTH = 13,
+  parameter int ACC_WIDTH = 31
+) (
+  input  logic                        clk,
+
+  input  logic                        operand_enable,
+  input  logic signed [A_WIDTH-1:0]   a,
+  input  logic signed [B_WIDTH-1:0]   b,
+  input  logic                        negate,
+  output logic signed [A_WIDTH-1:0]   operand_a,
+
+  input  logic                        compress_enable,
+
+  input  logic                        accumulate_enable,
+  input  logic                        first,
+  input  logic signed [ACC_WIDTH-1:0] init,
+  output logic signed [ACC_WIDTH-1:0] acc
+);
+
+  // Rows left after each level of 3:2 compression
+  function automatic int rows_at(int rows, int level);
+    int count;
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels(int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = count - count / 3;
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  // Offset that undoes the flipped sign bit of every partial product
+  function automatic logic [ACC_WIDTH-1:0] sign_offset(int digits);
+    logic [ACC_WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < digits; i++) begin
+      total = total - (ACC_WIDTH'(1) << (A_WIDTH + 2 * i));
+    end
+    return total;
+  endfunction
+
+  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int ROWS = DIGITS + 2;
+  localparam int LEVELS = tree_levels(ROWS);
+  localparam logic [ACC_WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS);
+
+  // Register operands
+  logic signed [A_WIDTH-1:0] a_q;
+  logic signed [B_WIDTH-1:0] b_q;
+  logic                      negate_q;
+
+  always_ff @(posedge clk) begin
+    if (operand_enable) begin
+      a_q <= a;
+      b_q <= b;
+      negate_q <= negate;
+    end
+  end
+
+  assign operand_a = a_q;
+
+  // Recode the multiplier in radix 4
+  logic [2*DIGITS:0]    b_padded;
+  logic [ACC_WIDTH-1:0] rows [ROWS];
+  logic [2*DIGITS-1:0]  minus_row;
+
+  assign b_padded = {(2 * DIGITS)'(b_q), 1'b0};
+
+  for (genvar i = 0; i < DIGITS; i++) begin : digit
+    logic [2:0]       group;
+    logic             one;
+    logic             two;
+    logic             minus;
+    logic [A_WIDTH:0] magnitude;
+    logic [A_WIDTH:0] term;
+
+    assign group = b_padded[2*i+2 -: 3];
+    assign one = group[1] ^ group[0];
+    assign two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+    assign minus = group[2] ^ negate_q;
+
+    // Select a or 2a, then complement for a negative digit
+    assign magnitude = ({(A_WIDTH + 1){one}} & (A_WIDTH + 1)'(a_q))
+                     | ({(A_WIDTH + 1){two}} & {a_q, 1'b0});
+    assign term = magnitude ^ {(A_WIDTH + 1){minus}};
+
+    // Flip the sign bit so that the row needs no sign extension
+    assign rows[i] = ACC_WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]}) << (2 * i);
+    assign minus_row[2*i+1 -: 2] = {1'b0, minus};
+  end
+
+  assign rows[DIGITS] = ACC_WIDTH'(minus_row);
+  assign rows[DIGITS+1] = SIGN_OFFSET;
+
+  // Compress the rows to a carry-save pair
+  for (genvar l = 0; l <= LEVELS; l++) begin : reduce
+    localparam int COUNT = rows_at(ROWS, l);
+
+    logic [ACC_WIDTH-1:0] row [COUNT];
+
+    if (l == 0) begin : leaf
+      for (genvar r = 0; r < ROWS; r++) begin : copy
+        assign row[r] = rows[r];
+      end
+    end else begin : level
+      localparam int GROUPS = rows_at(ROWS, l - 1) / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : compress
+        logic [ACC_WIDTH-1:0] x;
+        logic [ACC_WIDTH-1:0] y;
+        logic [ACC_WIDTH-1:0] z;
+
+        assign x = reduce[l-1].row[3*g];
+        assign y = reduce[l-1].row[3*g+1];
+        assign z = reduce[l-1].row[3*g+2];
+        assign row[2*g] = x ^ y ^ z;
+        assign row[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+
+      for (genvar r = 2 * GROUPS; r < COUNT; r++) begin : pass
+        assign row[r] = reduce[l-1].row[r+GROUPS];
+      end
+    end
+  end
+
+  // Register the carry-save pair
+  logic [ACC_WIDTH-1:0] sum_q;
+  logic [ACC_WIDTH-1:0] carry_q;
+
+  always_ff @(posedge clk) begin
+    if (compress_enable) begin
+      sum_q <= reduce[LEVELS].row[0];
+      carry_q <= reduce[LEVELS].row[1];
+    end
+  end
+
+  // Add the pair into the accumulator
+  logic [ACC_WIDTH-1:0] addend;
+
+  assign addend = first ? init : acc;
+
+  always_ff @(posedge clk) begin
+    if (accumulate_enable) begin
+      acc <= addend + sum_q + carry_q;
+    end
+  end
+
+endmodule

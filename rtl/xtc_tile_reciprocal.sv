@@ -1,0 +1,99 @@
+// Reciprocal stage
+
+module xtc_tile_reciprocal (
+  input  logic        clk,
+  input  logic [21:14] compute_step,
+  input  logic [22:0] alpha,
+  output logic [15:0] r,
+  output logic [2:0]  scale
+);
+
+  // Find the leading one, at bit 15 to 22
+  logic [2:0]  lead;
+  logic [22:0] shifted;
+
+  always_comb begin
+    lead = 3'd0;
+    for (int b = 16; b <= 22; b++) begin
+      if (alpha[b]) begin
+        lead = 3'(b - 15);
+      end
+    end
+  end
+
+  assign shifted = alpha >> lead;
+
+  // Normalize to a Q1.15 mantissa in a cycle of its own
+  logic [15:0] mantissa;
+  logic [2:0]  lead_q;
+
+  always_ff @(posedge clk) begin
+    if (compute_step[14]) begin
+      mantissa <= shifted[15:0];
+      lead_q <= lead;
+    end
+  end
+
+  // Look up the seed
+  logic [15:0] seed;
+
+  xtc_recip_seed seed_table (
+    .index (mantissa[14:9]),
+    .seed  (seed)
+  );
+
+  // Form t = m r0, rounded to Q1.16
+  logic signed [16:0] first_seed;
+  logic signed [33:0] estimate;
+
+  xtc_multiplier #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (17),
+    .ACC_WIDTH (34)
+  ) estimate_multiplier (
+    .clk               (clk),
+    .operand_enable    (compute_step[15]),
+    .a                 ({1'b0, seed}),
+    .b                 ({1'b0, mantissa}),
+    .negate            (1'b0),
+    .operand_a         (first_seed),
+    .compress_enable   (compute_step[16]),
+    .accumulate_enable (compute_step[17]),
+    .first             (1'b1),
+    .init              (34'sd16384),
+    .acc               (estimate)
+  );
+
+  // Newton step r = r0 (2 - m r0)
+  logic [17:0]        correction;
+  logic signed [34:0] refined;
+
+  assign correction = 18'd131072 - estimate[32:15];
+
+  xtc_multiplier #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (18),
+    .ACC_WIDTH (35)
+  ) refine_multiplier (
+    .clk               (clk),
+    .operand_enable    (compute_step[18]),
+    .a                 (first_seed),
+    .b                 (correction),
+    .negate            (1'b0),
+    .operand_a         (),
+    .compress_enable   (compute_step[19]),
+    .accumulate_enable (compute_step[20]),
+    .first             (1'b1),
+    .init              (35'sd32768),
+    .acc               (refined)
+  );
+
+  // Round, clamp to 16 bits and keep the exponent beside it
+  always_ff @(posedge clk) begin
+    if (compute_step[21]) begin
+      r <= (refined[34:32] != 3'd0) ? 16'hFFFF : refined[31:16];
+      scale <= lead_q;
+    end
+  end
+
+endmodule
