@@ -14,9 +14,9 @@ module xtc_multiplier #(
   output logic signed [A_WIDTH-1:0]   operand_a,
 
   input  logic                        compress_enable,
+  input  logic                        first,
 
   input  logic                        accumulate_enable,
-  input  logic                        first,
   input  logic signed [ACC_WIDTH-1:0] init,
   output logic signed [ACC_WIDTH-1:0] acc
 );
@@ -137,21 +137,23 @@ module xtc_multiplier #(
     end
   end
 
-  // Register the carry-save pair
+  // Register the carry-save pair, with the flag that starts a new sum
   logic [ACC_WIDTH-1:0] sum_q;
   logic [ACC_WIDTH-1:0] carry_q;
+  logic                 first_q;
 
   always_ff @(posedge clk) begin
     if (compress_enable) begin
       sum_q <= reduce[LEVELS].row[0];
       carry_q <= reduce[LEVELS].row[1];
+      first_q <= first;
     end
   end
 
   // Add the pair into the accumulator
   logic [ACC_WIDTH-1:0] addend;
 
-  assign addend = first ? init : acc;
+  assign addend = first_q ? init : acc;
 
   always_ff @(posedge clk) begin
     if (accumulate_enable) begin

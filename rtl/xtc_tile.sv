@@ -25,6 +25,7 @@ module xtc_tile (
   logic        clk;
   logic        reset;
   logic        capture;
+  logic [33:1] valid;
   logic [33:1] step;
   logic [31:1] compute_step;
 
@@ -38,6 +39,7 @@ module xtc_tile (
     .clk          (clk),
     .reset        (reset),
     .capture      (capture),
+    .valid        (valid),
     .step         (step),
     .result_valid (result_valid)
   );
@@ -101,7 +103,7 @@ module xtc_tile (
     end
   end
 
-  // Load compute registers only for pulse-free wells
+  // Select data by position, and load compute registers only for pulse-free wells
   assign compute_step[8:1] = step[8:1] & {8{~capture_pulse}};
   assign compute_step[16:9] = step[16:9] & {8{~carry_9.pulse}};
   assign compute_step[24:17] = step[24:17] & {8{~carry_17.pulse}};
@@ -113,6 +115,7 @@ module xtc_tile (
 
   xtc_tile_predict predict (
     .clk          (clk),
+    .valid        (valid[4:2]),
     .step         (step[6:1]),
     .compute_step (compute_step[7:1]),
     .record       (capture_record),
@@ -127,6 +130,7 @@ module xtc_tile (
 
   xtc_tile_quadratic quadratic (
     .clk          (clk),
+    .valid        (valid[9:9]),
     .compute_step (compute_step[13:8]),
     .k            (carry_9.k),
     .x            (x),
@@ -138,7 +142,7 @@ module xtc_tile (
   logic signed [17:0] pi_held [4];
 
   always_ff @(posedge clk) begin
-    if (compute_step[14]) begin
+    if (compute_step[15]) begin
       pi_held <= pi;
     end
   end
@@ -149,7 +153,7 @@ module xtc_tile (
 
   xtc_tile_reciprocal reciprocal (
     .clk          (clk),
-    .compute_step (compute_step[21:14]),
+    .compute_step (compute_step[20:14]),
     .alpha        (alpha),
     .r            (r),
     .scale        (scale)
@@ -161,7 +165,7 @@ module xtc_tile (
 
   xtc_tile_gain gain_stage (
     .clk          (clk),
-    .compute_step (compute_step[25:22]),
+    .compute_step (compute_step[24:21]),
     .pi           (pi_held),
     .r            (r),
     .scale        (scale),
@@ -177,7 +181,8 @@ module xtc_tile (
 
   xtc_tile_update update (
     .clk          (clk),
-    .compute_step (compute_step[31:26]),
+    .valid        (valid[29:25]),
+    .compute_step (compute_step[31:25]),
     .k            (carry_25.k),
     .record       (carry_25.record),
     .residual     (carried_residual),

@@ -10,6 +10,7 @@ module xtc_tile_control (
   output logic        clk,
   output logic        reset,
   output logic        capture,
+  output logic [33:1] valid,
   output logic [33:1] step,
   output logic        result_valid
 );
@@ -35,8 +36,7 @@ module xtc_tile_control (
   end
 
   // Gate the tile's clock root
-  logic [33:1] valid;
-  logic        busy;
+  logic busy;
 
   assign busy = (|valid) | result_valid;
 

@@ -2,7 +2,7 @@
 
 module xtc_tile_gain (
   input  logic               clk,
-  input  logic [25:22]       compute_step,
+  input  logic [24:21]       compute_step,
   input  logic signed [17:0] pi [4],
   input  logic [15:0]        r,
   input  logic [2:0]         scale,
@@ -10,10 +10,19 @@ module xtc_tile_gain (
   output logic signed [17:0] gain [4]
 );
 
+  // Keep the exponent with the operands
+  logic [2:0] scale_q;
+
+  always_ff @(posedge clk) begin
+    if (compute_step[21]) begin
+      scale_q <= scale;
+    end
+  end
+
   // Round at bit 15 + scale, which is 16 + n
   logic signed [34:0] init;
 
-  assign init = 35'sd1 <<< (5'd14 + 5'(scale));
+  assign init = 35'sd1 <<< (5'd14 + 5'(scale_q));
 
   // Form pi_i r, one product per multiplier
   logic signed [34:0] product [4];
@@ -25,14 +34,14 @@ module xtc_tile_gain (
       .ACC_WIDTH (35)
     ) multiplier (
       .clk               (clk),
-      .operand_enable    (compute_step[22]),
+      .operand_enable    (compute_step[21]),
       .a                 (pi[i]),
       .b                 ({1'b0, r}),
       .negate            (1'b0),
       .operand_a         (pi_operand[i]),
-      .compress_enable   (compute_step[23]),
-      .accumulate_enable (compute_step[24]),
+      .compress_enable   (compute_step[22]),
       .first             (1'b1),
+      .accumulate_enable (compute_step[23]),
       .init              (init),
       .acc               (product[i])
     );
@@ -43,13 +52,13 @@ module xtc_tile_gain (
   logic signed [17:0] gain_next [4];
 
   for (genvar i = 0; i < 4; i++) begin : clamp
-    assign shifted[i] = 20'(product[i] >>> (5'd15 + 5'(scale)));
+    assign shifted[i] = 20'(product[i] >>> (5'd15 + 5'(scale_q)));
     assign gain_next[i] = (shifted[i][19:17] == {3{shifted[i][19]}}) ? shifted[i][17:0]
                         : {shifted[i][19], {17{~shifted[i][19]}}};
   end
 
   always_ff @(posedge clk) begin
-    if (compute_step[25]) begin
+    if (compute_step[24]) begin
       gain <= gain_next;
     end
   end

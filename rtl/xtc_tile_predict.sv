@@ -2,6 +2,7 @@
 
 module xtc_tile_predict (
   input  logic               clk,
+  input  logic [4:2]         valid,
   input  logic [6:1]         step,
   input  logic [7:1]         compute_step,
   input  logic [255:0]       record,
@@ -46,7 +47,7 @@ module xtc_tile_predict (
   // Pick the regressor of this cycle
   logic [1:0] column;
 
-  assign column = {step[3] | step[4], step[2] | step[4]};
+  assign column = {valid[3] | valid[4], valid[2] | valid[4]};
 
   // Issue one column per cycle to every multiplier
   logic row_issue;
@@ -79,8 +80,8 @@ module xtc_tile_predict (
       .negate            (1'b0),
       .operand_a         (),
       .compress_enable   (row_compress),
+      .first             (valid[2]),
       .accumulate_enable (row_accumulate),
-      .first             (step[3]),
       .init              (31'sd2048),
       .acc               (row_sum[i])
     );
@@ -102,8 +103,8 @@ module xtc_tile_predict (
       .negate            (1'b0),
       .operand_a         (),
       .compress_enable   (channel_compress),
+      .first             (valid[2]),
       .accumulate_enable (channel_accumulate),
-      .first             (step[3]),
       .init              (27'sd1024),
       .acc               (prediction[c])
     );

@@ -2,6 +2,7 @@
 
 module xtc_tile_quadratic (
   input  logic               clk,
+  input  logic [9:9]         valid,
   input  logic [13:8]        compute_step,
   input  logic [3:0]         k,
   input  logic signed [12:0] x [4],
@@ -18,19 +19,18 @@ module xtc_tile_quadratic (
   logic                 issue;
   logic                 compress;
   logic                 accumulate;
-  logic                 second;
   logic signed [32:0]   init [2];
   logic signed [32:0]   partial [2];
 
   assign issue = compute_step[8] | compute_step[9];
   assign compress = compute_step[9] | compute_step[10];
   assign accumulate = compute_step[10] | compute_step[11];
-  assign second = compute_step[9];
 
   // Preload lambda and the rounding bit so the sum reads lambda + s directly
   assign init[0] = (33'(lambda) << 9) + 33'd256;
   assign init[1] = '0;
 
+  // Position 9 issues the second term and compresses the first
   for (genvar h = 0; h < 2; h++) begin : half
     xtc_multiplier #(
       .A_WIDTH   (18),
@@ -39,13 +39,13 @@ module xtc_tile_quadratic (
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
-      .a                 (pi[2*h + 32'(second)]),
-      .b                 (x[2*h + 32'(second)]),
+      .a                 (pi[2*h + 32'(valid[9])]),
+      .b                 (x[2*h + 32'(valid[9])]),
       .negate            (1'b0),
       .operand_a         (),
       .compress_enable   (compress),
+      .first             (valid[9]),
       .accumulate_enable (accumulate),
-      .first             (compute_step[10]),
       .init              (init[h]),
       .acc               (partial[h])
     );

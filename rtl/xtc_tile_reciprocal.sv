@@ -2,7 +2,7 @@
 
 module xtc_tile_reciprocal (
   input  logic        clk,
-  input  logic [21:14] compute_step,
+  input  logic [20:14] compute_step,
   input  logic [22:0] alpha,
   output logic [15:0] r,
   output logic [2:0]  scale
@@ -58,8 +58,8 @@ module xtc_tile_reciprocal (
     .negate            (1'b0),
     .operand_a         (first_seed),
     .compress_enable   (compute_step[16]),
-    .accumulate_enable (compute_step[17]),
     .first             (1'b1),
+    .accumulate_enable (compute_step[17]),
     .init              (34'sd16384),
     .acc               (estimate)
   );
@@ -82,18 +82,14 @@ module xtc_tile_reciprocal (
     .negate            (1'b0),
     .operand_a         (),
     .compress_enable   (compute_step[19]),
-    .accumulate_enable (compute_step[20]),
     .first             (1'b1),
+    .accumulate_enable (compute_step[20]),
     .init              (35'sd32768),
     .acc               (refined)
   );
 
-  // Round, clamp to 16 bits and keep the exponent beside it
-  always_ff @(posedge clk) begin
-    if (compute_step[21]) begin
-      r <= (refined[34:32] != 3'd0) ? 16'hFFFF : refined[31:16];
-      scale <= lead_q;
-    end
-  end
+  // Round and clamp to 16 bits on the way to the gain operands
+  assign r = (refined[34:32] != 3'd0) ? 16'hFFFF : refined[31:16];
+  assign scale = lead_q;
 
 endmodule

@@ -2,7 +2,8 @@
 
 module xtc_tile_update (
   input  logic               clk,
-  input  logic [31:26]       compute_step,
+  input  logic [29:25]       valid,
+  input  logic [31:25]       compute_step,
   input  logic [3:0]         k,
   input  logic [255:0]       record,
   input  logic signed [12:0] residual [2],
@@ -29,16 +30,16 @@ module xtc_tile_update (
   logic [2:0] issue_round;
   logic [2:0] add_round;
 
-  assign issue_round = compute_step[28:26];
-  assign add_round = compute_step[30:28];
+  assign issue_round = valid[27:25];
+  assign add_round = valid[29:27];
 
   logic issue;
   logic compress;
   logic accumulate;
 
-  assign issue = |compute_step[28:26];
-  assign compress = |compute_step[29:27];
-  assign accumulate = |compute_step[30:28];
+  assign issue = |compute_step[27:25];
+  assign compress = |compute_step[28:26];
+  assign accumulate = |compute_step[29:27];
 
   // Preload p << 13 + 4095, so that subtracting g_i pi_j leaves u in bits 35:13
   function automatic logic signed [35:0] entry_init(logic signed [15:0] value);
@@ -146,8 +147,8 @@ module xtc_tile_update (
       .negate            (negate[m]),
       .operand_a         (),
       .compress_enable   (compress),
-      .accumulate_enable (accumulate),
       .first             (1'b1),
+      .accumulate_enable (accumulate),
       .init              (init[m]),
       .acc               (acc[m])
     );
@@ -168,8 +169,8 @@ module xtc_tile_update (
       .negate            (negate[m]),
       .operand_a         (),
       .compress_enable   (compress),
-      .accumulate_enable (accumulate),
       .first             (1'b1),
+      .accumulate_enable (accumulate),
       .init              (31'(init[m])),
       .acc               (narrow_acc)
     );
@@ -184,6 +185,8 @@ module xtc_tile_update (
 
   for (genvar m = 0; m < 4; m++) begin : downdate
     xtc_tile_downdate unit (
+      .clk       (clk),
+      .enable    (|compute_step[30:28]),
       .acc       (acc[m]),
       .k         (k),
       .downdated (downdated[m]),
@@ -210,6 +213,29 @@ module xtc_tile_update (
   logic signed [11:0] coefficient_entry [2][4];
 
   always_ff @(posedge clk) begin
+    if (compute_step[28]) begin
+      coefficient_entry[0][0] <= coefficient_next[4];
+      coefficient_entry[1][0] <= coefficient_next[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute_step[29]) begin
+      coefficient_entry[0][3] <= coefficient_next[3];
+      coefficient_entry[0][1] <= coefficient_next[4];
+      coefficient_entry[1][1] <= coefficient_next[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute_step[30]) begin
+      coefficient_entry[1][3] <= coefficient_next[3];
+      coefficient_entry[0][2] <= coefficient_next[4];
+      coefficient_entry[1][2] <= coefficient_next[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (compute_step[29]) begin
       downdated_entry[0] <= downdated[0];
       scaled_entry[0] <= scaled[0];
@@ -221,8 +247,6 @@ module xtc_tile_update (
       scaled_entry[9] <= scaled[3];
       diagonal_over[0] <= over[0];
       diagonal_over[3] <= over[3];
-      coefficient_entry[0][0] <= coefficient_next[4];
-      coefficient_entry[1][0] <= coefficient_next[5];
     end
   end
 
@@ -236,9 +260,6 @@ module xtc_tile_update (
       scaled_entry[7] <= scaled[2];
       diagonal_over[1] <= over[1];
       diagonal_over[2] <= over[2];
-      coefficient_entry[0][3] <= coefficient_next[3];
-      coefficient_entry[0][1] <= coefficient_next[4];
-      coefficient_entry[1][1] <= coefficient_next[5];
     end
   end
 
@@ -250,9 +271,6 @@ module xtc_tile_update (
       scaled_entry[5] <= scaled[1];
       downdated_entry[8] <= downdated[2];
       scaled_entry[8] <= scaled[2];
-      coefficient_entry[1][3] <= coefficient_next[3];
-      coefficient_entry[0][2] <= coefficient_next[4];
-      coefficient_entry[1][2] <= coefficient_next[5];
     end
   end
 
