@@ -143,7 +143,9 @@ module xtc_tile (
 
   always_ff @(posedge clk) begin
     if (compute_step[15]) begin
-      pi_held <= pi;
+      for (int i = 0; i < 4; i++) begin
+        pi_held[i] <= pi[i];
+      end
     end
   end
 

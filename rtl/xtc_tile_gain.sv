@@ -59,7 +59,9 @@ module xtc_tile_gain (
 
   always_ff @(posedge clk) begin
     if (compute_step[24]) begin
-      gain <= gain_next;
+      for (int i = 0; i < 4; i++) begin
+        gain[i] <= gain_next[i];
+      end
     end
   end
 

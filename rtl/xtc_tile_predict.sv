@@ -12,8 +12,14 @@ module xtc_tile_predict (
   output logic signed [12:0] residual [2]
 );
 
-  // Entry slot of p_ij in the record
-  localparam int SLOT [4][4] = '{'{0, 1, 2, 3}, '{1, 4, 5, 6}, '{2, 5, 7, 8}, '{3, 6, 8, 9}};
+  // Find p_ij in the upper triangle, stored row by row
+  function automatic int slot(int i, int j);
+    int row;
+    int column;
+    row = (i < j) ? i : j;
+    column = (i < j) ? j : i;
+    return 4 * row - row * (row - 1) / 2 + column - row;
+  endfunction
 
   // Unpack window and record
   logic signed [11:0] sample [10];
@@ -26,7 +32,7 @@ module xtc_tile_predict (
 
   for (genvar i = 0; i < 4; i++) begin : matrix_row
     for (genvar j = 0; j < 4; j++) begin : matrix_field
-      assign matrix[i][j] = record[16*SLOT[i][j] +: 16];
+      assign matrix[i][j] = record[16*slot(i, j) +: 16];
     end
   end
 
@@ -122,8 +128,10 @@ module xtc_tile_predict (
 
   always_ff @(posedge clk) begin
     if (compute_step[7]) begin
-      pi <= pi_next;
-      x <= regressor;
+      for (int i = 0; i < 4; i++) begin
+        pi[i] <= pi_next[i];
+        x[i] <= regressor[i];
+      end
     end
   end
 
