@@ -103,7 +103,8 @@ module xtc_tile (
     end
   end
 
-  // Select data by position, and load compute registers only for pulse-free wells
+  // Gate compute registers on pulse wells
+  // Each carry register holds the pulse flag for the eight positions after it loads.
   assign compute_step[8:1] = step[8:1] & {8{~capture_pulse}};
   assign compute_step[16:9] = step[16:9] & {8{~carry_9.pulse}};
   assign compute_step[24:17] = step[24:17] & {8{~carry_17.pulse}};

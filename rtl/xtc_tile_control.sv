@@ -55,6 +55,7 @@ module xtc_tile_control (
   assign step = valid & {33{advance}};
 
   // Track the position of every well in flight
+  // Bit t is set while a well sits t advancing edges past its capture.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
