@@ -1,0 +1,383 @@
+// State input, pairing and issue
+
+module xtc_issue
+  import xtc_pkg::*;
+#(
+  parameter int NUM_TILES = 16,
+  localparam int PAIRS = NUM_TILES / 2,
+  localparam int PAIR_BITS = $clog2(PAIRS),
+  localparam int FIFO_COUNT_BITS = $clog2(WINDOW_FIFO_DEPTH + 1)
+) (
+  input  logic                        core_clk,
+  input  logic                        reset_n,
+  input  logic                        port_reset_n,
+  input  logic                        tiles_ready,
+  input  logic                        hold,
+
+  input  logic [STATE_BEAT_BITS-1:0]  s_st_tdata,
+  input  logic                        s_st_tvalid,
+  output logic                        s_st_tready,
+  input  logic                        s_st_tlast,
+  input  logic                        s_st_tuser,
+
+  input  logic [BEAT_INDEX_BITS-1:0]  frame_last_beat,
+  input  logic [ROW_BITS-1:0]         frame_last_row,
+  input  logic [K_BITS-1:0]           frame_k,
+
+  input  logic [FIFO_COUNT_BITS-1:0]  window_count,
+  input  logic [1:0]                  windows_pending,
+  input  logic [WINDOW_PAIR_BITS-1:0] window_head,
+  output logic                        window_pop,
+
+  input  logic                        sample_abandon,
+  output logic                        record_abandon,
+  output logic [1:0]                  error_set,
+
+  output logic                        issue_valid,
+  output logic [PAIR_BITS-1:0]        issue_pair,
+  output logic [STATE_BEAT_BITS-1:0]  issue_record,
+  output logic [2*WINDOW_BITS-1:0]    issue_window,
+  output logic [1:0]                  issue_pulse,
+  output logic [K_BITS-1:0]           issue_k,
+
+  output logic                        tag_push,
+  output logic [TAG_BITS-1:0]         tag,
+  output logic [1:0]                  pulse_count,
+
+  input  logic                        processed_collected,
+  output logic                        in_flight_zero
+);
+
+  typedef enum logic [1:0] {
+    PASS,
+    EXPECT_START,
+    IN_FRAME
+  } state_t;
+
+  // Freeze with the tiles
+  logic freeze;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      freeze <= 1'b0;
+    end else begin
+      freeze <= hold;
+    end
+  end
+
+  // Register the port
+  logic                       port_valid;
+  logic [STATE_BEAT_BITS-1:0] port_record;
+  logic                       port_last;
+  logic                       port_user;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= (port_valid & !classify) | (s_st_tvalid & s_st_tready);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s_st_tvalid && s_st_tready) begin
+      port_record <= s_st_tdata;
+      port_last <= s_st_tlast;
+      port_user <= s_st_tuser;
+    end
+  end
+
+  // Held record, waiting for its window pair or tile pair
+  logic                       held_valid;
+  logic [STATE_BEAT_BITS-1:0] held_record;
+  logic [TAG_BITS-1:0]        held_tag;
+  logic [PAIR_BITS-1:0]       held_pair;
+
+  // Frame position of the state stream
+  state_t                     state;
+  logic [ROW_BITS-1:0]        row;
+  logic [BEAT_INDEX_BITS-1:0] column;
+  logic [1:0]                 skip;
+  logic [PAIR_BITS-1:0]       next_pair;
+
+  function automatic logic [PAIR_BITS-1:0] pair_after(logic [PAIR_BITS-1:0] pair);
+    if (pair == PAIR_BITS'(PAIRS - 1)) begin
+      return '0;
+    end
+    return pair + 1'b1;
+  endfunction
+
+  // Classify the record at the port
+  // A sample-side abandon in this cycle applies first. If the state stream
+  // had not started that frame, its start is skipped as well, so that the
+  // next start it takes belongs to the next sample frame.
+  state_t                     base_state;
+  logic [1:0]                 base_skip;
+  logic                       classify;
+  logic                       class_start;
+  logic                       class_processed;
+  logic                       class_frame_end;
+  logic                       class_user_error;
+  logic                       class_last_error;
+  logic                       class_abandon;
+  state_t                     class_state;
+  logic [ROW_BITS-1:0]        class_row;
+  logic [BEAT_INDEX_BITS-1:0] class_column;
+  logic [1:0]                 class_skip;
+
+  assign classify = !freeze & port_valid & !held_valid;
+
+  always_comb begin
+    base_state = state;
+    base_skip = skip;
+    if (sample_abandon) begin
+      base_state = PASS;
+      if ((state != IN_FRAME) && (skip != 2'd3)) begin
+        base_skip = skip + 1'b1;
+      end
+    end
+
+    class_start = 1'b0;
+    class_processed = 1'b0;
+    class_frame_end = 1'b0;
+    class_user_error = 1'b0;
+    class_last_error = 1'b0;
+    class_abandon = 1'b0;
+    class_state = base_state;
+    class_row = row;
+    class_column = column;
+    class_skip = base_skip;
+
+    unique case (base_state)
+      PASS: begin
+        if (port_user && (base_skip == '0)) begin
+          class_start = 1'b1;
+        end else if (port_user) begin
+          class_skip = base_skip - 1'b1;
+        end
+      end
+      EXPECT_START: begin
+        if (port_user) begin
+          class_start = 1'b1;
+        end else begin
+          class_user_error = 1'b1;
+          class_state = PASS;
+        end
+      end
+      default: begin
+        if (port_user) begin
+          class_user_error = 1'b1;
+          class_abandon = 1'b1;
+          class_start = 1'b1;
+        end else begin
+          class_processed = 1'b1;
+        end
+      end
+    endcase
+
+    if (class_start) begin
+      class_processed = 1'b1;
+      class_row = '0;
+      class_column = '0;
+    end
+
+    if (class_processed) begin
+      if (port_last != (class_column == frame_last_beat)) begin
+        class_last_error = 1'b1;
+        class_abandon = 1'b1;
+        class_processed = 1'b0;
+        class_state = PASS;
+      end else begin
+        class_frame_end = (class_row == frame_last_row) && (class_column == frame_last_beat);
+        class_state = class_frame_end ? EXPECT_START : IN_FRAME;
+        if (class_column == frame_last_beat) begin
+          class_row = class_row + 1'b1;
+          class_column = '0;
+        end else begin
+          class_column = class_column + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign record_abandon = classify & class_abandon;
+  assign error_set = classify ? {class_last_error, class_user_error} : 2'b00;
+
+  // Pick the record to issue
+  logic                       abandon_now;
+  logic                       candidate_valid;
+  logic                       candidate_processed;
+  logic [PAIR_BITS-1:0]       candidate_pair;
+  logic [TAG_BITS-1:0]        candidate_tag;
+  logic [2:0]                 busy [PAIRS];
+  logic                       issue_now;
+
+  assign abandon_now = sample_abandon | record_abandon;
+  assign candidate_valid = held_valid | classify;
+  assign candidate_processed = held_valid ? held_tag[3] : class_processed;
+  assign candidate_pair = held_valid ? held_pair : (class_start ? '0 : next_pair);
+  assign candidate_tag = held_valid ? held_tag : {class_processed, class_processed & class_frame_end, port_last, port_user};
+  assign issue_now = !freeze & candidate_valid & (busy[candidate_pair] == '0)
+                   & (!candidate_processed | ((window_count != '0) & !abandon_now));
+  assign window_pop = issue_now & candidate_processed;
+
+  // Hold a record that cannot leave at once
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+    end else if (held_valid) begin
+      if (issue_now) begin
+        held_valid <= 1'b0;
+      end
+      if (sample_abandon) begin
+        held_tag[3:2] <= 2'b00;
+      end
+    end else if (classify && !issue_now) begin
+      held_valid <= 1'b1;
+      held_tag <= candidate_tag;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!held_valid && classify && !issue_now) begin
+      held_record <= port_record;
+      held_pair <= candidate_pair;
+    end
+  end
+
+  // Advance the frame position
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      state <= PASS;
+      row <= '0;
+      column <= '0;
+      skip <= '0;
+      next_pair <= '0;
+    end else if (classify) begin
+      state <= class_state;
+      row <= class_row;
+      column <= class_column;
+      skip <= class_skip;
+      next_pair <= pair_after(candidate_pair);
+    end else if (sample_abandon) begin
+      state <= base_state;
+      skip <= base_skip;
+    end
+  end
+
+  // Track the tile pairs
+  logic [2:0] busy_next [PAIRS];
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (freeze) begin
+        busy_next[pair] = busy[pair];
+      end else if (issue_now && (candidate_pair == PAIR_BITS'(pair))) begin
+        busy_next[pair] = 3'(TILE_INTERVAL - 1);
+      end else if (busy[pair] != '0) begin
+        busy_next[pair] = busy[pair] - 1'b1;
+      end else begin
+        busy_next[pair] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        busy[pair] <= '0;
+      end
+    end else begin
+      busy <= busy_next;
+    end
+  end
+
+  // Load the issue register
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      issue_valid <= 1'b0;
+    end else if (!freeze) begin
+      issue_valid <= issue_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue_now) begin
+      issue_pair <= candidate_pair;
+      issue_record <= held_valid ? held_record : port_record;
+      issue_window <= candidate_processed ? window_head[2*WINDOW_BITS-1:0] : '0;
+      issue_pulse <= candidate_processed ? window_head[WINDOW_PAIR_BITS-1 -: 2] : 2'b11;
+      issue_k <= frame_k;
+    end
+  end
+
+  // Queue the tag, count pulses and pairs in flight
+  logic [5:0] in_flight;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      tag_push <= 1'b0;
+      pulse_count <= '0;
+      in_flight <= '0;
+    end else begin
+      tag_push <= issue_now;
+      pulse_count <= window_pop ? (2'(window_head[WINDOW_PAIR_BITS-1]) + 2'(window_head[WINDOW_PAIR_BITS-2])) : 2'd0;
+      in_flight <= in_flight + 6'(window_pop) - 6'(processed_collected);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue_now) begin
+      tag <= candidate_tag;
+    end
+  end
+
+  assign in_flight_zero = (in_flight == '0);
+
+  // Predict the ready
+  // A record is taken only if it can be issued on the next edge: the port
+  // register must be free by then, a window pair must be there for it, and
+  // its tile pair must have had eight advancing cycles.
+  state_t                     state_after;
+  logic [1:0]                 skip_after;
+  logic [PAIR_BITS-1:0]       pair_base;
+  logic                       window_needed;
+  logic [4:0]                 windows_after;
+  logic                       window_ok;
+  logic                       pair_ok;
+  logic                       port_free;
+
+  always_comb begin
+    state_after = base_state;
+    skip_after = base_skip;
+    pair_base = next_pair;
+    if (classify) begin
+      state_after = class_state;
+      skip_after = class_skip;
+      pair_base = pair_after(candidate_pair);
+    end
+
+    window_needed = (state_after != PASS) || (skip_after <= 2'(s_st_tready));
+    windows_after = abandon_now ? 5'd0 : (5'(window_count) + 5'(windows_pending) - 5'(window_pop));
+    window_ok = !window_needed || (windows_after > 5'(s_st_tready));
+
+    pair_ok = (busy_next[pair_base] <= 3'd1);
+    if (s_st_tready) begin
+      pair_ok = pair_ok && (busy_next[pair_after(pair_base)] <= 3'd1);
+    end
+    if (state_after != IN_FRAME) begin
+      pair_ok = pair_ok && (busy_next[0] <= 3'd1) && (busy_next[1] <= 3'd1);
+    end
+
+    port_free = !held_valid && (!port_valid || (classify && issue_now));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      s_st_tready <= 1'b0;
+    end else begin
+      s_st_tready <= tiles_ready & port_reset_n & !hold & port_free & window_ok & pair_ok;
+    end
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+// Output buffer of one stream
+
+module xtc_skid
+  import xtc_pkg::*;
+#(
+  parameter int WIDTH = 8,
+  localparam int OCCUPANCY_BITS = $clog2(SKID_CAPACITY + 1)
+) (
+  input  logic                      core_clk,
+  input  logic                      reset_n,
+  input  logic                      port_reset_n,
+
+  input  logic                      push,
+  input  logic [WIDTH-1:0]          push_data,
+
+  output logic                      m_valid,
+  output logic [WIDTH-1:0]          m_data,
+  input  logic                      m_ready,
+
+  output logic [OCCUPANCY_BITS-1:0] occupancy
+);
+
+  // Buffer behind the output register
+  logic             buffer_empty;
+  logic [WIDTH-1:0] buffer_head;
+  logic             take;
+  logic             load;
+  logic             from_buffer;
+  logic             bypass;
+
+  assign take = m_valid & m_ready;
+  assign load = !m_valid | take;
+  assign from_buffer = load & !buffer_empty;
+  assign bypass = load & buffer_empty & push;
+
+  xtc_fifo #(
+    .WIDTH (WIDTH),
+    .DEPTH (SKID_BUFFER_DEPTH)
+  ) u_buffer (
+    .clk       (core_clk),
+    .reset_n   (reset_n),
+    .flush     (1'b0),
+    .push      (push & !bypass),
+    .push_data (push_data),
+    .pop       (from_buffer),
+    .head_data (buffer_head),
+    .count     (),
+    .empty     (buffer_empty)
+  );
+
+  // Output register, popped only by the sink's ready
+  always_ff @(posedge core_clk) begin
+    if (!reset_n || !port_reset_n) begin
+      m_valid <= 1'b0;
+    end else if (load) begin
+      m_valid <= !buffer_empty | push;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (from_buffer) begin
+      m_data <= buffer_head;
+    end else if (bypass) begin
+      m_data <= push_data;
+    end
+  end
+
+  // Count the beats held
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + OCCUPANCY_BITS'(push) - OCCUPANCY_BITS'(take);
+    end
+  end
+
+endmodule
