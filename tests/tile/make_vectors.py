@@ -99,6 +99,15 @@ def corner_wells(rng):
         wells.append((uniform_window(1, 5, -5), record_of(near, [[1] * 4, [-1] * 4]), False, k))
         wells.append((dark_window(rng), record_of(near, [[1] * 4, [-1] * 4]), False, k))
 
+    # A diagonal that scales to exactly 32767 or 32768, on either side of the overflow test
+    for k in range(4, 11):
+        for target in (32767, 32768):
+            for value in range(28000, 32768):
+                if value + model.rnd(value, k) + model.rnd(value, 2 * k) == target:
+                    entries = [16384, 0, 0, 0, value, 0, 0, 16384, 0, 16384]
+                    wells.append((dark_window(rng), record_of(entries, [[0] * 4, [0] * 4]), False, k))
+                    break
+
     # Saturating residuals and coefficients
     wells.append((uniform_window(SAMPLE_MAX, SAMPLE_MIN, SAMPLE_MIN),
                   record_of([16384, 0, 0, 0, 16384, 0, 0, 16384, 0, 16384], full_coefficients), False, 6))
