@@ -79,13 +79,11 @@ module xtc_collect
   // Merge the two rows of each lane
   // Lane 0 carries the lower well of every pair and lane 1 the upper one,
   // and both results of a pair arrive in the same cycle.
-  logic [1:0]               lane_valid;
   logic [RECORD_BITS-1:0]   lane_record [2];
   logic [RESIDUAL_BITS-1:0] lane_residual [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      lane_valid[lane] = row_valid[2*lane] | row_valid[2*lane+1];
       lane_record[lane] = row_valid[2*lane] ? row_record[2*lane] : row_record[2*lane+1];
       lane_residual[lane] = row_valid[2*lane] ? row_residual[2*lane] : row_residual[2*lane+1];
     end
@@ -109,7 +107,7 @@ module xtc_collect
     .empty     ()
   );
 
-  assign push_valid = lane_valid[0];
+  assign push_valid = row_valid[0] | row_valid[1];
   assign push_processed = head_tag[3];
   assign push_record = {lane_record[1], lane_record[0]};
   assign push_residual = {lane_residual[1], lane_residual[0]};

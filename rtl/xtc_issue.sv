@@ -66,6 +66,7 @@ module xtc_issue
   end
 
   // Register the port
+  logic                       classify;
   logic                       port_valid;
   logic [STATE_BEAT_BITS-1:0] port_record;
   logic                       port_last;
@@ -113,7 +114,6 @@ module xtc_issue
   // next start it takes belongs to the next sample frame.
   state_t                     base_state;
   logic [1:0]                 base_skip;
-  logic                       classify;
   logic                       class_start;
   logic                       class_processed;
   logic                       class_frame_end;
@@ -189,7 +189,11 @@ module xtc_issue
         class_state = PASS;
       end else begin
         class_frame_end = (class_row == frame_last_row) && (class_column == frame_last_beat);
-        class_state = class_frame_end ? EXPECT_START : IN_FRAME;
+        if (class_frame_end) begin
+          class_state = EXPECT_START;
+        end else begin
+          class_state = IN_FRAME;
+        end
         if (class_column == frame_last_beat) begin
           class_row = class_row + 1'b1;
           class_column = '0;
@@ -288,7 +292,9 @@ module xtc_issue
         busy[pair] <= '0;
       end
     end else begin
-      busy <= busy_next;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        busy[pair] <= busy_next[pair];
+      end
     end
   end
 

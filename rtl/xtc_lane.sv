@@ -7,23 +7,23 @@ module xtc_lane
   localparam int PAIR_BITS = $clog2(PAIRS),
   localparam int FIRST_ROW_PAIRS = (PAIRS + 1) / 2
 ) (
-  input  logic                   core_clk,
-  input  logic                   reset_n,
-  input  logic                   hold,
+  input  logic                        core_clk,
+  input  logic                        reset_n,
+  input  logic                        hold,
 
-  input  logic                   issue_valid,
-  input  logic [PAIR_BITS-1:0]   issue_pair,
-  input  logic [RECORD_BITS-1:0] issue_record,
-  input  logic [WINDOW_BITS-1:0] issue_window,
-  input  logic                   issue_pulse,
-  input  logic [K_BITS-1:0]      issue_k,
+  input  logic                        issue_valid,
+  input  logic [PAIR_BITS-1:0]        issue_pair,
+  input  logic [RECORD_BITS-1:0]      issue_record,
+  input  logic [WINDOW_BITS-1:0]      issue_window,
+  input  logic                        issue_pulse,
+  input  logic [K_BITS-1:0]           issue_k,
 
-  output logic [PAIRS-1:0]       tile_wake,
-  output logic [PAIRS-1:0]       tile_valid,
-  output logic [RECORD_BITS-1:0] row_record [2],
-  output logic [WINDOW_BITS-1:0] row_window [2],
-  output logic                   row_pulse [2],
-  output logic [K_BITS-1:0]      row_k [2]
+  output logic [PAIRS-1:0]            tile_wake,
+  output logic [PAIRS-1:0]            tile_valid,
+  output logic [1:0][RECORD_BITS-1:0] row_record,
+  output logic [1:0][WINDOW_BITS-1:0] row_window,
+  output logic [1:0]                  row_pulse,
+  output logic [1:0][K_BITS-1:0]      row_k
 );
 
   // Freeze with the tiles

@@ -15,8 +15,6 @@ package xtc_pkg;
   // Row buffer word: eight wells of the north row, then eight of the center row
   localparam int WORD_WELLS = 8;
   localparam int WORD_BITS = 2 * WORD_WELLS * WELL_BITS;
-  localparam int MACRO_BITS = 128;
-  localparam int MACRO_WORDS = 256;
 
   // Frame geometry
   localparam int COLUMN_BITS = 13;

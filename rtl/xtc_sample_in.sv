@@ -149,7 +149,11 @@ module xtc_sample_in
       end
 
       if (start) begin
-        state <= last_error ? DISCARD : IN_FRAME;
+        if (last_error) begin
+          state <= DISCARD;
+        end else begin
+          state <= IN_FRAME;
+        end
         column <= BEAT_INDEX_BITS'(1);
         row <= '0;
       end else if (user_error) begin

@@ -330,12 +330,12 @@ module xtc_top
   );
 
   // Distribution, lane 0 to the even tiles and lane 1 to the odd ones
-  logic [PAIRS-1:0]       lane_wake [2];
-  logic [PAIRS-1:0]       lane_valid [2];
-  logic [RECORD_BITS-1:0] row_record [2][2];
-  logic [WINDOW_BITS-1:0] row_window [2][2];
-  logic                   row_pulse [2][2];
-  logic [K_BITS-1:0]      row_k [2][2];
+  logic [1:0][PAIRS-1:0]            lane_wake;
+  logic [1:0][PAIRS-1:0]            lane_valid;
+  logic [1:0][1:0][RECORD_BITS-1:0] row_record;
+  logic [1:0][1:0][WINDOW_BITS-1:0] row_window;
+  logic [1:0][1:0]                  row_pulse;
+  logic [1:0][1:0][K_BITS-1:0]      row_k;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     xtc_lane #(

@@ -110,7 +110,7 @@ module xtc_window
   logic [WORD_COUNT_BITS-1:0] ahead;
 
   assign word_done = beat_valid & (beat_phase == 2'd3);
-  assign ahead = WORD_COUNT_BITS'(beat_word) + 2'd2;
+  assign ahead = WORD_COUNT_BITS'(beat_word) + WORD_COUNT_BITS'(2);
 
   assign request_valid = word_done;
   assign request_write = beat_write;
