@@ -3,15 +3,19 @@
 module xtc_multiplier #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 13,
-  parameter int ACC_WIDTH = 31
+  parameter int ACC_WIDTH = 31,
+  parameter bit A_SIGNED = 1'b1,
+  parameter bit B_SIGNED = 1'b1,
+  parameter bit NEGATE = 1'b0,
+  parameter bit ACCUMULATE = 1'b1
 ) (
   input  logic                        clk,
 
   input  logic                        operand_enable,
-  input  logic signed [A_WIDTH-1:0]   a,
-  input  logic signed [B_WIDTH-1:0]   b,
+  input  logic [A_WIDTH-1:0]          a,
+  input  logic [B_WIDTH-1:0]          b,
   input  logic                        negate,
-  output logic signed [A_WIDTH-1:0]   operand_a,
+  output logic [A_WIDTH-1:0]          operand_a,
 
   input  logic                        compress_enable,
   input  logic                        first,
@@ -44,49 +48,67 @@ module xtc_multiplier #(
   endfunction
 
   // Offset that undoes the flipped sign bit of every partial product
-  function automatic logic [ACC_WIDTH-1:0] sign_offset(int digits);
+  function automatic logic [ACC_WIDTH-1:0] sign_offset(int digits, int width);
     logic [ACC_WIDTH-1:0] total;
     total = '0;
     for (int i = 0; i < digits; i++) begin
-      total = total - (ACC_WIDTH'(1) << (A_WIDTH + 2 * i));
+      total = total - (ACC_WIDTH'(1) << (width + 2 * i));
     end
     return total;
   endfunction
 
-  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int A_BITS = A_WIDTH + (A_SIGNED ? 0 : 1);
+  localparam int B_BITS = B_WIDTH + (B_SIGNED ? 0 : 1);
+  localparam int DIGITS = (B_BITS + 1) / 2;
   localparam int ROWS = DIGITS + 2;
   localparam int LEVELS = tree_levels(ROWS);
-  localparam logic [ACC_WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS);
+  localparam logic [ACC_WIDTH-1:0] SIGN_OFFSET = sign_offset(DIGITS, A_BITS);
 
   // Register operands
-  logic signed [A_WIDTH-1:0] a_q;
-  logic signed [B_WIDTH-1:0] b_q;
-  logic                      negate_q;
+  logic [A_WIDTH-1:0] a_q;
+  logic [B_WIDTH-1:0] b_q;
+  logic               negate_q;
 
   always_ff @(posedge clk) begin
     if (operand_enable) begin
       a_q <= a;
       b_q <= b;
-      negate_q <= negate;
     end
   end
 
+  if (NEGATE) begin : negate_operand
+    always_ff @(posedge clk) begin
+      if (operand_enable) begin
+        negate_q <= negate;
+      end
+    end
+  end else begin : no_negate
+    assign negate_q = 1'b0;
+  end
+
   assign operand_a = a_q;
+
+  // Widen unsigned operands by a zero bit after their registers
+  logic signed [A_BITS-1:0] a_wide;
+  logic signed [B_BITS-1:0] b_wide;
+
+  assign a_wide = A_SIGNED ? A_BITS'(signed'(a_q)) : A_BITS'({1'b0, a_q});
+  assign b_wide = B_SIGNED ? B_BITS'(signed'(b_q)) : B_BITS'({1'b0, b_q});
 
   // Recode the multiplier in radix 4
   logic [2*DIGITS:0]    b_padded;
   logic [ACC_WIDTH-1:0] rows [ROWS];
   logic [2*DIGITS-1:0]  minus_row;
 
-  assign b_padded = {(2 * DIGITS)'(b_q), 1'b0};
+  assign b_padded = {(2 * DIGITS)'(b_wide), 1'b0};
 
   for (genvar i = 0; i < DIGITS; i++) begin : digit
-    logic [2:0]       group;
-    logic             one;
-    logic             two;
-    logic             minus;
-    logic [A_WIDTH:0] magnitude;
-    logic [A_WIDTH:0] term;
+    logic [2:0]      group;
+    logic            one;
+    logic            two;
+    logic            minus;
+    logic [A_BITS:0] magnitude;
+    logic [A_BITS:0] term;
 
     assign group = b_padded[2*i+2 -: 3];
     assign one = group[1] ^ group[0];
@@ -94,12 +116,12 @@ module xtc_multiplier #(
     assign minus = group[2] ^ negate_q;
 
     // Select a or 2a, then complement for a negative digit
-    assign magnitude = ({(A_WIDTH + 1){one}} & (A_WIDTH + 1)'(a_q))
-                     | ({(A_WIDTH + 1){two}} & {a_q, 1'b0});
-    assign term = magnitude ^ {(A_WIDTH + 1){minus}};
+    assign magnitude = ({(A_BITS + 1){one}} & (A_BITS + 1)'(a_wide))
+                     | ({(A_BITS + 1){two}} & {a_wide, 1'b0});
+    assign term = magnitude ^ {(A_BITS + 1){minus}};
 
     // Flip the sign bit so that the row needs no sign extension
-    assign rows[i] = ACC_WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]}) << (2 * i);
+    assign rows[i] = ACC_WIDTH'({~term[A_BITS], term[A_BITS-1:0]}) << (2 * i);
     assign minus_row[2*i+1 -: 2] = {1'b0, minus};
   end
 
@@ -146,8 +168,17 @@ module xtc_multiplier #(
     if (compress_enable) begin
       sum_q <= reduce[LEVELS].row[0];
       carry_q <= reduce[LEVELS].row[1];
-      first_q <= first;
     end
+  end
+
+  if (ACCUMULATE) begin : accumulate_flag
+    always_ff @(posedge clk) begin
+      if (compress_enable) begin
+        first_q <= first;
+      end
+    end
+  end else begin : single_product
+    assign first_q = 1'b1;
   end
 
   // Add the pair into the accumulator

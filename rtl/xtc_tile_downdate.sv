@@ -16,15 +16,22 @@ module xtc_tile_downdate (
   assign u = 24'(acc >>> 13);
 
   // Divide by lambda as u + rnd(u, k) + rnd(u, 2k)
+  // Shift by the fixed part of k first, since k is never below 4.
+  logic [2:0]         extra;
   logic signed [23:0] first_term;
   logic signed [23:0] second_term;
-  logic               first_round;
-  logic               second_round;
+  logic [6:0]         first_bits;
+  logic [6:0]         second_bits;
 
-  assign first_term = u >>> k;
-  assign second_term = u >>> (5'(k) << 1);
-  assign first_round = u[5'(k) - 5'd1];
-  assign second_round = u[(5'(k) << 1) - 5'd1];
+  assign extra = 3'(k - 4'd4);
+  assign first_term = (u >>> 4) >>> extra;
+  assign second_term = (u >>> 8) >>> (4'(extra) << 1);
+
+  // Pick the bits below each shift, which round half up
+  for (genvar i = 0; i < 7; i++) begin : round_bit
+    assign first_bits[i] = u[3 + i];
+    assign second_bits[i] = u[7 + 2 * i];
+  end
 
   // Register u and v, so that saturation gets a cycle of its own
   logic signed [23:0] u_q;
@@ -33,7 +40,7 @@ module xtc_tile_downdate (
   always_ff @(posedge clk) begin
     if (enable) begin
       u_q <= u;
-      v_q <= u + first_term + second_term + 24'(first_round) + 24'(second_round);
+      v_q <= u + first_term + second_term + 24'(first_bits[extra]) + 24'(second_bits[extra]);
     end
   end
 

@@ -22,21 +22,23 @@ module xtc_tile_gain (
   // Round at bit 15 + scale, which is 16 + n
   logic signed [34:0] init;
 
-  assign init = 35'sd1 <<< (5'd14 + 5'(scale_q));
+  assign init = 35'sd16384 <<< scale_q;
 
   // Form pi_i r, one product per multiplier
   logic signed [34:0] product [4];
 
   for (genvar i = 0; i < 4; i++) begin : entry
     xtc_multiplier #(
-      .A_WIDTH   (18),
-      .B_WIDTH   (17),
-      .ACC_WIDTH (35)
+      .A_WIDTH    (18),
+      .B_WIDTH    (16),
+      .ACC_WIDTH  (35),
+      .B_SIGNED   (1'b0),
+      .ACCUMULATE (1'b0)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (compute_step[21]),
       .a                 (pi[i]),
-      .b                 ({1'b0, r}),
+      .b                 (r),
       .negate            (1'b0),
       .operand_a         (pi_operand[i]),
       .compress_enable   (compute_step[22]),
@@ -52,7 +54,7 @@ module xtc_tile_gain (
   logic signed [17:0] gain_next [4];
 
   for (genvar i = 0; i < 4; i++) begin : clamp
-    assign shifted[i] = 20'(product[i] >>> (5'd15 + 5'(scale_q)));
+    assign shifted[i] = 20'((product[i] >>> 15) >>> scale_q);
     assign gain_next[i] = (shifted[i][19:17] == {3{shifted[i][19]}}) ? shifted[i][17:0]
                         : {shifted[i][19], {17{~shifted[i][19]}}};
   end

@@ -43,18 +43,21 @@ module xtc_tile_reciprocal (
   );
 
   // Form t = m r0, rounded to Q1.16
-  logic signed [16:0] first_seed;
+  logic [15:0]        first_seed;
   logic signed [33:0] estimate;
 
   xtc_multiplier #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (17),
-    .ACC_WIDTH (34)
+    .A_WIDTH    (16),
+    .B_WIDTH    (16),
+    .ACC_WIDTH  (34),
+    .A_SIGNED   (1'b0),
+    .B_SIGNED   (1'b0),
+    .ACCUMULATE (1'b0)
   ) estimate_multiplier (
     .clk               (clk),
     .operand_enable    (compute_step[15]),
-    .a                 ({1'b0, seed}),
-    .b                 ({1'b0, mantissa}),
+    .a                 (seed),
+    .b                 (mantissa),
     .negate            (1'b0),
     .operand_a         (first_seed),
     .compress_enable   (compute_step[16]),
@@ -65,15 +68,19 @@ module xtc_tile_reciprocal (
   );
 
   // Newton step r = r0 (2 - m r0)
-  logic [17:0]        correction;
+  // The estimate t is at least 32768 * 32897 / 2^15, so 2^17 - t fits 17 bits.
+  logic [16:0]        correction;
   logic signed [34:0] refined;
 
-  assign correction = 18'd131072 - estimate[32:15];
+  assign correction = 17'(18'd131072 - estimate[32:15]);
 
   xtc_multiplier #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (18),
-    .ACC_WIDTH (35)
+    .A_WIDTH    (16),
+    .B_WIDTH    (17),
+    .ACC_WIDTH  (35),
+    .A_SIGNED   (1'b0),
+    .B_SIGNED   (1'b0),
+    .ACCUMULATE (1'b0)
   ) refine_multiplier (
     .clk               (clk),
     .operand_enable    (compute_step[18]),

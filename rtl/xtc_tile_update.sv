@@ -136,9 +136,11 @@ module xtc_tile_update (
 
   for (genvar m = 0; m < 4; m++) begin : wide
     xtc_multiplier #(
-      .A_WIDTH   (18),
-      .B_WIDTH   (18),
-      .ACC_WIDTH (36)
+      .A_WIDTH    (18),
+      .B_WIDTH    (18),
+      .ACC_WIDTH  (36),
+      .NEGATE     (1'b1),
+      .ACCUMULATE (1'b0)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
@@ -158,9 +160,10 @@ module xtc_tile_update (
     logic signed [30:0] narrow_acc;
 
     xtc_multiplier #(
-      .A_WIDTH   (18),
-      .B_WIDTH   (13),
-      .ACC_WIDTH (31)
+      .A_WIDTH    (18),
+      .B_WIDTH    (13),
+      .ACC_WIDTH  (31),
+      .ACCUMULATE (1'b0)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
