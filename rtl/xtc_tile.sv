@@ -195,6 +195,7 @@ module xtc_tile (
   );
 
   // Drive each result for one cycle and zero otherwise
+  // Reset loads zero as well, because the top merges every tile's result with OR gates.
   logic result_load;
 
   assign result_load = step[33] | result_valid | reset;
