@@ -183,7 +183,8 @@ module xtc_top_tb;
     logic [31:0] second_data;
   } axi_op_t;
 
-  // Run state
+  // Run state; the monitor and driver wait for the bench's own initialisation
+  bit     running = 1'b0;
   string  test_name;
   longint cycle;
   longint cycle_limit;
@@ -454,7 +455,8 @@ module xtc_top_tb;
 
   // End the run on the first protocol fault
   always @(posedge core_clk) begin
-    if (sample_fault || state_in_fault || state_out_fault || compensated_fault || register_fault || port_fault) begin
+    if (armed && (sample_fault || state_in_fault || state_out_fault || compensated_fault || register_fault
+                  || port_fault)) begin
       failed = 1'b1;
       $finish;
     end
@@ -542,7 +544,7 @@ module xtc_top_tb;
     foreach (ks[i]) begin
       ks[i] = -1;
     end
-    while ($fscanf(fd, "%0s = %0s\n", key, value) == 2) begin
+    while ($fscanf(fd, "%s = %s\n", key, value) == 2) begin
       if (key == "beats") beats = value.atoi();
       if (key == "columns") columns = value.atoi();
       if (key == "rows") rows = value.atoi();
@@ -916,6 +918,12 @@ module xtc_top_tb;
 
   // Monitor: samples every port on the core_clk edge
   always @(posedge core_clk) begin
+    if (running) begin
+      monitor_edge();
+    end
+  end
+
+  task automatic monitor_edge();
     cycle = cycle + 1;
     axi_edge = axi_clk;
     if (cycle > cycle_limit) begin
@@ -938,11 +946,11 @@ module xtc_top_tb;
       record_taken = 1'b1;
     end
 
-    // Outputs
-    state_valid_seen = m_st_tvalid;
-    state_taken = m_st_tvalid && m_st_tready;
-    compensated_valid_seen = m_cmp_tvalid;
-    compensated_taken = m_cmp_tvalid && m_cmp_tready;
+    // Outputs, judged once the power-on reset has acted
+    state_valid_seen = armed && m_st_tvalid;
+    state_taken = armed && m_st_tvalid && m_st_tready;
+    compensated_valid_seen = armed && m_cmp_tvalid;
+    compensated_taken = armed && m_cmp_tvalid && m_cmp_tready;
     if (state_taken) begin
       check_state_beat();
     end
@@ -1006,7 +1014,7 @@ module xtc_top_tb;
       end
       axi_low_previous = !axi_rst_n;
     end
-  end
+  endtask
 
   function automatic bit settings_match(int p);
     return shadow[1] == 32'(plays[p].columns) && shadow[2] == 32'(plays[p].rows) && shadow[3] == 32'(plays[p].k)
@@ -1402,14 +1410,16 @@ module xtc_top_tb;
 
   // Driver: every input changes half a cycle away from the sampling edge
   always @(negedge core_clk) begin
-    drive_resets();
-    drive_axi();
-    drive_samples();
-    drive_records();
-    m_st_tready = sink_ready(state_sink, state_percent, state_valid_seen, state_taken, 1'b0, state_stall_start,
-                             state_stall_end);
-    m_cmp_tready = sink_ready(compensated_sink, compensated_percent, compensated_valid_seen, compensated_taken, 1'b1,
-                              compensated_stall_start, compensated_stall_end);
+    if (running) begin
+      drive_resets();
+      drive_axi();
+      drive_samples();
+      drive_records();
+      m_st_tready = armed && sink_ready(state_sink, state_percent, state_valid_seen, state_taken, 1'b0,
+                                        state_stall_start, state_stall_end);
+      m_cmp_tready = armed && sink_ready(compensated_sink, compensated_percent, compensated_valid_seen,
+                                         compensated_taken, 1'b1, compensated_stall_start, compensated_stall_end);
+    end
   end
 
   // Control acts a quarter cycle after each core_clk edge
@@ -2494,9 +2504,10 @@ module xtc_top_tb;
     axi_reset_active = 1'b0;
     axi_release_pending = 1'b0;
 
-    if (!$value$plusargs("test=%0s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    running = 1'b1;
     #0.001;
     $display("[0] test %0s, core_clk period %.3f ns", test_name, period_ns);
     power_on();
