@@ -34,14 +34,15 @@ Number formats
 --------------
 
 All values are two's complement unless marked unsigned. ``Qm.f`` has ``m``
-integer bits including the sign and ``f`` fraction bits.
+integer bits including the sign and ``f`` fraction bits, so the 12-bit
+coefficient in Q-1.13 has a step of 2^-13 and covers -0.25 to just under 0.25.
 
 =====================  ======  =========  =====================================
 Quantity               Bits    Format     Meaning
 =====================  ======  =========  =====================================
 Sample channel         12      integer    counts after baseline subtraction
 Regressor ``x_i``      13      Q1.12      sum of two samples, read as x/4096
-Coefficient ``w_ci``   12      Q1.11      leakage of regressor i into channel c
+Coefficient ``w_ci``   12      Q-1.13     leakage of regressor i into channel c
 Matrix entry ``p_ij``  16      Q3.13      inverse correlation matrix P
 Residual ``e_c``       13      integer    compensated sample, saturated
 ``pi_i``               18      Q5.13      entries of P x
@@ -127,7 +128,7 @@ Prediction
 For each channel ``c``::
 
     q_c = sum over i of w_ci * x_i              (27 bits)
-    e_c = sat(C_c - rnd(q_c, 11), 13)
+    e_c = sat(C_c - rnd(q_c, 13), 13)
 
 ``e_c`` is the compensated output of the well. It is produced for every well,
 with or without a pulse.
@@ -151,19 +152,29 @@ steps below, with ``lambda = 1 - 2^-k`` and ``k`` from 4 to 10.
    2^-2k + ...``: ``v_ij = u_ij + rnd(u_ij, k) + rnd(u_ij, 2k)``.
 7. If any diagonal ``v_ii`` is above 32767, every entry takes ``u_ij`` in
    place of ``v_ij`` for this update. Otherwise every entry takes ``v_ij``.
-   The chosen value is stored as ``sat(., 16)``, and a diagonal entry below
-   zero is stored as zero.
-8. For each channel: ``w_ci = sat(w_ci + rnd(g_i * e_c, 14), 12)``.
+   The chosen value is saturated as ``sat(., 16)``. A diagonal entry is then
+   raised to zero if it is negative and increased by 2, up to 32767, so it is
+   stored as ``min(32767, max(0, sat(., 16)) + 2)``. Off-diagonal entries are
+   stored as saturated.
+8. For each channel: ``w_ci = sat(w_ci + rnd(g_i * e_c, 12), 12)``.
 
-Step 7 keeps P positive definite through long dark periods. With x = 0 the
-gain is zero and each update only scales P by about 1/lambda. Saturating the
-diagonal alone would let the off-diagonal entries catch up with it and make P
-indefinite. Scaling the whole matrix or none of it keeps every 2 x 2 minor
-positive.
+Step 7 keeps P positive definite through long dark periods and through
+steady bright neighbors. With x = 0 the gain is zero and each update only
+scales P by about 1/lambda. Saturating the diagonal alone would let the
+off-diagonal entries catch up with it and make P indefinite. Scaling the whole
+matrix or none of it keeps every 2 x 2 minor positive. Steady bright
+neighbors give regressors with a large common level, so the smallest
+eigenvalue of P falls to tens of LSB, and the rounding of the downdate alone
+then turns P indefinite at k of 8 and above. The 2 LSB added to the diagonal
+on every update is larger than that rounding, so P stays positive definite at
+the cost of a small floor under its eigenvalues.
 
-The factor 1/2 in step 8 (14 shift bits where the formats give 13) follows
-from the regressor scale: P and g are computed for x/4096 while the
-prediction uses x in counts, and w is stored in Q1.11.
+Step 8 shifts by 12 where the gain alone has 13 fraction bits, a factor of
+2 that follows from the scales: P and g are computed for x/4096, the
+prediction uses x in counts, and w has 13 fraction bits. The fine coefficient
+step matters at large k, where the gain is small: with a step of 2^-11 a
+coefficient stopped moving once ``g_i * e_c`` rounded to zero, several steps
+away from the leakage.
 
 Reciprocal
 ~~~~~~~~~~

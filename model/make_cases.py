@@ -27,13 +27,20 @@ DARK_ENTRIES = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
 NARROW_CORNERS = [(2, -2048, -32768), (7, 2047, -32768), (12, -2048, 32767)]
 
 
+class Frame:
+    def __init__(self, columns, rows, thresholds, k):
+        self.columns = columns
+        self.rows = rows
+        self.thresholds = thresholds
+        self.k = k
+
+
 class Case:
     def __init__(self, name, columns, rows, thresholds, ks, seed):
         self.name = name
         self.columns = columns
         self.rows = rows
-        self.thresholds = thresholds
-        self.ks = ks
+        self.frames = [Frame(columns, rows, thresholds, k) for k in ks]
         self.generator = numpy.random.default_rng(seed)
         self.levels = sensor.steady_levels(self.generator, rows, columns)
 
@@ -82,20 +89,24 @@ def check_positive(records, name, frame):
                      % (name, frame, index, lowest, entries))
 
 
-def coverage(frame, records, case, k, counts):
+def coverage(samples, records, frame, counts):
     """Count the corners of the arithmetic that a frame reaches."""
-    for row in range(case.rows):
-        for column in range(case.columns):
-            window = model.window_of(frame, row, column)
-            pulse = model.pulse_flag(window[0], window[1], *case.thresholds)
+    for row in range(frame.rows):
+        for column in range(frame.columns):
+            window = model.window_of(samples, row, column)
+            pulse = model.pulse_flag(window[0], window[1], *frame.thresholds)
             trace = {}
-            _, e0, e1 = model.tile_well(window, records[row][column], pulse, k, trace=trace)
+            _, e0, e1 = model.tile_well(window, records[row][column], pulse, frame.k, trace=trace)
             counts["wells"] += 1
             counts["residual saturated"] += int(e0 in (-4096, 4095) or e1 in (-4096, 4095))
             if pulse:
                 counts["pulse"] += 1
                 continue
             counts["step 7 overflow"] += int(trace["overflow"])
+            chosen = trace["downdated"] if trace["overflow"] else trace["scaled"]
+            diagonal = [chosen[slot] for slot in model.DIAGONAL_SLOTS]
+            counts["diagonal below zero"] += int(min(diagonal) < 0)
+            counts["load capped"] += int(max(diagonal) >= 32766)
             counts["alpha at floor"] += int(trace["quadratic"] <= 0)
             limits = (-131072, 131071)
             counts["pi saturated"] += int(any(value in limits for value in trace["pi"]))
@@ -110,19 +121,36 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
+def shared_value(case, field):
+    values = set(getattr(frame, field) for frame in case.frames)
+    return values.pop() if len(values) == 1 else None
+
+
 def write_manifest(case, beats):
     lines = [
         ("generator", "model/make_cases.py"),
         ("case", case.name),
-        ("columns", case.columns),
-        ("rows", case.rows),
-        ("frames", len(case.ks)),
-        ("beats_per_frame", case.rows * case.columns // 2),
+        ("frames", len(case.frames)),
         ("beats", beats),
-        ("threshold0", case.thresholds[0]),
-        ("threshold1", case.thresholds[1]),
     ]
-    lines += [("k%d" % frame, k) for frame, k in enumerate(case.ks)]
+
+    # Give the settings once more for the whole case where every frame shares them
+    columns = shared_value(case, "columns")
+    rows = shared_value(case, "rows")
+    thresholds = shared_value(case, "thresholds")
+    if columns is not None and rows is not None:
+        lines += [("columns", columns), ("rows", rows), ("beats_per_frame", rows * columns // 2)]
+    if thresholds is not None:
+        lines += [("threshold0", thresholds[0]), ("threshold1", thresholds[1])]
+
+    for index, frame in enumerate(case.frames):
+        lines += [
+            ("columns%d" % index, frame.columns),
+            ("rows%d" % index, frame.rows),
+            ("k%d" % index, frame.k),
+            ("threshold0_%d" % index, frame.thresholds[0]),
+            ("threshold1_%d" % index, frame.thresholds[1]),
+        ]
     lines += [(key, file_name) for key, file_name, _ in STREAMS]
     path = os.path.join(OUTPUT, case.name, "manifest.txt")
     with open(path, "w") as handle:
@@ -130,28 +158,55 @@ def write_manifest(case, beats):
             handle.write("%s = %s\n" % (key, value))
 
 
-def build(case, make_samples, records, dark=False, mixing=False):
+def next_records(flat, frame, name):
+    """Lay the records written back by one frame over the geometry of the next."""
+    wells = frame.rows * frame.columns
+    if wells > len(flat):
+        sys.exit("%s: a frame of %d wells follows one of %d" % (name, wells, len(flat)))
+    return [flat[row * frame.columns:(row + 1) * frame.columns] for row in range(frame.rows)]
+
+
+def check_settings_matter(case, samples, records, frame, previous, index):
+    """Fail unless the frame's thresholds and k each change the expected outputs."""
+    geometry = (frame.columns, frame.rows)
+    fresh = model.run_frame(*geometry, frame.thresholds, frame.k, samples, records)
+    stale = model.run_frame(*geometry, previous.thresholds, frame.k, samples, records)
+    flags = sum(a != b for a, b in zip(fresh[2], stale[2]))
+    stale = model.run_frame(*geometry, frame.thresholds, previous.k, samples, records)
+    changed = sum(a != b for a, b in zip(fresh[0], stale[0]))
+    print("  frame %d: %d pulse flags change with the previous thresholds, %d records with the "
+          "previous k" % (index, flags, changed), flush=True)
+    if flags == 0 or changed == 0:
+        sys.exit("%s: frame %d does not depend on its own thresholds and k" % (case.name, index))
+
+
+def build(case, make_samples, records, dark=False, mixing=False, settings=False):
     """Run the frames of a case through the model, chaining records, and write its files."""
-    print("%s: %d x %d, %d frames, k %s" % (case.name, case.rows, case.columns, len(case.ks),
-                                            " ".join(str(k) for k in sorted(set(case.ks)))),
-          flush=True)
+    shapes = sorted(set("%d x %d" % (frame.rows, frame.columns) for frame in case.frames))
+    ks = sorted(set(frame.k for frame in case.frames))
+    print("%s: %s, %d frames, k %s" % (case.name, ", ".join(shapes), len(case.frames),
+                                       " ".join(str(k) for k in ks)), flush=True)
     streams = {key: [] for key, _, _ in STREAMS}
-    counts = {"wells": 0, "pulse": 0, "step 7 overflow": 0, "alpha at floor": 0,
-              "pi saturated": 0, "gain saturated": 0, "residual saturated": 0,
-              "exponents": set()}
-    for frame_index, k in enumerate(case.ks):
-        frame = as_frame(make_samples(frame_index))
-        coverage(frame, records, case, k, counts)
-        beats = model.frame_beats(case.columns, case.rows, case.thresholds, k, frame, records)
+    counts = {"wells": 0, "pulse": 0, "step 7 overflow": 0, "diagonal below zero": 0,
+              "load capped": 0, "alpha at floor": 0, "pi saturated": 0, "gain saturated": 0,
+              "residual saturated": 0, "exponents": set()}
+    for index, frame in enumerate(case.frames):
+        samples = as_frame(make_samples(index))
+        if settings and index > 0:
+            check_settings_matter(case, samples, records, frame, case.frames[index - 1], index)
+        coverage(samples, records, frame, counts)
+        beats = model.frame_beats(frame.columns, frame.rows, frame.thresholds, frame.k, samples,
+                                  records)
         for (key, _, _), values in zip(STREAMS, beats):
             streams[key].extend(values)
 
         # Feed the written-back records to the next frame
         out_records = [model.unpack_state_beat(beat) for beat in beats[2]]
         flat = [record for pair in out_records for record in pair]
-        records = [flat[row * case.columns:(row + 1) * case.columns] for row in range(case.rows)]
+        if index + 1 < len(case.frames):
+            records = next_records(flat, case.frames[index + 1], case.name)
         if dark:
-            check_positive(flat, case.name, frame_index)
+            check_positive(flat, case.name, index)
         if mixing:
             flags = [bool(pair >> bit & 1) for pair in beats[4] for bit in range(2)]
             check_mixing(flags, case.name)
@@ -212,14 +267,32 @@ def main():
 
     build(case, per_k_samples, case.records(0.3))
 
+    # New geometry, thresholds and k between two frames
+    # The second frame reads the first 96 records that the first wrote back. Its channel 0
+    # threshold passes pulses of 1100 to 1500 counts, which the first frame's threshold flags.
+    case = Case("settings", 32, 4, (1000, 900), [5], 108)
+    case.frames.append(Frame(16, 6, (1500, 600), 9))
+
+    def settings_samples(frame):
+        shape = case.frames[frame]
+        signals = sensor.pulse_signals(case.generator, shape.rows, shape.columns, 0.3)
+        return sensor.observe(case.generator, signals)
+
+    build(case, settings_samples, case.records(0.1), settings=True)
+
     # Long dark period on a matrix with off-diagonal terms
     case = Case("dark", 16, 2, (2047, 2047), [4] * 40, 107)
     record = model.pack_record(DARK_ENTRIES, sensor.leakage_coefficients())
     records = [[record] * case.columns for _ in range(case.rows)]
+
+    # Start one well at the top of the diagonal range, so the load is capped in every frame
+    top = [32767 if slot in model.DIAGONAL_SLOTS else entry
+           for slot, entry in enumerate(DARK_ENTRIES)]
+    records[0][0] = model.pack_record(top, sensor.leakage_coefficients())
     counts = build(case, lambda frame: numpy.zeros((case.rows, case.columns, 2), dtype=int),
                    records, dark=True)
-    if counts["step 7 overflow"] == 0:
-        sys.exit("dark: the step 7 rule never acted")
+    if counts["step 7 overflow"] == 0 or counts["load capped"] < len(case.frames):
+        sys.exit("dark: the step 7 rule or the cap of the diagonal load never acted")
 
     total = 0
     for directory, _, files in os.walk(OUTPUT):

@@ -14,9 +14,14 @@ BLEED = 0.04
 NOISE = 3.0
 
 
+def leakage_in_lsb():
+    """Return the leakage in LSB of the Q-1.13 coefficient."""
+    return LEAKAGE * (1 << model.COEFFICIENT_FRACTION)
+
+
 def leakage_coefficients():
-    """Return the leakage as Q1.11 coefficients, rounded to the nearest LSB."""
-    return [[int(round(value * 2048)) for value in row] for row in LEAKAGE]
+    """Return the leakage as Q-1.13 coefficients, rounded to the nearest LSB."""
+    return [[int(round(value)) for value in row] for row in leakage_in_lsb()]
 
 
 def clip_samples(values):
@@ -63,14 +68,14 @@ def observe(generator, signals):
 
 
 def realistic_record(generator):
-    """Return a record with P near 2.0 times the identity and w near the leakage."""
+    """Return a record with P near 2.0 times the identity and w within 12 LSB of the leakage."""
     entries = []
     for i, j in model.ENTRY_INDEX:
         if i == j:
             entries.append(16384 + int(generator.integers(-2000, 2001)))
         else:
             entries.append(int(generator.integers(-1500, 1501)))
-    coefficients = [[value + int(generator.integers(-3, 4)) for value in row]
+    coefficients = [[value + int(generator.integers(-12, 13)) for value in row]
                     for row in leakage_coefficients()]
     return model.pack_record(entries, coefficients)
 

@@ -9,8 +9,13 @@ import numpy
 import sensor
 import xtc_model as model
 
-TOLERANCE = 2.0
-TRUTH = sensor.LEAKAGE * 2048
+# A bias of 4 LSB (2^-11) leaves 1 count at a regressor of 2047 counts, one neighbor at full scale
+TOLERANCE = 4.0
+
+# Allowance over double precision for a run that the data, not the formats, limits
+MARGIN = 1.0
+
+TRUTH = sensor.leakage_in_lsb()
 START_ENTRIES = [16384, 0, 0, 0, 16384, 0, 0, 16384, 0, 16384]
 DARK_ENTRIES = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
 
@@ -59,11 +64,19 @@ def run(record, window_list, k):
     lowest = numpy.zeros(count)
     largest = numpy.zeros(count)
     gains = numpy.zeros(count)
+    left = numpy.zeros((count, 2))
     overflow = 0
+    used = numpy.array(model.unpack_record(record)[1], dtype=float)
     for update, window in enumerate(window_list):
         trace = {}
         record, e0, e1 = model.tile_well(window, record, False, k, trace=trace)
+
+        # Measure the leakage that the prediction missed, in counts
+        x = numpy.array(model.regressors(window), dtype=float)
+        left[update] = (used - TRUTH) @ x / (1 << model.COEFFICIENT_FRACTION)
+
         entries, coefficient_rows = model.unpack_record(record)
+        used = numpy.array(coefficient_rows, dtype=float)
         matrix = numpy.array(model.full_matrix(entries), dtype=float)
         lowest[update] = numpy.linalg.eigvalsh(matrix)[0]
         largest[update] = max(entries[slot] for slot in model.DIAGONAL_SLOTS)
@@ -72,11 +85,11 @@ def run(record, window_list, k):
         gains[update] = max(abs(value) for value in trace["gain"])
         overflow += int(trace["overflow"])
     return record, {"coefficients": coefficients, "residuals": residuals, "lowest": lowest,
-                    "largest": largest, "gains": gains, "overflow": overflow}
+                    "largest": largest, "gains": gains, "overflow": overflow, "left": left}
 
 
 def float_bias(window_list, k, tail):
-    """Return the bias of double-precision RLS on the same windows, in LSB of Q1.11."""
+    """Return the bias of double-precision RLS on the same windows, in LSB of Q-1.13."""
     forgetting = 1.0 - 2.0 ** -k
     matrix = numpy.array(model.full_matrix(START_ENTRIES), dtype=float) / 8192
     coefficients = numpy.zeros((2, 4))
@@ -94,7 +107,7 @@ def float_bias(window_list, k, tail):
         coefficients += numpy.outer(residual, gain) / 4096
         if update >= len(window_list) - tail:
             total += coefficients
-    return float(numpy.abs(total / tail * 2048 - TRUTH).max())
+    return float(numpy.abs(total / tail * (1 << model.COEFFICIENT_FRACTION) - TRUTH).max())
 
 
 def summary(history, tail):
@@ -104,9 +117,11 @@ def summary(history, tail):
         "bias": float(bias.max()),
         "jitter": float(coefficients.std(axis=0).max()),
         "residual": float(numpy.sqrt(numpy.mean(history["residuals"][-tail:] ** 2))),
+        "left": float(numpy.sqrt(numpy.mean(history["left"][-tail:] ** 2))),
         "overflow": history["overflow"],
         "lowest": float(history["lowest"].min()),
-        "negative": int(numpy.argmax(history["lowest"] < 0)) if history["lowest"].min() < 0 else None,
+        "negative": (int(numpy.argmax(history["lowest"] < 0))
+                     if history["lowest"].min() < 0 else None),
         "gain": int(numpy.median(history["gains"][-tail:])),
         "largest": int(history["largest"].max()),
         "final": history["coefficients"][-1].astype(int).tolist(),
@@ -131,6 +146,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--updates", type=int, default=20000)
     parser.add_argument("--dark", type=int, default=5000)
+    parser.add_argument("--seed", type=int, default=0)
     arguments = parser.parse_args()
     updates = arguments.updates
     tail = updates // 4
@@ -139,32 +155,40 @@ def main():
     convergence_rows = []
     dark_rows = []
     failures = []
-    print("leakage in LSB of Q1.11: %s" % numpy.round(TRUTH, 2).tolist())
-    print("tolerance %.1f LSB on the mean of the last %d updates" % (TOLERANCE, tail), flush=True)
+    print("leakage in LSB of Q-1.13: %s" % numpy.round(TRUTH, 2).tolist())
+    print("a run passes with P positive semi-definite and a bias of the mean of the last %d "
+          "updates at most %.1f LSB or at most %.1f LSB above double precision"
+          % (tail, TOLERANCE, MARGIN), flush=True)
 
     for profile, neighbors in [("pulsed", pulsed_neighbors), ("steady", steady_neighbors)]:
         for k in range(4, 11):
             began = time.time()
-            generator = numpy.random.default_rng(1000 * k + len(profile))
+            generator = numpy.random.default_rng(1000 * k + len(profile) + 100000 * arguments.seed)
             window_list = windows(generator, neighbors(generator, updates))
             converged, history = run(start, window_list, k)
             result = summary(history, tail)
             reference = float_bias(window_list, k, tail)
-            within = result["bias"] <= TOLERANCE
+            if result["bias"] <= TOLERANCE:
+                rule = "tolerance"
+            elif result["bias"] <= reference + MARGIN:
+                rule = "double"
+            else:
+                rule = "no"
             positive = result["lowest"] >= 0
-            if not within or not positive:
+            if rule == "no" or not positive:
                 failures.append("%s k=%d" % (profile, k))
             negative = result["negative"] if result["negative"] is not None else "never"
             print("%s k=%d: bias %.2f LSB (floating point %.2f), jitter %.2f, residual rms %.2f, "
-                  "median gain %d, step 7 %d, lowest eigenvalue %.2f, first negative %s, "
-                  "largest diagonal %d, final w %s (%.0f s)"
+                  "leakage left %.2f, median gain %d, step 7 %d, lowest eigenvalue %.2f, "
+                  "first negative %s, largest diagonal %d, final w %s (%.0f s)"
                   % (profile, k, result["bias"], reference, result["jitter"], result["residual"],
-                     result["gain"], result["overflow"], result["lowest"], negative,
-                     result["largest"], result["final"], time.time() - began), flush=True)
+                     result["left"], result["gain"], result["overflow"], result["lowest"],
+                     negative, result["largest"], result["final"], time.time() - began),
+                  flush=True)
             convergence_rows.append([profile, k, "%.2f" % result["bias"], "%.2f" % reference,
                                      "%.2f" % result["jitter"], "%.2f" % result["residual"],
-                                     result["gain"], result["overflow"], "%.1f" % result["lowest"],
-                                     negative, result["largest"], "yes" if within else "no",
+                                     "%.2f" % result["left"], result["gain"], result["overflow"],
+                                     "%.1f" % result["lowest"], negative, result["largest"], rule,
                                      "yes" if positive else "no"])
 
             # Dark period after convergence, then signal again
@@ -198,8 +222,9 @@ def main():
                               "yes" if positive else "no"])
 
     print_table("Convergence over %d pulse-free updates" % updates,
-                ["Neighbors", "k", "Bias", "Float bias", "Jitter", "Residual", "Gain", "Step 7",
-                 "Lowest", "Negative at", "Largest", "Within", "PSD"],
+                ["Neighbors", "k", "Bias", "Float bias", "Jitter", "Residual", "Left", "Gain",
+                 "Step 7",
+                 "Lowest", "Negative at", "Largest", "Bias rule", "PSD"],
                 convergence_rows)
     print_table("Dark period of %d updates" % arguments.dark,
                 ["k", "Step 7", "Lowest", "Largest", "Drift", "Bias after",
@@ -207,9 +232,9 @@ def main():
                 dark_rows)
     print()
     if failures:
-        print("outside tolerance or not positive semi-definite: %s" % ", ".join(failures))
+        print("failing the bias rule or not positive semi-definite: %s" % ", ".join(failures))
         sys.exit(1)
-    print("every run within tolerance and positive semi-definite")
+    print("every run passes the bias rule and keeps P positive semi-definite")
 
 
 if __name__ == "__main__":

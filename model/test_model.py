@@ -131,6 +131,14 @@ def dark_window():
     return [0] * 10
 
 
+def with_load(entries):
+    """Return entries with the diagonal clamped at zero and loaded as in step 7."""
+    loaded = list(entries)
+    for slot in model.DIAGONAL_SLOTS:
+        loaded[slot] = min(32767, max(0, loaded[slot]) + 2)
+    return loaded
+
+
 def check_step7_scaling():
     failures = []
     entries = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
@@ -138,7 +146,7 @@ def check_step7_scaling():
     for k in range(4, 11):
         new_record, e0, e1 = model.tile_well(dark_window(), record, False, k)
         new_entries, _ = model.unpack_record(new_record)
-        expected = [u + model.rnd(u, k) + model.rnd(u, 2 * k) for u in entries]
+        expected = with_load([u + model.rnd(u, k) + model.rnd(u, 2 * k) for u in entries])
         if new_entries != expected or (e0, e1) != (0, 0):
             failures.append("k=%d scales the dark record to %s" % (k, new_entries))
     return failures
@@ -151,24 +159,105 @@ def check_step7_overflow():
     entries = [32000, 9000, -7000, 100, 12000, 300, -50, 5000, 20, 7000]
     record = model.pack_record(entries, [[0] * 4, [0] * 4])
     new_record, _, _ = model.tile_well(dark_window(), record, False, 4)
-    if model.unpack_record(new_record)[0] != entries:
-        failures.append("overflowing diagonal did not freeze the matrix")
+    new_entries = model.unpack_record(new_record)[0]
+    if new_entries != [32002, 9000, -7000, 100, 12002, 300, -50, 5002, 20, 7002]:
+        failures.append("overflowing diagonal gives %s, expected the matrix unscaled" % new_entries)
 
     # Off-diagonal above range saturates to 16 bits
     entries = [1000, 32767, -32768, 0, 1000, 0, 0, 1000, 0, 1000]
     record = model.pack_record(entries, [[0] * 4, [0] * 4])
     new_record, _, _ = model.tile_well(dark_window(), record, False, 4)
     new_entries = model.unpack_record(new_record)[0]
-    if new_entries[1] != 32767 or new_entries[2] != -32768 or new_entries[0] != 1067:
+    if new_entries[1] != 32767 or new_entries[2] != -32768 or new_entries[0] != 1069:
         failures.append("off-diagonal saturation gives %s" % new_entries)
+    return failures
 
-    # Negative diagonal is stored as zero
-    entries = [-5, 0, 0, 0, -300, 0, 0, 50, 0, 50]
+
+def check_diagonal_load():
+    failures = []
+
+    # Raise negative entries to zero, then add 2
+    entries = [-5, 0, 0, 0, -300, 0, 0, 50, 0, 0]
     record = model.pack_record(entries, [[0] * 4, [0] * 4])
     new_record, _, _ = model.tile_well(dark_window(), record, False, 6)
     new_entries = model.unpack_record(new_record)[0]
-    if new_entries[0] != 0 or new_entries[4] != 0 or new_entries[7] != 51:
-        failures.append("negative diagonal gives %s" % new_entries)
+    if new_entries != [2, 0, 0, 0, 2, 0, 0, 53, 0, 2]:
+        failures.append("negative and zero diagonal give %s" % new_entries)
+
+    # Stop the load at 32767, with and without the division by lambda
+    # At k = 10, 32734 scales to 32766 and 32735 to 32767, and neither overflows.
+    entries = [32734, 0, 0, 0, 32735, 0, 0, 32000, 0, 100]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    new_record, _, _ = model.tile_well(dark_window(), record, False, 10)
+    new_entries = model.unpack_record(new_record)[0]
+    if new_entries != [32767, 0, 0, 0, 32767, 0, 0, 32033, 0, 102]:
+        failures.append("diagonal near the top at k=10 gives %s" % new_entries)
+    entries = [32767, 0, 0, 0, 32766, 0, 0, 0, 0, -1]
+    record = model.pack_record(entries, [[0] * 4, [0] * 4])
+    new_record, _, _ = model.tile_well(dark_window(), record, False, 4)
+    new_entries = model.unpack_record(new_record)[0]
+    if new_entries != [32767, 0, 0, 0, 32767, 0, 0, 2, 0, 2]:
+        failures.append("overflowing diagonal at the top gives %s" % new_entries)
+
+    # Follow the rule after a real downdate
+    generator = random.Random(4)
+    for _ in range(500):
+        k = generator.randint(4, 10)
+        entries = [generator.randint(-32768, 32767) for _ in range(10)]
+        window = [generator.randint(-2048, 2047) for _ in range(10)]
+        record = model.pack_record(entries, [[0] * 4, [0] * 4])
+        trace = {}
+        new_record, _, _ = model.tile_well(window, record, False, k, trace=trace)
+        chosen = trace["downdated"] if trace["overflow"] else trace["scaled"]
+        expected = with_load([max(-32768, min(32767, value)) for value in chosen])
+        if model.unpack_record(new_record)[0] != expected:
+            failures.append("k=%d P %s window %s breaks the diagonal rule" % (k, entries, window))
+            break
+    return failures
+
+
+def steady_windows(generator, updates):
+    """Return windows with neighbors at steady levels and centers holding their leakage."""
+    levels = generator.uniform(200.0, 1500.0, size=(1, 4, 2))
+    neighbors = numpy.rint(levels * (1.0 + generator.normal(0.0, 0.1, size=(updates, 4, 2))))
+    neighbors = numpy.clip(neighbors, -2048, 2047).astype(int)
+    north, south, west, east = (neighbors[:, index, :] for index in range(4))
+    x = numpy.stack([north[:, 0] + south[:, 0], east[:, 0] + west[:, 0],
+                     north[:, 1] + south[:, 1], east[:, 1] + west[:, 1]], axis=1)
+    centers = x @ numpy.array([[0.030, 0.020, 0.010, 0.006], [0.012, 0.008, 0.025, 0.015]]).T
+    centers = numpy.rint(centers + generator.normal(0.0, 3.0, size=centers.shape)).astype(int)
+    return numpy.concatenate([centers, north, south, west, east], axis=1).tolist()
+
+
+def first_indefinite(window_list, k):
+    record = model.pack_record([16384, 0, 0, 0, 16384, 0, 0, 16384, 0, 16384], [[0] * 4] * 2)
+    for update, window in enumerate(window_list):
+        record, _, _ = model.tile_well(window, record, False, k)
+        matrix = numpy.array(model.full_matrix(model.unpack_record(record)[0]), dtype=float)
+        if numpy.linalg.eigvalsh(matrix)[0] < 0:
+            return update
+    return None
+
+
+def check_steady_neighbors():
+    """Keep P positive semi-definite for steady neighbors at large k."""
+    failures = []
+    for k in (8, 9, 10):
+        window_list = steady_windows(numpy.random.default_rng(50 + k), 8000)
+        update = first_indefinite(window_list, k)
+        if update is not None:
+            failures.append("k=%d turns P indefinite at update %d" % (k, update))
+
+        # Show what the load prevents, as information only
+        saved = model.DIAGONAL_LOAD
+        model.DIAGONAL_LOAD = 0
+        try:
+            unloaded = first_indefinite(window_list, k)
+        finally:
+            model.DIAGONAL_LOAD = saved
+        print("  k=%d over %d updates: first indefinite P at update %s, %s without the load"
+              % (k, len(window_list), "never" if update is None else update,
+                 "never" if unloaded is None else unloaded), flush=True)
     return failures
 
 
@@ -177,7 +266,7 @@ def check_dark_period():
     entries = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
     record = model.pack_record(entries, [[0] * 4, [0] * 4])
     frozen = None
-    for update in range(200):
+    for update in range(1000):
         record, _, _ = model.tile_well(dark_window(), record, False, 4)
         entries = model.unpack_record(record)[0]
         lowest = numpy.linalg.eigvalsh(numpy.array(model.full_matrix(entries), dtype=float))[0]
@@ -186,32 +275,76 @@ def check_dark_period():
             break
         if frozen is None and max(entries[slot] for slot in model.DIAGONAL_SLOTS) > 30000:
             frozen = update
-    print("  diagonal reaches %d after %s updates and stays, P = %s"
-          % (max(entries[slot] for slot in model.DIAGONAL_SLOTS), frozen, entries), flush=True)
+    print("  diagonal passes 30000 after %s updates and then grows by the load alone, "
+          "P after %d updates = %s" % (frozen, update + 1, entries), flush=True)
     return failures
 
 
 def check_prediction():
     failures = []
-    coefficients = [[2047, -2048, 100, -1], [0, 0, 0, 0]]
-    window = [2047, -2048, 2047, 2047, 2047, 2047, -2048, -2048, -2048, -2048]
+
+    # Reach both residual limits on a pulse well
+    coefficients = [[2047, -2048, 2047, -2048], [-2048, 2047, -2048, 2047]]
+    window = [-2048, 2047, 2047, 2047, 2047, 2047, -2048, -2048, -2048, -2048]
     record = model.pack_record([0] * 10, coefficients)
     new_record, e0, e1 = model.tile_well(window, record, True, 5)
-    x = [4094, -4096, 4094, -4096]
-    q = 2047 * 4094 + 2048 * 4096 + 100 * 4094 + 4096
-    expected = max(-4096, min(4095, 2047 - ((q + 1024) >> 11)))
-    if (e0, e1) != (expected, -2048) or new_record != record:
-        failures.append("pulse well gives %d %d" % (e0, e1))
-    if model.regressors(window) != x:
+    if model.regressors(window) != [4094, -4096, 4094, -4096]:
         failures.append("regressors %s" % model.regressors(window))
+    if (e0, e1) != (-4096, 4095) or new_record != record:
+        failures.append("saturating pulse well gives %d %d" % (e0, e1))
 
-    # Half-up rounding of a negative tie
-    coefficients = [[1, 0, 0, 0], [-1, 0, 0, 0]]
-    window = [0, 0, 512, 0, 512, 0, 0, 0, 0, 0]
+    # Drop 13 fraction bits
+    coefficients = [[2047, -2048, 100, -1], [246, 164, 82, 49]]
+    window = [1500, -700, 2047, 1000, 2047, -3, -2048, 640, -2048, 7]
+    record = model.pack_record([0] * 10, coefficients)
+    _, e0, e1 = model.tile_well(window, record, True, 5)
+    x = [4094, -4096, 997, 647]
+    q0 = 2047 * 4094 + 2048 * 4096 + 100 * 997 - 647
+    q1 = 246 * 4094 - 164 * 4096 + 82 * 997 + 49 * 647
+    expected = (1500 - ((q0 + 4096) >> 13), -700 - ((q1 + 4096) >> 13))
+    if model.regressors(window) != x or (e0, e1) != expected:
+        failures.append("prediction gives %d %d, expected %d %d" % ((e0, e1) + expected))
+
+    # Round a tie half up, both signs
+    # A sum of products of 4096 is half an LSB of the sample.
+    coefficients = [[2, 0, 0, 0], [-2, 0, 0, 0]]
+    window = [0, 0, 1024, 0, 1024, 0, 0, 0, 0, 0]
     record = model.pack_record([0] * 10, coefficients)
     _, e0, e1 = model.tile_well(window, record, True, 5)
     if (e0, e1) != (-1, 0):
         failures.append("tie rounding gives %d %d" % (e0, e1))
+    return failures
+
+
+def check_coefficient_update():
+    """Follow step 8 on one update whose gain is known."""
+    failures = []
+
+    # P = 1.0 times the identity and x = (0.5, 0, 0, 0), so g0 = 0.5 / 1.1875
+    entries = [8192, 0, 0, 0, 8192, 0, 0, 8192, 0, 8192]
+    coefficients = [[0, -5, 7, -2048], [2040, 0, 0, 2047]]
+    window = [-2048, 2047, 1024, 0, 1024, 0, 0, 0, 0, 0]
+    record = model.pack_record(entries, coefficients)
+    trace = {}
+    new_record, e0, e1 = model.tile_well(window, record, False, 4, trace=trace)
+    gain = trace["gain"]
+    if trace["alpha"] != 61440 + 16384 or gain[1:] != [0, 0, 0]:
+        failures.append("alpha %d, gain %s" % (trace["alpha"], gain))
+        return failures
+    if abs(gain[0] - 4096 / 1.1875) > 1:
+        failures.append("g0 = %d, expected about %.1f" % (gain[0], 4096 / 1.1875))
+
+    # Channel 0 lands on a tie, because g0 is odd and e0 = -2048
+    # Channel 1 runs into the upper limit
+    if (e0, e1) != (-2048, 2047 - 510) or gain[0] % 2 != 1:
+        failures.append("residuals %d %d or even gain %d" % (e0, e1, gain[0]))
+    expected = [[(gain[0] * -2048 + 2048) >> 12, -5, 7, -2048],
+                [min(2047, 2040 + ((gain[0] * e1 + 2048) >> 12)), 0, 0, 2047]]
+    new_coefficients = model.unpack_record(new_record)[1]
+    if new_coefficients != expected:
+        failures.append("step 8 gives %s, expected %s" % (new_coefficients, expected))
+    print("  g0 = %d, w00 moves by %d, w10 saturates at %d"
+          % (gain[0], new_coefficients[0][0], new_coefficients[1][0]), flush=True)
     return failures
 
 
@@ -225,26 +358,26 @@ def check_against_float():
         k = generator.randint(4, 10)
         base = [generator.randint(4000, 12000) for _ in range(4)]
         entries = [base[0], 500, -300, 200, base[1], 400, -100, base[2], 250, base[3]]
-        coefficients = [[generator.randint(-200, 200) for _ in range(4)] for _ in range(2)]
+        coefficients = [[generator.randint(-800, 800) for _ in range(4)] for _ in range(2)]
         window = [generator.randint(-2048, 2047) for _ in range(10)]
         record = model.pack_record(entries, coefficients)
         new_record, e0, e1 = model.tile_well(window, record, False, k)
         new_entries, new_coefficients = model.unpack_record(new_record)
 
-        # Run the same step in floating point
+        # Run the same step in floating point, with the diagonal load
         forgetting = 1.0 - 2.0 ** -k
         matrix = numpy.array(model.full_matrix(entries), dtype=float) / 8192
         x = numpy.array(model.regressors(window), dtype=float) / 4096
         pi = matrix @ x
         gain = pi / (forgetting + x @ pi)
-        updated = (matrix - numpy.outer(gain, pi)) / forgetting
+        updated = (matrix - numpy.outer(gain, pi)) / forgetting + numpy.eye(4) * 2 / 8192
         if numpy.max(numpy.diag(updated)) * 8192 > 32767:
             continue
         for slot, (i, j) in enumerate(model.ENTRY_INDEX):
             worst_entry = max(worst_entry, abs(updated[i, j] * 8192 - new_entries[slot]))
         for channel, residual in enumerate([e0, e1]):
             for i in range(4):
-                target = coefficients[channel][i] + gain[i] * residual / 4096 * 2048
+                target = coefficients[channel][i] + gain[i] * residual / 4096 * 8192
                 if -2048 <= target <= 2047:
                     worst_coefficient = max(worst_coefficient,
                                             abs(target - new_coefficients[channel][i]))
@@ -302,9 +435,12 @@ def main():
         ("record fields", check_record_fields),
         ("beat packing", check_beats),
         ("step 7 scaling", check_step7_scaling),
-        ("step 7 overflow and clamps", check_step7_overflow),
+        ("step 7 overflow and saturation", check_step7_overflow),
+        ("step 7 diagonal load", check_diagonal_load),
+        ("steady neighbors at k 8 to 10", check_steady_neighbors),
         ("dark period", check_dark_period),
         ("prediction", check_prediction),
+        ("coefficient update", check_coefficient_update),
         ("update against floating point", check_against_float),
         ("frame borders", check_frame_borders),
     ]

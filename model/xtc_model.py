@@ -2,12 +2,16 @@
 
 SAMPLE_BITS = 12
 COEFFICIENT_BITS = 12
+COEFFICIENT_FRACTION = 13
 ENTRY_BITS = 16
 RESIDUAL_BITS = 13
 PI_BITS = 18
 GAIN_BITS = 18
 K_MIN = 4
 K_MAX = 10
+
+# Added to every stored diagonal entry, above the rounding of the downdate
+DIAGONAL_LOAD = 2
 
 # Upper triangle of P in record order
 ENTRY_INDEX = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3)]
@@ -116,7 +120,8 @@ def predict(window, coefficients):
     residuals = []
     for channel in range(2):
         accumulator = sum(coefficients[channel][i] * x[i] for i in range(4))
-        residuals.append(sat(window[channel] - rnd(accumulator, 11), RESIDUAL_BITS))
+        leakage = rnd(accumulator, COEFFICIENT_FRACTION)
+        residuals.append(sat(window[channel] - leakage, RESIDUAL_BITS))
     return residuals
 
 
@@ -147,15 +152,17 @@ def rls_update(x, residuals, entries, coefficients, k, seed=SEED, trace=None):
     overflow = any(scaled[slot] > 32767 for slot in DIAGONAL_SLOTS)
     chosen = downdated if overflow else scaled
     new_entries = [sat(value, ENTRY_BITS) for value in chosen]
+
+    # Clamp and load the diagonal
     for slot in DIAGONAL_SLOTS:
-        new_entries[slot] = max(0, new_entries[slot])
+        new_entries[slot] = min(32767, max(0, new_entries[slot]) + DIAGONAL_LOAD)
 
     # Step 8, coefficients
     new_coefficients = []
     for channel in range(2):
         row = []
         for i in range(4):
-            step = rnd(gain[i] * residuals[channel], 14)
+            step = rnd(gain[i] * residuals[channel], 12)
             row.append(sat(coefficients[channel][i] + step, COEFFICIENT_BITS))
         new_coefficients.append(row)
 
