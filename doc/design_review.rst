@@ -105,8 +105,9 @@ flow run that shows it.
        alpha falls below lambda and the gain reverses.
      - high
      - The whole matrix skips the division by lambda when any diagonal entry
-       would saturate, a negative diagonal is stored as zero, and alpha is
-       clamped to at least lambda.
+       would saturate, alpha is clamped to at least lambda, and every update
+       floors the diagonal at zero and adds 2 LSB to it, which also keeps P
+       positive definite under steady bright neighbors.
      - model check on every stored P; bench run ``dark``
    * - R14
      - Frame F ends while its last windows wait behind a stalled state

@@ -209,12 +209,16 @@ Stage           Work                                Products  Multipliers  Cycle
 ==============  ==================================  ========  ===========  ======
 Capture         input register, regressors, flag                             1
 Predict         ``pi`` and both ``e_c``             24        6            7
-Quadratic form  ``s`` and ``alpha``                 4         2            5
-Reciprocal      normalize, seed, Newton step        2         2            8
+Quadratic form  ``s`` and ``alpha``                 4         2            6
+Reciprocal      normalize, seed, Newton step        2         2            7
 Gain            ``g``                               4         4            4
 Update          ``u``, ``v``, both ``w`` vectors    18        6            8
 Output          output register                                              1
 ==============  ==================================  ========  ===========  ======
+
+The two w'x multipliers of Predict load for every well, because a pulse well
+still needs its residuals. The reciprocal's clamp to 65535 feeds the gain's
+operand registers directly, so ``r`` has no register of its own.
 
 The tile's registers fall into two groups. Carry registers (record, residuals,
 pulse flag, k) load for every well. Compute registers (operands, partial

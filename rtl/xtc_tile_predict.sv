@@ -111,7 +111,7 @@ module xtc_tile_predict (
       .compress_enable   (channel_compress),
       .first             (valid[2]),
       .accumulate_enable (channel_accumulate),
-      .init              (27'sd1024),
+      .init              (27'sd4096),
       .acc               (prediction[c])
     );
   end
@@ -139,7 +139,7 @@ module xtc_tile_predict (
   for (genvar c = 0; c < 2; c++) begin : residual_clamp
     logic signed [16:0] difference;
 
-    assign difference = 17'(sample[c]) - 17'(prediction[c] >>> 11);
+    assign difference = 17'(sample[c]) - 17'(prediction[c] >>> 13);
     assign residual[c] = (difference[16:12] == {5{difference[16]}}) ? difference[12:0]
                        : {difference[16], {12{~difference[16]}}};
   end

@@ -46,9 +46,9 @@ module xtc_tile_update (
     return (36'(value) <<< 13) + 36'sd4095;
   endfunction
 
-  // Preload w << 14 plus the rounding bit
+  // Preload w << 12 plus the rounding bit
   function automatic logic signed [35:0] coefficient_init(logic signed [11:0] value);
-    return (36'(value) <<< 14) + 36'sd8192;
+    return (36'(value) <<< 12) + 36'sd2048;
   endfunction
 
   // Operands by round: multipliers 0 to 2 downdate P, 3 finishes P and starts w
@@ -204,7 +204,7 @@ module xtc_tile_update (
   for (genvar m = 3; m < 6; m++) begin : coefficient_clamp
     logic signed [21:0] sum;
 
-    assign sum = 22'(acc[m] >>> 14);
+    assign sum = 22'(acc[m] >>> 12);
     assign coefficient_next[m] = (sum[21:11] == {11{sum[21]}}) ? sum[11:0]
                                : {sum[21], {11{~sum[21]}}};
   end
@@ -277,7 +277,7 @@ module xtc_tile_update (
     end
   end
 
-  // Keep P unscaled if any diagonal would overflow, and clamp the diagonal at zero
+  // Keep P unscaled if any diagonal would overflow, then floor and load the diagonal
   logic               keep_unscaled;
   logic signed [15:0] chosen [10];
 
@@ -289,7 +289,9 @@ module xtc_tile_update (
     assign value = keep_unscaled ? downdated_entry[e] : scaled_entry[e];
 
     if (e == 0 || e == 4 || e == 7 || e == 9) begin : diagonal
-      assign chosen[e] = value[15] ? 16'sd0 : value;
+      assign chosen[e] = value[15] ? 16'sd2
+                       : (value > 16'sd32764) ? 16'sd32767
+                       : value + 16'sd2;
     end else begin : off_diagonal
       assign chosen[e] = value;
     end
