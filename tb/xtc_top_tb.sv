@@ -2058,14 +2058,14 @@ module xtc_top_tb;
     int a;
     int b;
     int row_beats;
-    int error_bits [8];
+    int error_bits [10];
     load_case("per_k", per_k);
     row_beats = case_columns[per_k] / 2;
     frame = 0;
-    error_bits = '{1, 1, 2, 2, 4, 4, 8, 8};
+    error_bits = '{1, 1, 2, 2, 4, 4, 8, 8, 2, 8};
 
     // One scene per fault, each starting from a clean frame
-    for (int scene = 0; scene < 8; scene++) begin
+    for (int scene = 0; scene < 10; scene++) begin
       a = plays.size();
       case (scene)
 
@@ -2128,11 +2128,27 @@ module xtc_top_tb;
         end
 
         // s_st_tlast late, missing at the end of row 1
-        default: begin
+        7: begin
           add_play(per_k, frame % 7);
           add_play(per_k, (frame + 1) % 7);
           records[plays[a].record_first + 2 * row_beats - 1].last = 1'b0;
           expect_record_break(a, 2 * row_beats - 1);
+        end
+
+        // s_smp_tlast early on the first beat of a frame, which also carries s_smp_tuser
+        8: begin
+          add_play(per_k, frame % 7);
+          add_play(per_k, (frame + 1) % 7);
+          samples[plays[a].sample_first].last = 1'b1;
+          expect_sample_break(a, 0);
+        end
+
+        // s_st_tlast early in the last row, while the block flushes
+        default: begin
+          add_play(per_k, frame % 7);
+          add_play(per_k, (frame + 1) % 7);
+          records[plays[a].record_first + 3 * row_beats + 2].last = 1'b1;
+          expect_record_break(a, 3 * row_beats + 2);
         end
       endcase
       frame += 2;
@@ -2146,7 +2162,7 @@ module xtc_top_tb;
     a = plays.size();
     add_play(per_k, frame % 7);
     plays[a].released = 1'b0;
-    plays[a].error_before = error_bits[7];
+    plays[a].error_before = error_bits[9];
 
     start_traffic();
     foreach (plays[p]) begin
