@@ -47,6 +47,7 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -118,3 +119,16 @@ set_output_delay {*}$axi_outside -min 0 $registers_out
 # axi_clk: reset
 set_input_delay {*}$axi_outside -max $axi_budget [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
+
+# Scan enable in the flow
+if {$mode eq "flow"} {
+  # Give scan_en six core_clk cycles, one more than the 5 ns shift period,
+  # and keep its hold checks at the launching edge. It changes only between
+  # shift cycles and is constant in both sign-off modes, but the flow leaves
+  # it free and would otherwise size its tree for 943 ps.
+  set scan_enable [get_ports scan_en]
+  set_multicycle_path -setup -end 6 -from $scan_enable -to [get_clocks core_clk]
+  set_multicycle_path -hold -end 5 -from $scan_enable -to [get_clocks core_clk]
+  set_multicycle_path -setup -end 3 -from $scan_enable -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 2 -from $scan_enable -to [get_clocks axi_clk]
+}

@@ -19,6 +19,17 @@ set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
+# Tile count
+# Each lane fills two rows, the first row taking the odd pair if any.
+set tile_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    incr tile_count
+  }
+}
+set pairs [expr {$tile_count / 2}]
+set first_row_pairs [expr {($pairs + 1) / 2}]
+
 # West strip
 # Two SRAM columns face a central channel that holds the row buffer and
 # window logic. The gap at the die edge takes the sample and state inputs
@@ -41,7 +52,7 @@ set pitch_x [expr {floor(($tile_width + $channel_limit) / $snap_x + 1e-6) * $sna
 set pitch_y [expr {floor(($tile_height + $channel_limit) / $snap_y + 1e-6) * $snap_y}]
 set channel_x [expr {$pitch_x - $tile_width}]
 set channel_y [expr {$pitch_y - $tile_height}]
-set array_width [expr {3 * $pitch_x + $tile_width}]
+set array_width [expr {($first_row_pairs - 1) * $pitch_x + $tile_width}]
 set array_height [expr {3 * $pitch_y + $tile_height}]
 
 # South strip

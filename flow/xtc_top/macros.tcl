@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # Place the tiles
 # Tile pair i holds tiles 2i (lane 0) and 2i+1 (lane 1). Lane 0 fills rows
-# 0 and 1 and lane 1 rows 2 and 3, four pairs a row from west to east, so
-# each row shares one issue register set in the west strip.
+# 0 and 1 and lane 1 rows 2 and 3 from west to east, as the lanes' row
+# registers in the west strip and the row merges in the east strip expect.
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "xtc_tile"} {
@@ -16,8 +16,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set lane [expr {$index % 2}]
   set pair [expr {$index / 2}]
-  set row [expr {2 * $lane + $pair / 4}]
-  set column [expr {$pair % 4}]
+  set upper [expr {$pair >= $first_row_pairs}]
+  set row [expr {2 * $lane + $upper}]
+  set column [expr {$pair - $upper * $first_row_pairs}]
   set x [expr {$array_x + $column * $pitch_x}]
   set y [expr {$array_y + $row * $pitch_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
@@ -33,7 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
     continue
   }
-  if {![regexp {\[(\d+)\\?\].*\[(\d+)\\?\]} [$inst getName] -> bank slice]} {
+  if {![regexp {bank(\d+)_sram(\d+)} [$inst getName] -> bank slice]} {
     error "xtc_top: no bank and slice in [$inst getName]"
   }
   set y [expr {$sram_y + $slice * $sram_pitch_y}]

@@ -1,0 +1,69 @@
+# xtc_top flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(PROJECT_ROOT)/flow/xtc_top
+COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
+
+# Design
+# The tile's RTL is read for its ports only: its Liberty view makes it a black box.
+export DESIGN_NAME = xtc_top
+export DESIGN_NICKNAME = xtc_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/xtc_*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/xtc_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = xtc_tile
+
+# Macros
+# TILE_VIEWS holds the tile's abstract and its slow and fast timing views.
+SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/xtc_tile.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/xtc_tile_slow.lib $(SRAM_LIB)
+
+# Libraries and corners
+# LVT comes first so that flops and clock buffers are LVT, as in the tile.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/xtc_tile_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/xtc_tile_fast.lib $(SRAM_LIB)
+
+# Synthesis
+# Hierarchical synthesis keeps the row registers of both rows of a lane,
+# which flat synthesis would merge into one.
+export SYNTH_SCRIPT = $(COMMON_FLOW_DIR)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The SRAMs leave the macro tree and hang on the register tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Reports
+# M8 and M9 have no resistance in the platform, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

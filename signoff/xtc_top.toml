@@ -1,0 +1,36 @@
+# xtc_top sign-off configuration
+include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top.bumps.toml"]
+design = "designs/xtc_top.json"
+
+# The tile's views, written from its placed database until its own flow
+# delivers final ones (-D tile_views=...)
+[vars]
+tile_views = "build/xtc_top/tile_views"
+
+[files]
+synth = "build/xtc_top/results/1_2_yosys.v"
+odb = "build/xtc_top/results/6_final.odb"
+gds = "build/xtc_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_top.sdc"]
+
+[[macro]]
+name = "xtc_tile"
+lef = "$tile_views/xtc_tile.lef"
+gds = "build/xtc_tile/results/6_final.gds"
+lib = { slow = "$tile_views/xtc_tile_slow.lib", typical = "$tile_views/xtc_tile_typical.lib", fast = "$tile_views/xtc_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the top's chains are stitched after global placement"
