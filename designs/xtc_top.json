@@ -69,6 +69,7 @@
       "tests/cases/wide",
       "tests/cases/mixed",
       "tests/cases/per_k",
+      "tests/cases/settings",
       "tests/cases/dark"
     ],
     "seconds": 40,

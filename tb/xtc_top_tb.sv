@@ -200,14 +200,14 @@ module xtc_top_tb;
 
   // Case library
   string        case_names [$];
-  int           case_columns [$];
-  int           case_rows [$];
   int           case_frames [$];
-  int           case_threshold0 [$];
-  int           case_threshold1 [$];
-  int           case_first_beat [$];
-  int           case_first_k [$];
-  int           library_k [$];
+  int           case_first_frame [$];
+  int           frame_columns [$];
+  int           frame_rows [$];
+  int           frame_k [$];
+  int           frame_threshold0 [$];
+  int           frame_threshold1 [$];
+  int           frame_first_beat [$];
   logic [47:0]  library_samples [$];
   logic [511:0] library_state_in [$];
   logic [511:0] library_state_out [$];
@@ -506,6 +506,21 @@ module xtc_top_tb;
     return text.atoi();
   endfunction
 
+  // Settings key of one frame, such as k3 or threshold0_3; -1 for any other key
+  function automatic int frame_of_key(string key, string stem);
+    string tail;
+    if (key.len() <= stem.len() || key.substr(0, stem.len() - 1) != stem) begin
+      return -1;
+    end
+    tail = key.substr(stem.len(), key.len() - 1);
+    for (int i = 0; i < tail.len(); i++) begin
+      if (tail[i] < "0" || tail[i] > "9") begin
+        return -1;
+      end
+    end
+    return tail.atoi();
+  endfunction
+
   // Load a case written by the model's generator
   task automatic load_case(input string name, output int index);
     string directory;
@@ -513,12 +528,11 @@ module xtc_top_tb;
     string value;
     int    fd;
     int    beats;
-    int    columns;
-    int    rows;
     int    frames;
-    int    threshold0;
-    int    threshold1;
-    int    ks [256];
+    int    total;
+    int    frame;
+    int    settings [5][256];
+    string stems [5];
     index = -1;
     foreach (case_names[i]) begin
       if (case_names[i] == name) begin
@@ -529,56 +543,57 @@ module xtc_top_tb;
       return;
     end
 
-    // Read the manifest
+    // Read the settings of every frame from the manifest
     directory = {"tests/cases/", name, "/"};
     fd = $fopen({directory, "manifest.txt"}, "r");
     if (fd == 0) begin
       fail({"cannot open ", directory, "manifest.txt"});
     end
-    beats = -1;
-    columns = 0;
-    rows = 0;
-    frames = 0;
-    threshold0 = 0;
-    threshold1 = 0;
-    foreach (ks[i]) begin
-      ks[i] = -1;
+    stems = '{"columns", "rows", "k", "threshold0_", "threshold1_"};
+    foreach (settings[i, j]) begin
+      settings[i][j] = -10000;
     end
+    beats = -1;
+    frames = 0;
     while ($fscanf(fd, "%s = %s\n", key, value) == 2) begin
       if (key == "beats") beats = value.atoi();
-      if (key == "columns") columns = value.atoi();
-      if (key == "rows") rows = value.atoi();
       if (key == "frames") frames = value.atoi();
-      if (key == "threshold0") threshold0 = signed_value(value);
-      if (key == "threshold1") threshold1 = signed_value(value);
-      if (key.len() > 1 && key.substr(0, 0) == "k" && key.substr(1, 1) >= "0" && key.substr(1, 1) <= "9") begin
-        ks[key.substr(1, key.len() - 1).atoi()] = value.atoi();
+      foreach (stems[i]) begin
+        frame = frame_of_key(key, stems[i]);
+        if (frame >= 0 && frame < 256) begin
+          settings[i][frame] = signed_value(value);
+        end
       end
     end
     $fclose(fd);
-    if (beats <= 0 || beats > LOAD_DEPTH || columns == 0 || rows == 0 || frames == 0 || frames > 256
-        || beats != frames * rows * columns / 2) begin
-      fail({"manifest of ", name, " is incomplete or too large"});
+    if (beats <= 0 || beats > LOAD_DEPTH || frames <= 0 || frames > 256) begin
+      fail({"manifest of ", name, " has no valid beat or frame count"});
     end
 
     index = case_names.size();
     case_names.push_back(name);
-    case_columns.push_back(columns);
-    case_rows.push_back(rows);
     case_frames.push_back(frames);
-    case_threshold0.push_back(threshold0);
-    case_threshold1.push_back(threshold1);
-    case_first_beat.push_back(library_samples.size());
-    case_first_k.push_back(library_k.size());
+    case_first_frame.push_back(frame_columns.size());
+    total = 0;
     for (int f = 0; f < frames; f++) begin
-      if (ks[f] < 4 || ks[f] > 10) begin
-        fail($sformatf("manifest of %0s has no valid k for frame %0d", name, f));
+      if (settings[0][f] < 16 || settings[0][f] > 4096 || settings[1][f] < 2 || settings[1][f] > 3072
+          || settings[2][f] < 4 || settings[2][f] > 10 || settings[3][f] < -2048 || settings[3][f] > 2047
+          || settings[4][f] < -2048 || settings[4][f] > 2047) begin
+        fail($sformatf("manifest of %0s has no valid settings for frame %0d", name, f));
       end
-      library_k.push_back(ks[f]);
+      frame_columns.push_back(settings[0][f]);
+      frame_rows.push_back(settings[1][f]);
+      frame_k.push_back(settings[2][f]);
+      frame_threshold0.push_back(settings[3][f]);
+      frame_threshold1.push_back(settings[4][f]);
+      frame_first_beat.push_back(library_samples.size() + total);
+      total += settings[0][f] * settings[1][f] / 2;
+    end
+    if (total != beats) begin
+      fail($sformatf("manifest of %0s gives %0d beats, its frames %0d", name, beats, total));
     end
 
     // Read the beats
-    foreach (load_narrow[i]) load_narrow[i] = 'x;
     $readmemh({directory, "samples.hex"}, load_narrow, 0, beats - 1);
     for (int i = 0; i < beats; i++) library_samples.push_back(load_narrow[i][47:0]);
     $readmemh({directory, "cmp_out.hex"}, load_narrow, 0, beats - 1);
@@ -589,7 +604,7 @@ module xtc_top_tb;
     for (int i = 0; i < beats; i++) library_state_in.push_back(load_wide[i]);
     $readmemh({directory, "state_out.hex"}, load_wide, 0, beats - 1);
     for (int i = 0; i < beats; i++) library_state_out.push_back(load_wide[i]);
-    note($sformatf("loaded case %0s: %0d x %0d, %0d frames", name, rows, columns, frames));
+    note($sformatf("loaded case %0s: %0d frames, %0d beats", name, frames, beats));
   endtask
 
   // Append one frame of a case to both streams
@@ -603,16 +618,16 @@ module xtc_top_tb;
     int      base;
     play.case_index = case_index;
     play.frame = frame;
-    play.columns = case_columns[case_index];
-    play.rows = case_rows[case_index];
-    play.k = library_k[case_first_k[case_index] + frame];
-    play.threshold0 = case_threshold0[case_index];
-    play.threshold1 = case_threshold1[case_index];
+    play.columns = frame_columns[case_first_frame[case_index] + frame];
+    play.rows = frame_rows[case_first_frame[case_index] + frame];
+    play.k = frame_k[case_first_frame[case_index] + frame];
+    play.threshold0 = frame_threshold0[case_first_frame[case_index] + frame];
+    play.threshold1 = frame_threshold1[case_first_frame[case_index] + frame];
     play.released = 1'b1;
     play.error_before = -1;
     beats = play.rows * play.columns / 2;
     row_beats = play.columns / 2;
-    base = case_first_beat[case_index] + frame * beats;
+    base = frame_first_beat[case_first_frame[case_index] + frame];
     if (sample_limit < 0) sample_limit = beats;
     if (record_limit < 0) record_limit = beats;
 
@@ -1924,11 +1939,11 @@ module xtc_top_tb;
     longint start;
     int     narrow;
     load_case("narrow", narrow);
-    write_register(COLUMNS_ADDRESS, 32'(case_columns[narrow]));
-    write_register(ROWS_ADDRESS, 32'(case_rows[narrow]));
-    write_register(K_ADDRESS, 32'(library_k[case_first_k[narrow]]));
-    write_register(THRESHOLD0_ADDRESS, 32'(case_threshold0[narrow]));
-    write_register(THRESHOLD1_ADDRESS, 32'(case_threshold1[narrow]));
+    write_register(COLUMNS_ADDRESS, 32'(frame_columns[case_first_frame[narrow]]));
+    write_register(ROWS_ADDRESS, 32'(frame_rows[case_first_frame[narrow]]));
+    write_register(K_ADDRESS, 32'(frame_k[case_first_frame[narrow]]));
+    write_register(THRESHOLD0_ADDRESS, 32'(frame_threshold0[case_first_frame[narrow]]));
+    write_register(THRESHOLD1_ADDRESS, 32'(frame_threshold1[case_first_frame[narrow]]));
     read_settings_back();
     note("idle for 4000 cycles");
     start = cycle;
@@ -1962,13 +1977,18 @@ module xtc_top_tb;
     check_counters();
   endtask
 
-  // Register map, every k, and k written or reset in mid-frame
+  // Register map, every k, settings written or reset in mid-frame
   task automatic run_registers();
     int per_k;
+    int settings;
     check_register_map();
     load_case("per_k", per_k);
+    load_case("settings", settings);
     for (int f = 0; f < case_frames[per_k]; f++) begin
       add_play(per_k, f);
+    end
+    for (int f = 0; f < case_frames[settings]; f++) begin
+      add_play(settings, f);
     end
     start_traffic();
 
@@ -2060,7 +2080,7 @@ module xtc_top_tb;
     int row_beats;
     int error_bits [10];
     load_case("per_k", per_k);
-    row_beats = case_columns[per_k] / 2;
+    row_beats = frame_columns[case_first_frame[per_k]] / 2;
     frame = 0;
     error_bits = '{1, 1, 2, 2, 4, 4, 8, 8, 2, 8};
 
