@@ -46,12 +46,31 @@ close $out
 puts [format "report_placed.tcl: %d failing setup endpoints at slow, TNS %.1f" $failing $total]
 puts "report_placed.tcl: paths in $reports/xtc_top_placed_paths.txt"
 
-# Write a DEF and its LEF list for the picture
-write_def $reports/3_place.def
-set lefs [list $::env(SC_LEF)]
-foreach lef [concat [env_var_or_empty ADDITIONAL_LEFS]] {
-  lappend lefs $lef
+# List the outlines for the picture
+# Cells are grouped by their top-level module. Taps and endcaps are left out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $reports/3_place.outlines w]
+set die [$block getDieArea]
+puts $out [format "die die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getType] eq "BLOCK"} {
+    set kind macro
+    set group [$master getName]
+  } else {
+    set kind cell
+    set group [lindex [split [$inst getName] /] 0]
+    if {$group eq [$inst getName]} {
+      set group top
+    }
+  }
+  puts $out [format "%s %s %.3f %.3f %.3f %.3f" $kind $group [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-set out [open $reports/3_place.lefs w]
-puts $out [join $lefs " "]
 close $out

@@ -89,9 +89,7 @@ top-report: $(TOP_RESULTS)/3_place.odb
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_top/report_placed.tcl \
 		> $(TOP_BUILD)/logs/report_placed.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/report_placed.log; exit 1)
 	grep -A1 "^report_\|^worst\|^tns" $(TOP_BUILD)/logs/report_placed.log | grep -v "^--"
-	klayout -zz -r flow/xtc_top/picture.py -rd def_file=$(TOP_BUILD)/reports/3_place.def \
-		-rd png=$(TOP_BUILD)/reports/xtc_top_placed.png -rd width=900 \
-		-rd lefs="$$(cat $(TOP_BUILD)/reports/3_place.lefs)"
+	python3 flow/xtc_top/picture.py $(TOP_BUILD)/reports/3_place.outlines $(TOP_BUILD)/reports/xtc_top_placed.png 900
 
 # Early sign-off on the placed database
 top-signoff-early: $(TOP_RESULTS)/3_place.odb
