@@ -90,7 +90,15 @@ module xtc_collect
   end
 
   // Match each pair with its tag
+  // The head tag waits in a register ahead of the queue, so that the
+  // output buffers see it straight from a flop.
+  logic                queue_empty;
+  logic [TAG_BITS-1:0] queue_head;
+  logic                head_valid;
   logic [TAG_BITS-1:0] head_tag;
+  logic                head_load;
+
+  assign head_load = !queue_empty & (!head_valid | push_valid);
 
   xtc_fifo #(
     .WIDTH (TAG_BITS),
@@ -101,11 +109,27 @@ module xtc_collect
     .flush     (1'b0),
     .push      (tag_push),
     .push_data (tag),
-    .pop       (push_valid),
-    .head_data (head_tag),
+    .pop       (head_load),
+    .head_data (queue_head),
     .count     (),
-    .empty     ()
+    .empty     (queue_empty)
   );
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (push_valid) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_load) begin
+      head_tag <= queue_head;
+    end
+  end
 
   assign push_valid = row_valid[0] | row_valid[1];
   assign push_processed = head_tag[3];

@@ -35,12 +35,17 @@ module xtc_fifo #(
     end
   end
 
-  // Move the pointers
+  // Move the pointers and keep the empty flag as a register
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      empty <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= advance(write_pointer);
@@ -48,11 +53,33 @@ module xtc_fifo #(
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_next;
+      empty <= (count_next == '0);
     end
   end
 
-  assign head_data = entries[read_pointer];
-  assign empty = (count == '0);
+  // Read the head
+  // A shallow FIFO keeps its read position one-hot as well, so that each
+  // select bit drives one entry and the read is a single AND-OR.
+  if (DEPTH <= 8) begin : g_one_hot
+    logic [DEPTH-1:0] read_select;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || flush) begin
+        read_select <= DEPTH'(1);
+      end else if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      head_data = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        head_data = head_data | (entries[entry] & {WIDTH{read_select[entry]}});
+      end
+    end
+  end else begin : g_binary
+    assign head_data = entries[read_pointer];
+  end
 
 endmodule

@@ -12,8 +12,9 @@ module xtc_hold
   output logic                      hold
 );
 
+  // Compare the occupancy
   // Hold while either buffer has no more free entries than the results
-  // that can still reach it once the hold takes effect
+  // that can still reach it once the hold takes effect.
   localparam int HOLD_LEVEL = SKID_CAPACITY - HOLD_THRESHOLD;
 
   always_ff @(posedge core_clk) begin

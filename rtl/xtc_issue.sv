@@ -90,6 +90,7 @@ module xtc_issue
 
   // Held record, waiting for its window pair or tile pair
   logic                       held_valid;
+  logic                       held_select;
   logic [STATE_BEAT_BITS-1:0] held_record;
   logic [TAG_BITS-1:0]        held_tag;
   logic [PAIR_BITS-1:0]       held_pair;
@@ -98,6 +99,8 @@ module xtc_issue
   state_t                     state;
   logic [ROW_BITS-1:0]        row;
   logic [BEAT_INDEX_BITS-1:0] column;
+  logic                       column_at_last;
+  logic                       row_at_last;
   logic [1:0]                 skip;
   logic [PAIR_BITS-1:0]       next_pair;
 
@@ -109,21 +112,87 @@ module xtc_issue
   endfunction
 
   // Classify the record at the port
-  // A sample-side abandon in this cycle applies first. If the state stream
-  // had not started that frame, its start is skipped as well, so that the
-  // next start it takes belongs to the next sample frame.
-  state_t                     base_state;
-  logic [1:0]                 base_skip;
-  logic                       class_start;
-  logic                       class_processed;
-  logic                       class_frame_end;
-  logic                       class_user_error;
-  logic                       class_last_error;
-  logic                       class_abandon;
-  state_t                     class_state;
-  logic [ROW_BITS-1:0]        class_row;
-  logic [BEAT_INDEX_BITS-1:0] class_column;
-  logic [1:0]                 class_skip;
+  typedef struct packed {
+    logic       start;
+    logic       processed;
+    logic       last_column;
+    logic       frame_end;
+    logic       user_error;
+    logic       last_error;
+    logic       abandon;
+    state_t     next_state;
+    logic [1:0] next_skip;
+  } class_t;
+
+  function automatic class_t classify_record(state_t from_state, logic [1:0] from_skip, logic user, logic last,
+                                             logic at_last_column, logic at_last_row);
+    class_t result;
+    result = '0;
+    result.next_state = from_state;
+    result.next_skip = from_skip;
+
+    unique case (from_state)
+      PASS: begin
+        if (user && (from_skip == '0)) begin
+          result.start = 1'b1;
+        end else if (user) begin
+          result.next_skip = from_skip - 1'b1;
+        end
+      end
+      EXPECT_START: begin
+        if (user) begin
+          result.start = 1'b1;
+        end else begin
+          result.user_error = 1'b1;
+          result.next_state = PASS;
+        end
+      end
+      default: begin
+        if (user) begin
+          result.user_error = 1'b1;
+          result.abandon = 1'b1;
+          result.start = 1'b1;
+        end else begin
+          result.processed = 1'b1;
+        end
+      end
+    endcase
+
+    // A start sits at column 0 of row 0, which is never the last of either
+    result.last_column = !result.start & at_last_column;
+    if (result.start) begin
+      result.processed = 1'b1;
+    end
+
+    if (result.processed) begin
+      if (last != result.last_column) begin
+        result.last_error = 1'b1;
+        result.abandon = 1'b1;
+        result.processed = 1'b0;
+        result.next_state = PASS;
+      end else begin
+        result.frame_end = result.last_column & at_last_row;
+        if (result.frame_end) begin
+          result.next_state = EXPECT_START;
+        end else begin
+          result.next_state = IN_FRAME;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Apply a sample-side abandon
+  // The abandon takes the state stream to PASS. If it had not started that
+  // frame, its start is skipped as well, so that the next start it takes
+  // belongs to the next sample frame. Both outcomes are classified at once
+  // and the abandon only selects, because it arrives from a register in the
+  // sample input.
+  state_t base_state;
+  logic [1:0] base_skip;
+  class_t class_normal;
+  class_t class_abandoned;
+  class_t class_result;
 
   assign classify = !freeze & port_valid & !held_valid;
 
@@ -136,76 +205,41 @@ module xtc_issue
         base_skip = skip + 1'b1;
       end
     end
-
-    class_start = 1'b0;
-    class_processed = 1'b0;
-    class_frame_end = 1'b0;
-    class_user_error = 1'b0;
-    class_last_error = 1'b0;
-    class_abandon = 1'b0;
-    class_state = base_state;
-    class_row = row;
-    class_column = column;
-    class_skip = base_skip;
-
-    unique case (base_state)
-      PASS: begin
-        if (port_user && (base_skip == '0)) begin
-          class_start = 1'b1;
-        end else if (port_user) begin
-          class_skip = base_skip - 1'b1;
-        end
-      end
-      EXPECT_START: begin
-        if (port_user) begin
-          class_start = 1'b1;
-        end else begin
-          class_user_error = 1'b1;
-          class_state = PASS;
-        end
-      end
-      default: begin
-        if (port_user) begin
-          class_user_error = 1'b1;
-          class_abandon = 1'b1;
-          class_start = 1'b1;
-        end else begin
-          class_processed = 1'b1;
-        end
-      end
-    endcase
-
-    if (class_start) begin
-      class_processed = 1'b1;
-      class_row = '0;
-      class_column = '0;
-    end
-
-    if (class_processed) begin
-      if (port_last != (class_column == frame_last_beat)) begin
-        class_last_error = 1'b1;
-        class_abandon = 1'b1;
-        class_processed = 1'b0;
-        class_state = PASS;
-      end else begin
-        class_frame_end = (class_row == frame_last_row) && (class_column == frame_last_beat);
-        if (class_frame_end) begin
-          class_state = EXPECT_START;
-        end else begin
-          class_state = IN_FRAME;
-        end
-        if (class_column == frame_last_beat) begin
-          class_row = class_row + 1'b1;
-          class_column = '0;
-        end else begin
-          class_column = class_column + 1'b1;
-        end
-      end
-    end
   end
 
-  assign record_abandon = classify & class_abandon;
-  assign error_set = classify ? {class_last_error, class_user_error} : 2'b00;
+  assign class_normal = classify_record(state, skip, port_user, port_last, column_at_last, row_at_last);
+  assign class_abandoned = classify_record(PASS, base_skip, port_user, port_last, column_at_last, row_at_last);
+  assign class_result = sample_abandon ? class_abandoned : class_normal;
+
+  logic   class_start;
+  logic   class_processed;
+  logic   class_last_column;
+  logic   class_frame_end;
+  logic   class_abandon;
+  state_t class_state;
+  logic [1:0] class_skip;
+
+  assign class_start = class_result.start;
+  assign class_processed = class_result.processed;
+  assign class_last_column = class_result.last_column;
+  assign class_frame_end = class_result.frame_end;
+  assign class_abandon = class_result.abandon;
+  assign class_state = class_result.next_state;
+  assign class_skip = class_result.next_skip;
+
+  // Report the abandon, one cycle later to the other units
+  logic abandon_here;
+
+  assign abandon_here = classify & class_abandon;
+  assign error_set = classify ? {class_result.last_error, class_result.user_error} : 2'b00;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      record_abandon <= 1'b0;
+    end else begin
+      record_abandon <= abandon_here;
+    end
+  end
 
   // Pick the record to issue
   logic                       abandon_now;
@@ -216,7 +250,7 @@ module xtc_issue
   logic [2:0]                 busy [PAIRS];
   logic                       issue_now;
 
-  assign abandon_now = sample_abandon | record_abandon;
+  assign abandon_now = abandon_here | record_abandon | sample_abandon;
   assign candidate_valid = held_valid | classify;
   assign candidate_processed = held_valid ? held_tag[3] : class_processed;
   assign candidate_pair = held_valid ? held_pair : (class_start ? '0 : next_pair);
@@ -249,20 +283,43 @@ module xtc_issue
     end
   end
 
+  // Copy the held flag for the wide record select
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      held_select <= 1'b0;
+    end else begin
+      held_select <= (held_valid & !issue_now) | (!held_valid & classify & !issue_now);
+    end
+  end
+
   // Advance the frame position
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       state <= PASS;
       row <= '0;
       column <= '0;
+      column_at_last <= 1'b0;
+      row_at_last <= 1'b0;
       skip <= '0;
       next_pair <= '0;
     end else if (classify) begin
       state <= class_state;
-      row <= class_row;
-      column <= class_column;
       skip <= class_skip;
       next_pair <= pair_after(candidate_pair);
+      if (class_start) begin
+        row <= '0;
+        column <= BEAT_INDEX_BITS'(1);
+        column_at_last <= 1'b0;
+        row_at_last <= 1'b0;
+      end else if (class_processed && class_last_column) begin
+        row <= row + 1'b1;
+        column <= '0;
+        column_at_last <= 1'b0;
+        row_at_last <= ((row + 1'b1) == frame_last_row);
+      end else if (class_processed) begin
+        column <= column + 1'b1;
+        column_at_last <= ((column + 1'b1) == frame_last_beat);
+      end
     end else if (sample_abandon) begin
       state <= base_state;
       skip <= base_skip;
@@ -310,8 +367,8 @@ module xtc_issue
   always_ff @(posedge core_clk) begin
     if (issue_now) begin
       issue_pair <= candidate_pair;
-      issue_record <= held_valid ? held_record : port_record;
-      issue_window <= candidate_processed ? window_head[2*WINDOW_BITS-1:0] : '0;
+      issue_record <= held_select ? held_record : port_record;
+      issue_window <= window_head[2*WINDOW_BITS-1:0];
       issue_pulse <= candidate_processed ? window_head[WINDOW_PAIR_BITS-1 -: 2] : 2'b11;
       issue_k <= frame_k;
     end
@@ -328,7 +385,7 @@ module xtc_issue
     end else begin
       tag_push <= issue_now;
       pulse_count <= window_pop ? (2'(window_head[WINDOW_PAIR_BITS-1]) + 2'(window_head[WINDOW_PAIR_BITS-2])) : 2'd0;
-      in_flight <= in_flight + 6'(window_pop) - 6'(processed_collected);
+      in_flight <= in_flight + 6'(tag_push & tag[3]) - 6'(processed_collected);
     end
   end
 
@@ -338,41 +395,45 @@ module xtc_issue
     end
   end
 
-  assign in_flight_zero = (in_flight == '0);
+  assign in_flight_zero = (in_flight == '0) & !(tag_push & tag[3]);
 
   // Predict the ready
   // A record is taken only if it can be issued on the next edge: the port
   // register must be free by then, a window pair must be there for it, and
-  // its tile pair must have had eight advancing cycles.
-  state_t                     state_after;
-  logic [1:0]                 skip_after;
-  logic [PAIR_BITS-1:0]       pair_base;
-  logic                       window_needed;
-  logic [4:0]                 windows_after;
-  logic                       window_ok;
-  logic                       pair_ok;
-  logic                       port_free;
+  // its tile pair must have had eight advancing cycles. The tile pair check
+  // covers every pair the record could get, so it does not wait for the
+  // classification of the record ahead of it.
+  state_t               state_after;
+  logic [1:0]           skip_after;
+  logic                 window_needed;
+  logic [4:0]           windows_after;
+  logic                 window_ok;
+  logic [PAIR_BITS-1:0] pair_first;
+  logic [PAIR_BITS-1:0] pair_second;
+  logic [PAIRS-1:0]     pair_soon;
+  logic                 pair_ok;
+  logic                 port_free;
 
   always_comb begin
     state_after = base_state;
     skip_after = base_skip;
-    pair_base = next_pair;
     if (classify) begin
       state_after = class_state;
       skip_after = class_skip;
-      pair_base = pair_after(candidate_pair);
     end
 
     window_needed = (state_after != PASS) || (skip_after <= 2'(s_st_tready));
     windows_after = abandon_now ? 5'd0 : (5'(window_count) + 5'(windows_pending) - 5'(window_pop));
     window_ok = !window_needed || (windows_after > 5'(s_st_tready));
 
-    pair_ok = (busy_next[pair_base] <= 3'd1);
-    if (s_st_tready) begin
-      pair_ok = pair_ok && (busy_next[pair_after(pair_base)] <= 3'd1);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_soon[pair] = freeze ? (busy[pair] <= 3'd1) : (busy[pair] <= 3'd2);
     end
-    if (state_after != IN_FRAME) begin
-      pair_ok = pair_ok && (busy_next[0] <= 3'd1) && (busy_next[1] <= 3'd1);
+    pair_first = port_valid ? pair_after(next_pair) : next_pair;
+    pair_second = pair_after(pair_first);
+    pair_ok = pair_soon[pair_first] && (!s_st_tready || pair_soon[pair_second]);
+    if (state != IN_FRAME) begin
+      pair_ok = pair_ok && pair_soon[0] && pair_soon[1] && pair_soon[2];
     end
 
     port_free = !held_valid && (!port_valid || (classify && issue_now));

@@ -54,6 +54,10 @@ module xtc_sample_in
   state_t                     state;
   logic [BEAT_INDEX_BITS-1:0] column;
   logic [ROW_BITS-1:0]        row;
+  logic                       column_at_last;
+  logic                       row_at_last;
+  logic                       row_at_zero;
+  logic                       row_at_one;
 
   // Register the port
   logic                        port_valid;
@@ -80,30 +84,39 @@ module xtc_sample_in
   // Check the beat against the counts
   logic start;
   logic frame_beat;
-  logic last_expected;
   logic user_error;
   logic last_error;
   logic frame_end;
   logic take;
+  logic abandon_here;
 
   assign start = port_valid & port_user;
   assign frame_beat = port_valid & !port_user & (state == IN_FRAME);
-  assign last_expected = (column == frame_last_beat);
   assign user_error = port_valid & (((state == IN_FRAME) & port_user) | ((state == EXPECT_START) & !port_user));
-  assign last_error = (start & port_last) | (frame_beat & (port_last != last_expected));
-  assign frame_end = last_expected & (row == frame_last_row);
+  assign last_error = (start & port_last) | (frame_beat & (port_last != column_at_last));
+  assign frame_end = column_at_last & row_at_last;
   assign take = (start & !last_error) | (frame_beat & !last_error & !record_abandon);
+  assign error_set = {last_error, user_error};
 
   // An early start abandons the frame in progress, and a start with tlast
-  // abandons its own frame, so the state stream passes that frame too.
-  assign sample_abandon = ((state == IN_FRAME) & (user_error | last_error)) | (start & last_error);
-  assign error_set = {last_error, user_error};
+  // abandons its own frame, so the state stream passes that frame too. The
+  // other units see the abandon one cycle later, when the window FIFO is
+  // flushed.
+  assign abandon_here = ((state == IN_FRAME) & (user_error | last_error)) | (start & last_error);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      sample_abandon <= 1'b0;
+    end else begin
+      sample_abandon <= abandon_here;
+    end
+  end
 
   // Copy the settings at each start of frame
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      frame_last_beat <= BEAT_INDEX_BITS'((COLUMNS_DEFAULT >> 1) - 1);
-      frame_words <= WORD_COUNT_BITS'(COLUMNS_DEFAULT >> 3);
+      frame_last_beat <= BEAT_INDEX_BITS'(COLUMNS_DEFAULT / 2 - 1);
+      frame_words <= WORD_COUNT_BITS'(COLUMNS_DEFAULT / 8);
       frame_last_row <= ROWS_DEFAULT - 1'b1;
       frame_k <= K_DEFAULT;
       frame_threshold0 <= THRESHOLD_DEFAULT;
@@ -140,10 +153,15 @@ module xtc_sample_in
       state <= DISCARD;
       column <= '0;
       row <= '0;
+      column_at_last <= 1'b0;
+      row_at_last <= 1'b0;
+      row_at_zero <= 1'b1;
+      row_at_one <= 1'b0;
     end else begin
       if (flush_go) begin
         column <= column + 1'b1;
-        if (last_expected) begin
+        column_at_last <= ((column + 1'b1) == frame_last_beat);
+        if (column_at_last) begin
           state <= EXPECT_START;
         end
       end
@@ -156,19 +174,28 @@ module xtc_sample_in
         end
         column <= BEAT_INDEX_BITS'(1);
         row <= '0;
+        column_at_last <= 1'b0;
+        row_at_last <= 1'b0;
+        row_at_zero <= 1'b1;
+        row_at_one <= 1'b0;
       end else if (user_error) begin
         state <= DISCARD;
       end else if (frame_beat) begin
         if (last_error || record_abandon) begin
           state <= DISCARD;
-        end else if (last_expected) begin
+        end else if (column_at_last) begin
           column <= '0;
           row <= row + 1'b1;
+          column_at_last <= 1'b0;
+          row_at_last <= ((row + 1'b1) == frame_last_row);
+          row_at_zero <= 1'b0;
+          row_at_one <= row_at_zero;
           if (frame_end) begin
             state <= FLUSH;
           end
         end else begin
           column <= column + 1'b1;
+          column_at_last <= ((column + 1'b1) == frame_last_beat);
         end
       end else if (record_abandon) begin
         state <= DISCARD;
@@ -194,8 +221,8 @@ module xtc_sample_in
       beat_word <= beat_column[BEAT_INDEX_BITS-1:2];
       beat_first_word <= (beat_column[BEAT_INDEX_BITS-1:2] == '0);
       beat_last_word <= (beat_column[BEAT_INDEX_BITS-1:2] == WORD_INDEX_BITS'(frame_words - 1'b1));
-      beat_windows <= beat_flush | (!start & (row != '0));
-      beat_north_zero <= !beat_flush & !start & (row == ROW_BITS'(1));
+      beat_windows <= beat_flush | (!start & !row_at_zero);
+      beat_north_zero <= !beat_flush & !start & row_at_one;
       beat_write <= !beat_flush;
     end
   end
@@ -209,7 +236,7 @@ module xtc_sample_in
   logic ready;
 
   assign drained = in_flight_zero & (windows_ahead == '0) & !(beat_valid & beat_windows);
-  assign frame_room = (row != frame_last_row)
+  assign frame_room = !row_at_last
                     | ((12'(column) + 12'(port_valid) + 12'(s_smp_tready)) <= 12'(frame_last_beat));
 
   always_comb begin
@@ -224,7 +251,7 @@ module xtc_sample_in
     if (!reset_n) begin
       s_smp_tready <= 1'b0;
     end else begin
-      s_smp_tready <= ready & tiles_ready & port_reset_n & !sample_abandon & !record_abandon;
+      s_smp_tready <= ready & tiles_ready & port_reset_n & !abandon_here & !record_abandon;
     end
   end
 

@@ -21,16 +21,16 @@ module xtc_skid
 );
 
   // Buffer behind the output register
+  // The sink's ready only enables the output register. The data select
+  // depends on registers alone, because the port arrives late in the cycle.
   logic             buffer_empty;
   logic [WIDTH-1:0] buffer_head;
   logic             take;
   logic             load;
-  logic             from_buffer;
   logic             bypass;
 
   assign take = m_valid & m_ready;
-  assign load = !m_valid | take;
-  assign from_buffer = load & !buffer_empty;
+  assign load = !m_valid | m_ready;
   assign bypass = load & buffer_empty & push;
 
   xtc_fifo #(
@@ -42,13 +42,13 @@ module xtc_skid
     .flush     (1'b0),
     .push      (push & !bypass),
     .push_data (push_data),
-    .pop       (from_buffer),
+    .pop       (load & !buffer_empty),
     .head_data (buffer_head),
     .count     (),
     .empty     (buffer_empty)
   );
 
-  // Output register, popped only by the sink's ready
+  // Output register
   always_ff @(posedge core_clk) begin
     if (!reset_n || !port_reset_n) begin
       m_valid <= 1'b0;
@@ -58,10 +58,8 @@ module xtc_skid
   end
 
   always_ff @(posedge core_clk) begin
-    if (from_buffer) begin
-      m_data <= buffer_head;
-    end else if (bypass) begin
-      m_data <= push_data;
+    if (load && (push || !buffer_empty)) begin
+      m_data <= buffer_empty ? push_data : buffer_head;
     end
   end
 

@@ -31,8 +31,7 @@ module xtc_window
 
   localparam int ROW_HALF = WORD_WELLS * WELL_BITS;
 
-  // Current word (north and center of the row being windowed), the samples
-  // of its first three beats and the last center well of the word before
+  // Current word, its first three beats and the west neighbor
   logic [WORD_BITS-1:0]            current;
   logic [3*SAMPLE_BEAT_BITS-1:0]   samples;
   logic [WELL_BITS-1:0]            west_well;

@@ -87,6 +87,7 @@ done
 if [ -x "$out/obj_16/Vtop_tb" ]; then
   run 16 narrow +case=tests/cases/narrow
   run 16 per_k +case=tests/cases/per_k
+  run 16 settings +case=tests/cases/settings
   run 16 workload +case=tests/cases/workload
   rate workload 1.96
   run 16 wide +case=tests/cases/wide

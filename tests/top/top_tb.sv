@@ -131,7 +131,12 @@ module top_tb;
   int          beats;
   int          threshold0;
   int          threshold1;
-  int          frame_k [16];
+  int          frame_k [64];
+  int          frame_columns [64];
+  int          frame_rows [64];
+  int          frame_threshold0 [64];
+  int          frame_threshold1 [64];
+  int          frame_first [64];
   logic [47:0]  samples [MAX_BEATS];
   logic [511:0] state_in [MAX_BEATS];
   logic [511:0] state_out [MAX_BEATS];
@@ -152,11 +157,27 @@ module top_tb;
       if (key == "beats") beats = value.atoi();
       if (key == "threshold0") threshold0 = value.atoi();
       if (key == "threshold1") threshold1 = value.atoi();
-      for (int f = 0; f < 16; f++) begin
+      for (int f = 0; f < 64; f++) begin
         if (key == $sformatf("k%0d", f)) frame_k[f] = value.atoi();
+        if (key == $sformatf("columns%0d", f)) frame_columns[f] = value.atoi();
+        if (key == $sformatf("rows%0d", f)) frame_rows[f] = value.atoi();
+        if (key == $sformatf("threshold0_%0d", f)) frame_threshold0[f] = value.atoi();
+        if (key == $sformatf("threshold1_%0d", f)) frame_threshold1[f] = value.atoi();
       end
     end
     $fclose(fd);
+
+    // Fill in the frames that use the case-wide settings
+    for (int f = 0; f < frames; f++) begin
+      if (frame_columns[f] == 0) frame_columns[f] = columns;
+      if (frame_rows[f] == 0) frame_rows[f] = rows;
+      if (frame_threshold0[f] == 0) frame_threshold0[f] = threshold0;
+      if (frame_threshold1[f] == 0) frame_threshold1[f] = threshold1;
+      frame_first[f] = (f == 0) ? 0 : frame_first[f-1] + frame_columns[f-1] * frame_rows[f-1] / 2;
+    end
+    columns = frame_columns[0];
+    rows = frame_rows[0];
+    beats_per_frame = columns * rows / 2;
     $readmemh({case_path, "/samples.hex"}, samples, 0, beats - 1);
     $readmemh({case_path, "/state_in.hex"}, state_in, 0, beats - 1);
     $readmemh({case_path, "/state_out.hex"}, state_out, 0, beats - 1);
@@ -223,12 +244,16 @@ module top_tb;
     if (response != 2'b00) fail($sformatf("write of %0d to 0x%03x answered %0d", value, address, response));
   endtask
 
-  task automatic write_frame_settings(int k);
+  // Select a frame's geometry and write its settings
+  task automatic write_frame_settings(int frame);
+    columns = frame_columns[frame];
+    rows = frame_rows[frame];
+    beats_per_frame = columns * rows / 2;
     write_setting(12'h004, columns);
     write_setting(12'h008, rows);
-    write_setting(12'h00c, k);
-    write_setting(12'h010, threshold0);
-    write_setting(12'h014, threshold1);
+    write_setting(12'h00c, frame_k[frame]);
+    write_setting(12'h010, frame_threshold0[frame]);
+    write_setting(12'h014, frame_threshold1[frame]);
   endtask
 
   // Expected state beats, in the order the records are taken
@@ -502,8 +527,10 @@ module top_tb;
   endtask
 
   // Run one clean frame of the case
-  task automatic clean_frame(int frame, int first, int k);
-    write_frame_settings(k);
+  task automatic clean_frame(int frame);
+    int first;
+    write_frame_settings(frame);
+    first = frame_first[frame];
     for (int j = first; j < first + beats_per_frame; j++) begin
       expected_pulses += int'(pulse[j][0]) + int'(pulse[j][1]);
     end
@@ -521,7 +548,7 @@ module top_tb;
   task automatic error_scenario();
     int cut;
     cut = columns / 2 + 5;
-    write_frame_settings(frame_k[0]);
+    write_frame_settings(0);
     measure_latency = 0;
     unique case (scenario)
       "early_smp_tuser", "early_smp_tuser_row0": begin
@@ -637,7 +664,7 @@ module top_tb;
           checks++;
           if (value != 6) fail($sformatf("K reads %0d after the axi reset", value));
         end
-        write_frame_settings(frame_k[0]);
+        write_frame_settings(0);
         fork
           drive_samples(0, beats_per_frame);
           drive_records(0, beats_per_frame, 1, STRICT);
@@ -678,7 +705,7 @@ module top_tb;
 
     if (scenario == "none") begin
       for (int f = 0; f < frames; f++) begin
-        clean_frame(f, f * beats_per_frame, frame_k[f]);
+        clean_frame(f);
       end
       axi_read(12'h01c, value, response);
       checks++;
