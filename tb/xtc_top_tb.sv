@@ -1555,12 +1555,12 @@ module xtc_top_tb;
     end
   endtask
 
-  // Frames and pulse wells the block has processed since the last core reset
   // Counter values at the mark, and the acceptance order the mark stands at
   int frames_base;
   int pulses_base;
   int counter_mark;
 
+  // Frames and pulse wells the block has processed since the mark
   function automatic int processed_frames();
     int count;
     bit whole;
