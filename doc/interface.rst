@@ -116,7 +116,12 @@ already issued complete normally. After that:
 - Record beats are accepted and returned on ``m_st`` unchanged, in order, with
   the ``tlast`` and ``tuser`` that they came with, until a beat with
   ``s_st_tuser``, which starts the next frame. No ``m_cmp`` beat is made for
-  them.
+  them. If the offending beat itself carries ``tuser``, it is that start. It
+  then waits in the block for the next frame's window, so it can stay longer
+  than the latency bound, and ``s_st_tready`` stays low until that window
+  arrives.
+- Windows of the abandoned frame that wait in the block are dropped, so the
+  first record of the next frame always meets a window of that frame.
 
 After a core reset both streams start in this state without an error.
 
