@@ -120,6 +120,7 @@ module xtc_issue
     logic       user_error;
     logic       last_error;
     logic       abandon;
+    logic       drop_first;
     state_t     next_state;
     logic [1:0] next_skip;
   } class_t;
@@ -144,6 +145,7 @@ module xtc_issue
           result.start = 1'b1;
         end else begin
           result.user_error = 1'b1;
+          result.abandon = 1'b1;
           result.next_state = PASS;
         end
       end
@@ -152,6 +154,7 @@ module xtc_issue
           result.user_error = 1'b1;
           result.abandon = 1'b1;
           result.start = 1'b1;
+          result.drop_first = 1'b1;
         end else begin
           result.processed = 1'b1;
         end
@@ -178,6 +181,14 @@ module xtc_issue
           result.next_state = IN_FRAME;
         end
       end
+    end
+
+    // An early start opens the next frame but cannot wait for its first
+    // window pair within the latency bound, so it goes back unchanged and
+    // that window pair is dropped when it is built.
+    if (result.drop_first) begin
+      result.processed = 1'b0;
+      result.drop_first = !result.last_error;
     end
     return result;
   endfunction
@@ -249,6 +260,8 @@ module xtc_issue
   logic [TAG_BITS-1:0]        candidate_tag;
   logic [2:0]                 busy [PAIRS];
   logic                       issue_now;
+  logic                       drop_pending;
+  logic                       drop_now;
 
   assign abandon_now = abandon_here | record_abandon | sample_abandon;
   assign candidate_valid = held_valid | classify;
@@ -256,8 +269,9 @@ module xtc_issue
   assign candidate_pair = held_valid ? held_pair : (class_start ? '0 : next_pair);
   assign candidate_tag = held_valid ? held_tag : {class_processed, class_processed & class_frame_end, port_last, port_user};
   assign issue_now = !freeze & candidate_valid & (busy[candidate_pair] == '0)
-                   & (!candidate_processed | ((window_count != '0) & !abandon_now));
-  assign window_pop = issue_now & candidate_processed;
+                   & (!candidate_processed | ((window_count != '0) & !abandon_now & !drop_pending));
+  assign drop_now = drop_pending & (window_count != '0) & !abandon_now;
+  assign window_pop = (issue_now & candidate_processed) | drop_now;
 
   // Hold a record that cannot leave at once
   always_ff @(posedge core_clk) begin
@@ -280,6 +294,17 @@ module xtc_issue
     if (!held_valid && classify && !issue_now) begin
       held_record <= port_record;
       held_pair <= candidate_pair;
+    end
+  end
+
+  // Wait for the first window pair of a frame opened by an early start
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      drop_pending <= 1'b0;
+    end else if (classify && class_result.drop_first) begin
+      drop_pending <= 1'b1;
+    end else if (drop_now || sample_abandon) begin
+      drop_pending <= 1'b0;
     end
   end
 
@@ -384,7 +409,7 @@ module xtc_issue
       in_flight <= '0;
     end else begin
       tag_push <= issue_now;
-      pulse_count <= window_pop ? (2'(window_head[WINDOW_PAIR_BITS-1]) + 2'(window_head[WINDOW_PAIR_BITS-2])) : 2'd0;
+      pulse_count <= (issue_now & candidate_processed) ? (2'(window_head[WINDOW_PAIR_BITS-1]) + 2'(window_head[WINDOW_PAIR_BITS-2])) : 2'd0;
       in_flight <= in_flight + 6'(tag_push & tag[3]) - 6'(processed_collected);
     end
   end
@@ -406,7 +431,8 @@ module xtc_issue
   state_t               state_after;
   logic [1:0]           skip_after;
   logic                 window_needed;
-  logic [4:0]           windows_after;
+  logic [4:0]           windows_coming;
+  logic [4:0]           windows_claimed;
   logic                 window_ok;
   logic [PAIR_BITS-1:0] pair_first;
   logic [PAIR_BITS-1:0] pair_second;
@@ -423,8 +449,9 @@ module xtc_issue
     end
 
     window_needed = (state_after != PASS) || (skip_after <= 2'(s_st_tready));
-    windows_after = abandon_now ? 5'd0 : (5'(window_count) + 5'(windows_pending) - 5'(window_pop));
-    window_ok = !window_needed || (windows_after > 5'(s_st_tready));
+    windows_coming = 5'(window_count) + 5'(windows_pending);
+    windows_claimed = 5'(window_pop) + 5'(drop_pending & !drop_now) + 5'(s_st_tready);
+    window_ok = !window_needed || (!abandon_now && (windows_coming > windows_claimed));
 
     for (int pair = 0; pair < PAIRS; pair++) begin
       pair_soon[pair] = freeze ? (busy[pair] <= 3'd1) : (busy[pair] <= 3'd2);
@@ -439,11 +466,18 @@ module xtc_issue
     port_free = !held_valid && (!port_valid || (classify && issue_now));
   end
 
+  // Pause for one cycle after a start is taken inside a frame
+  // An early start opens a frame whose window pairs are not built yet, so
+  // the record behind it must not be taken before the start is classified.
+  logic start_taken;
+
+  assign start_taken = s_st_tvalid & s_st_tready & s_st_tuser & (state_after == IN_FRAME);
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       s_st_tready <= 1'b0;
     end else begin
-      s_st_tready <= tiles_ready & port_reset_n & !hold & port_free & window_ok & pair_ok;
+      s_st_tready <= tiles_ready & port_reset_n & !hold & port_free & window_ok & pair_ok & !start_taken;
     end
   end
 

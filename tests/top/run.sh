@@ -95,7 +95,7 @@ if [ -x "$out/obj_16/Vtop_tb" ]; then
   run 16 partial_waiting_sink +case=tests/cases/partial +sink=wait
   run 16 narrow_alternate_sink +case=tests/cases/narrow +sink=alternate
   run 16 dark_gaps +case=tests/cases/dark +gap=30 +sink=random
-  for scenario in early_smp_tuser early_smp_tuser_row0 late_smp_tuser smp_tlast early_st_tuser late_st_tuser core_reset axi_reset; do
+  for scenario in early_smp_tuser early_smp_tuser_row0 late_smp_tuser smp_tlast early_st_tuser missing_st_tuser core_reset axi_reset; do
     run 16 "$scenario" +case=tests/cases/per_k +scenario="$scenario" +sink=random +gap=20
   done
 fi

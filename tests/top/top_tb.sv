@@ -305,7 +305,8 @@ module top_tb;
     s_smp_tvalid = 1'b0;
   endtask
 
-  task automatic drive_records(int first, int count, int frame, expect_mode_t mode, logic start = 1'b1);
+  task automatic drive_records(int first, int count, int frame, expect_mode_t mode, logic start = 1'b1,
+                              logic unchanged_first = 1'b0);
     @(negedge core_clk);
     for (int i = 0; (i < count) && !abort_sources; i++) begin
       expected_t entry;
@@ -329,7 +330,7 @@ module top_tb;
       entry.last = s_st_tlast;
       entry.user = s_st_tuser;
       entry.frame = frame;
-      entry.mode = mode;
+      entry.mode = ((i == 0) && unchanged_first) ? UNCHANGED : mode;
       st_expected.push_back(entry);
       if (i == 0) st_first_cycle = int'(cycle);
       st_last_cycle = int'(cycle);
@@ -602,25 +603,26 @@ module top_tb;
           end
           begin
             drive_records(0, cut, 0, TOLERANT);
-            drive_records(0, beats_per_frame, 1, STRICT);
+            drive_records(0, beats_per_frame, 1, STRICT, 1'b1, 1'b1);
           end
         join
         wait_outputs("frame after an early s_st_tuser");
         expect_error(4'b0100);
       end
-      "late_st_tuser": begin
+      "missing_st_tuser": begin
         fork
           begin
+            drive_samples(0, beats_per_frame);
             drive_samples(0, beats_per_frame);
             drive_samples(0, beats_per_frame);
           end
           begin
             drive_records(0, beats_per_frame, 0, STRICT);
-            drive_records(0, 2, 1, UNCHANGED, 1'b0);
+            drive_records(0, beats_per_frame, 1, UNCHANGED, 1'b0);
             drive_records(0, beats_per_frame, 2, STRICT);
           end
         join
-        wait_outputs("frame after a late s_st_tuser");
+        wait_outputs("frame after a missing s_st_tuser");
         expect_error(4'b0100);
       end
       "core_reset": begin
