@@ -116,10 +116,11 @@ already issued complete normally. After that:
 - Record beats are accepted and returned on ``m_st`` unchanged, in order, with
   the ``tlast`` and ``tuser`` that they came with, until a beat with
   ``s_st_tuser``, which starts the next frame. No ``m_cmp`` beat is made for
-  them. If the offending beat itself carries ``tuser``, it is that start. It
-  then waits in the block for the next frame's window, so it can stay longer
-  than the latency bound, and ``s_st_tready`` stays low until that window
-  arrives.
+  them. If the offending beat itself carries ``tuser``, it opens the next
+  frame, but its window pair is not built yet and could not be met within
+  the latency bound. That beat is therefore returned unchanged like a passed
+  record, and the first window pair of the frame is dropped when it is built.
+  The next record beat pairs with the second window pair.
 - Windows of the abandoned frame that wait in the block are dropped, so the
   first record of the next frame always meets a window of that frame.
 
