@@ -1,0 +1,129 @@
+# Scan chain stitching by location
+
+# Expects scan_chains, a list of {scan_in_port scan_out_port}, and scan_band_rows.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band [expr {$scan_band_rows * $row_height}]
+
+# Net that a port reaches through the buffer that buffer_ports may have put on it
+proc port_side_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Driver of the net on an output port, following a port buffer back to its input
+proc port_driver {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst findITerm A]
+    }
+    return $iterm
+  }
+  return NULL
+}
+
+# Collect scan flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set flop_count [llength $flops]
+set chain_count [llength $scan_chains]
+if {!$flop_count} {
+  error "scan_stitch.tcl: no scan flops"
+}
+
+# Give each chain a vertical slice with an equal share of flops
+set by_x [lsort -integer -index 1 $flops]
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $scan_chains $chain] scan_in scan_out
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set slice [lrange $by_x $first $last]
+  set first [expr {$last + 1}]
+
+  # Climb the column nearer the scan input and come back down the other
+  set half [expr {[llength $slice] / 2}]
+  set west [lrange $slice 0 [expr {$half - 1}]]
+  set east [lrange $slice $half end]
+  set input_box [[lindex [[$block findBTerm $scan_in] getBPins] 0] getBBox]
+  if {[$input_box xMin] >= [lindex $east 0 1]} {
+    set climb $east
+    set descend $west
+  } else {
+    set climb $west
+    set descend $east
+  }
+  set order {}
+  foreach column [list $climb $descend] direction {1 -1} {
+    set keyed {}
+    foreach flop $column {
+      lassign $flop inst x y
+      set row_band [expr {$y / $band}]
+      set along [expr {$row_band % 2 ? -$x : $x}]
+      lappend keyed [list [expr {$direction * $row_band}] $along $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $entry 2]
+    }
+  }
+
+  # Connect scan_in, each flop's QN to the next SI, and the last QN to scan_out
+  set previous [port_side_net $scan_in]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set driver [port_driver $scan_out]
+  if {$driver eq "NULL"} {
+    error "scan_stitch.tcl: $scan_out has no driver"
+  }
+  set tied [$driver getNet]
+  $driver disconnect
+  if {[$driver isOutputSignal]} {
+    odb::dbInst_destroy [$driver getInst]
+    [$block findBTerm $scan_out] connect $previous
+  } else {
+    $driver connect $previous
+  }
+
+  # Remove the tie cell that held scan_out low
+  set tie_loads 0
+  foreach iterm [$tied getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr tie_loads
+    }
+  }
+  if {!$tie_loads && ![llength [$tied getBTerms]]} {
+    foreach iterm [$tied getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tied
+  }
+  puts "scan_stitch.tcl: chain $scan_in to $scan_out, [llength $order] flops"
+}

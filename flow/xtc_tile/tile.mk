@@ -1,0 +1,73 @@
+# xtc_tile flow targets
+
+TILE_BUILD := $(BUILD_DIR)/xtc_tile
+TILE_RESULTS := $(TILE_BUILD)/results
+TILE_CONFIG := $(CURDIR)/flow/xtc_tile/config.mk
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and every flop must become an SDFH.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TILE_CONFIG) \
+	WORK_HOME=$(TILE_BUILD) \
+	RESULTS_DIR=$(TILE_RESULTS) \
+	LOG_DIR=$(TILE_BUILD)/logs \
+	REPORTS_DIR=$(TILE_BUILD)/reports \
+	OBJECTS_DIR=$(TILE_BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+TILE_RTL := $(wildcard rtl/xtc_tile*.sv rtl/xtc_multiplier*.sv rtl/xtc_recip*.sv) rtl/xtc_clock_gate.sv
+TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/xtc_tile.sdc flow/xtc_tile/config.mk flow/common/synth.tcl
+TILE_FLOORPLAN_INPUTS := flow/xtc_tile/pins.tcl flow/xtc_tile/scan_insert.tcl flow/xtc_tile/pdn.tcl \
+	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
+TILE_PLACE_INPUTS := flow/xtc_tile/scan_stitch.tcl flow/common/scan_stitch.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-report tile-check tile-signoff-early tile-clean
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+# Synthesis
+# Later stages run the flow's do- targets, so that only the dependencies here decide what is rebuilt.
+$(TILE_RESULTS)/1_synth.odb: $(TILE_SYNTH_INPUTS)
+	@echo "== xtc_tile: synthesis"
+	$(TILE_FLOW) clean_synth
+	$(TILE_FLOW) synth
+
+# Floorplan, scan flops, pins, taps and grid
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS)
+	@echo "== xtc_tile: floorplan"
+	$(TILE_FLOW) clean_floorplan
+	$(TILE_FLOW) do-floorplan
+
+# Global placement, scan chains, repair and detailed placement
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS)
+	@echo "== xtc_tile: placement"
+	$(TILE_FLOW) clean_place
+	$(TILE_FLOW) do-place
+
+# Placed timing at the slow corner and a picture of the placement
+tile-report: $(TILE_RESULTS)/3_place.odb
+	@echo "== xtc_tile: placed timing and picture"
+	$(TILE_FLOW) vars
+	cd $(TILE_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl PROJECT_ROOT=$(CURDIR) \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/common/report_placed.tcl \
+		2>&1 | tee $(TILE_BUILD)/logs/report_placed.log
+
+# Floorplan and scan targets on the placed database
+tile-check: $(TILE_RESULTS)/3_place.odb
+	@echo "== xtc_tile: floorplan check"
+	$(TILE_FLOW) vars
+	FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl LEVEL_TARGETS=$(CURDIR)/flow/xtc_tile/targets.tcl \
+		CHECK_ODB=$(TILE_RESULTS)/3_place.odb \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/common/check_floorplan.tcl
+
+# Early sign-off on the placed database
+tile-signoff-early: $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/xtc_tile.toml --early build/xtc_tile/results/3_place.odb --out build/signoff_early/xtc_tile
+
+tile-clean:
+	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
