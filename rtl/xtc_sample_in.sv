@@ -115,8 +115,8 @@ module xtc_sample_in
   // Copy the settings at each start of frame
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      frame_last_beat <= BEAT_INDEX_BITS'(COLUMNS_DEFAULT / 2 - 1);
-      frame_words <= WORD_COUNT_BITS'(COLUMNS_DEFAULT / 8);
+      frame_last_beat <= BEAT_INDEX_BITS'(int'(COLUMNS_DEFAULT) / 2 - 1);
+      frame_words <= WORD_COUNT_BITS'(int'(COLUMNS_DEFAULT) / 8);
       frame_last_row <= ROWS_DEFAULT - 1'b1;
       frame_k <= K_DEFAULT;
       frame_threshold0 <= THRESHOLD_DEFAULT;
