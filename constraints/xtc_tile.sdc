@@ -47,7 +47,7 @@ set outside [at_mean_arrival core_clk]
 
 set issue_late 300
 set control_late 470
-set result_late 330
+set result_late 380
 set scan_late [expr {0.4 * $period}]
 # Give every port 40% of the shift period, as the top's scan ports have.
 if {$mode eq "shift"} {
@@ -59,12 +59,12 @@ if {$mode eq "shift"} {
 # Issue bus, west edge
 set issue_ports [get_ports {issue_valid issue_record[*] issue_window[*] issue_pulse issue_k[*]}]
 set_input_delay {*}$outside -max $issue_late $issue_ports
-set_input_delay {*}$outside -min 25 $issue_ports
+set_input_delay {*}$outside -min 0 $issue_ports
 
 # Reset, wake and hold, south edge
 set control_ports [get_ports {core_rst_n wake hold}]
 set_input_delay {*}$outside -max $control_late $control_ports
-set_input_delay {*}$outside -min 25 $control_ports
+set_input_delay {*}$outside -min 0 $control_ports
 
 # Results, east edge
 set result_ports [get_ports {result_valid result_record[*] result_residual[*]}]

@@ -19,22 +19,17 @@ sdc = ["constraints/xtc_tile.sdc"]
 [[timing.port]]
 name = ["issue_*"]
 modes = ["func"]
-input_ns = [0.025, 0.300]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["core_rst_n", "wake", "hold"]
 modes = ["func"]
-input_ns = [0.025, 0.470]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["result_*"]
 modes = ["func"]
-output_ns = [0.0, 0.330]
-
-[[timing.port]]
-name = ["issue_*", "core_rst_n", "wake", "hold"]
-modes = ["shift"]
-input_ns = [0.025, 2.0]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["*"]
