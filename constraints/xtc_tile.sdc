@@ -36,6 +36,11 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 # The flow leaves scan_en free: with the test enable held at 1, OpenSTA passes no clock edge through a clock gate, and hold repair would skip the shift paths of gated registers.
+# Give scan_en six cycles in the flow, more than the 5 ns shift period, because it changes only between shift cycles.
+if {$mode eq ""} {
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold 5 -from [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -16,7 +16,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/xtc_tile.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Libraries and corners
-# LVT comes first so that flops and clock buffers are LVT; SLVT comes last and stays under the block's 28% share.
+# LVT comes first, so flops and clock buffers are LVT. SLVT is kept out of synthesis (below) and enters only
+# through timing repair, which keeps it under the block's 28% share.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -49,10 +50,12 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 
 # Timing repair
+# Hold inside a block reads a few ps worse in flat timing than alone, so the tile keeps 10 ps.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
+# Repair runs in the hook, after the SDC is read again against the built tree; SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)

@@ -24,11 +24,12 @@ TILE_FLOORPLAN_INPUTS := flow/xtc_tile/pins.tcl flow/xtc_tile/scan_insert.tcl fl
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 TILE_PLACE_INPUTS := flow/xtc_tile/scan_stitch.tcl flow/common/scan_stitch.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-report tile-check tile-signoff-early tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-report tile-check tile-signoff-early tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
 
 # Synthesis
 # Later stages run the flow's do- targets, so that only the dependencies here decide what is rebuilt.
@@ -48,6 +49,12 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS
 	@echo "== xtc_tile: placement"
 	$(TILE_FLOW) clean_place
 	$(TILE_FLOW) do-place
+
+# Clock tree, then timing repair against the budgets of the built tree
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/post_cts.tcl
+	@echo "== xtc_tile: clock tree"
+	$(TILE_FLOW) clean_cts
+	$(TILE_FLOW) do-cts
 
 # Placed timing at the slow corner and a picture of the placement
 tile-report: $(TILE_RESULTS)/3_place.odb
