@@ -117,9 +117,13 @@ module xtc_window
   assign request_write_data = {beat_data, samples, current[ROW_HALF +: ROW_HALF]};
   assign request_read_word = (ahead >= frame_words) ? WORD_INDEX_BITS'(ahead - frame_words) : WORD_INDEX_BITS'(ahead);
 
+  // Store each beat through a constant slice. Yosys turns a slice indexed by
+  // beat_phase into a shift whose Verilog output Verilator reads as zero.
   always_ff @(posedge core_clk) begin
-    if (beat_valid && (beat_phase != 2'd3)) begin
-      samples[beat_phase*SAMPLE_BEAT_BITS +: SAMPLE_BEAT_BITS] <= beat_data;
+    for (int phase = 0; phase < 3; phase++) begin
+      if (beat_valid && (beat_phase == 2'(phase))) begin
+        samples[phase*SAMPLE_BEAT_BITS +: SAMPLE_BEAT_BITS] <= beat_data;
+      end
     end
     if (word_done) begin
       current <= read_data;
