@@ -9,3 +9,67 @@ all: tile-place
 
 include flow/xtc_tile/tile.mk
 include flow/xtc_top/top.mk
+
+# Continuous integration
+# The function checks and the flow run side by side, each on its own threads.
+CI_DIR := $(BUILD_DIR)/ci
+CI_CORES ?= 6
+
+.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-signoff-function ci-tile-checks ci-top-early
+
+ci:
+	@echo "== ci: function checks and flow side by side"
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	@echo "== ci: PASS"
+
+ci-function: ci-model ci-tile-unit ci-signoff-function
+
+ci-model:
+	@echo "== ci: model self-checks"
+	python3 model/test_model.py
+
+ci-tile-unit:
+	@echo "== ci: tile unit test"
+	FLOW_HOME=$(FLOW_HOME) bash tests/tile/run.sh
+
+ci-signoff-function:
+	@echo "== ci: sign-off function checks"
+	signoff run signoff/xtc_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_tile
+	signoff run signoff/xtc_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_top
+
+ci-flow: ci-tile-checks ci-top-early
+
+# Tile through placement, then the placed checks, each shown to fail once
+ci-tile-checks:
+	@echo "== ci: tile through placement"
+	$(MAKE) --no-print-directory tile-place NUM_CORES=$(CI_CORES)
+	$(TILE_FLOW) vars
+	@echo "== ci: placed design check"
+	FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl CHECK_ODB=$(TILE_RESULTS)/3_place.odb \
+		openroad -no_init -threads $(CI_CORES) -exit flow/common/check_placed.tcl
+	@echo "== ci: placed design check on a constraint that matches nothing (must fail)"
+	cp constraints/xtc_tile.sdc $(CI_DIR)/unmatched.sdc
+	echo 'set_load 1 [get_ports no_such_port]' >> $(CI_DIR)/unmatched.sdc
+	! FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_SDC=$(CI_DIR)/unmatched.sdc \
+		openroad -no_init -threads $(CI_CORES) -exit flow/common/check_placed.tcl > $(CI_DIR)/unmatched.log 2>&1
+	grep -q "FAIL  every name in the SDC" $(CI_DIR)/unmatched.log
+	@echo "== ci: floorplan check"
+	$(MAKE) --no-print-directory tile-check NUM_CORES=$(CI_CORES)
+	@echo "== ci: floorplan check on a pin moved to the wrong edge (must fail)"
+	CHECK_ODB=$(TILE_RESULTS)/3_place.odb BROKEN_ODB=$(CI_DIR)/broken_pin.odb BROKEN_PIN='issue_record[0]' \
+		openroad -no_init -exit flow/common/break_pin.tcl
+	! FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl LEVEL_TARGETS=$(CURDIR)/flow/xtc_tile/targets.tcl \
+		CHECK_ODB=$(CI_DIR)/broken_pin.odb \
+		openroad -no_init -exit flow/common/check_floorplan.tcl > $(CI_DIR)/broken_pin.log 2>&1
+	grep -q "FAIL  every signal pin on its edge" $(CI_DIR)/broken_pin.log
+	@echo "== ci: early sign-off of the placed tile"
+	signoff run signoff/xtc_tile.toml --early build/xtc_tile/results/3_place.odb -j $(CI_CORES) --out $(CI_DIR)/xtc_tile.early
+
+# Top views from the placed tile, top synthesis, early sign-off on the netlist
+ci-top-early: ci-tile-checks
+	@echo "== ci: top synthesis with the placed tile's views"
+	$(MAKE) --no-print-directory top-synth NUM_CORES=$(CI_CORES)
+	@echo "== ci: early sign-off of the synthesized top"
+	signoff run signoff/xtc_top.toml --early build/xtc_top/results/1_2_yosys.v -j $(CI_CORES) --out $(CI_DIR)/xtc_top.early

@@ -48,6 +48,7 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 # Timing repair
 # Hold inside a block reads a few ps worse in flat timing than alone, so the tile keeps 10 ps.
