@@ -98,3 +98,191 @@ The reset, wake and hold budget assumes that the top registers ``hold`` once
 per tile row, as it already does ``core_rst_n``. From a single register in
 the east strip the farthest tile is about 650 um away, which takes about
 550 ps and does not fit.
+
+Top floorplan
+-------------
+
+``xtc_top`` is a rectangle of sixteen tiles in a 4 x 4 array, with a west
+strip for the row buffer, an east strip for the output side and a south strip
+for the registers. The scripts in ``flow/xtc_top`` derive every size below
+from the tile's abstract, so the die follows the tile outline. The figures are
+those of the tile outline of 77.058 x 152.010 um.
+
+.. code-block:: text
+
+   +----------+----------------------------------------+-------+
+   | west     |  T9   T11  T13  T15    row 3 (lane 1)   | east  |
+   | strip    |  T1   T3   T5   T7     row 2 (lane 1)   | strip |
+   | SRAM x6  |  T8   T10  T12  T14    row 1 (lane 0)   |       |
+   | windows  |  T0   T2   T4   T6     row 0 (lane 0)   |       |
+   +----------+----------------------------------------+-------+
+   | south: register file, clock and reset entry, scan ports    |
+   +------------------------------------------------------------+
+
+Tile pair i holds tiles 2i and 2i+1. Lane 0 fills rows 0 and 1 and lane 1
+rows 2 and 3, from west to east, so each row has one set of row registers at
+its west end and one row merge at its east end.
+
+=============================  ==================  ===========================
+Item                           Size (um)           Derivation
+=============================  ==================  ===========================
+Tile                           77.058 x 152.010    tile abstract
+Tile pitch                     86.832 x 162.000    tile plus at most 10 um, on a
+                                                   0.432 x 2.16 um grid
+Channels between tiles         9.774 x 9.990       pitch minus tile
+Tile array                     337.554 x 638.010   3 pitches plus one tile
+West strip                     60.912              3.024 edge gap, two SRAM
+                                                   columns of 16.72, an 18.3
+                                                   channel, 6.2 gap to the array
+East strip                     24.030              row merges, skid buffers,
+                                                   output registers
+South strip                    12.960              register file, clock and
+                                                   reset entry, scan ports
+Die                            422.496 x 652.320   strips plus array, north
+                                                   to south 1.54 times east
+                                                   to west
+Core margin                    1.08                on every side
+=============================  ==================  ===========================
+
+The tiles sit on a grid of 0.432 um in x and 2.16 um in y, where the top's
+tracks on M1 to M5 and its rows repeat, and ``place_macro`` then moves each
+one onto the track of its pins. The six ``fakeram_256x128`` macros stand in
+two upright columns of three, 4.32 um apart and centred on the tile array
+(from y = 200.88 um). Bank 0 forms the west column, mirrored (``MY``) so that
+its pins on M4 face the central channel, and bank 1 the east column in
+``R0``, whose pins face the same channel. The row-buffer and window logic
+sits in that channel between the two pin edges. The sample and state inputs
+cross the west column on M5 to M7, and the issue buses run east over their
+rows on M6.
+
+Signals of the top use M2 to M7 and cross the tiles on M6 and M7, because the
+tile abstract blocks M1 to M5. M8 and M9 carry power only.
+
+Pins
+~~~~
+
+Every port is registered at the boundary, so each edge carries the pins of
+the logic next to it.
+
+===========  ====================================  =====  ===========  ==========
+Edge         Ports                                 Pins   Length (um)  Layers
+===========  ====================================  =====  ===========  ==========
+west         ``s_smp_*``, ``s_st_*``               568    652.3        M4, M6
+east         ``m_st_*``, ``m_cmp_*``               572    652.3        M4, M6
+south        ``s_axil_*``, clocks, resets,         182    422.5        M5, M7
+             ``scan_*``
+north        none                                  0      422.5
+===========  ====================================  =====  ===========  ==========
+
+The west and east edges need a pin every 1.15 um on average, against a track
+pitch of 0.048 um on M4 and 0.064 um on M6, so the pin placer has room to put
+each pin next to its register. ``flow/xtc_top/pins.tcl`` fixes the sides and
+a few spans within them.
+
+* ``core_clk`` sits within 10 um of the middle of the south edge, so the
+  tree starts at the centre of the array.
+* ``core_rst_n`` clears both output valids directly. The handshake pins
+  (``tvalid``, ``tready``, ``tlast``, ``tuser``) of ``m_st`` and ``m_cmp``
+  therefore take the 30 um of the east edge just above the south strip,
+  nearer the reset pin.
+* ``s_smp_tdata`` faces the SRAM columns, next to the window logic that takes
+  the samples.
+* The other pins spread over their side, next to the registers of every tile
+  row, where the pin placer puts them after a first placement.
+
+Power grid and bumps
+--------------------
+
+The tile brings its own grid up to M5, with straps of 0.12 um every 5.4 um
+for each rail as its supply pins. The top builds the rest in
+``flow/xtc_top/pdn.tcl``.
+
+=====  ==========  ======================  ==========================================
+Layer  Width (um)  Pitch of a rail (um)    Where and what for
+=====  ==========  ======================  ==========================================
+M1 M2  0.018       0.54                    rails of the top's standard cells
+M5     0.12        5.4                     straps over the top's standard cells
+M5     0.12        1.2                     straps over each SRAM, on its M4 rails
+M6     0.288       5.4                     whole die, lands on the tiles' M5 pins
+M7     0.544       10.8, 5.4 in the west   whole die
+                   strip
+M8     1.6         8.64                    whole die, power only
+M9     1.6         8.64, 5.4 in the west   whole die, power only, fed at the bumps
+                   strip
+=====  ==========  ======================  ==========================================
+
+The VDD and VSS straps of each layer alternate at half the pitch of a rail.
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because the default via arrays break the
+cut spacing of the rule deck. The platform gives M8 and M9 no resistance, so
+``flow/xtc_top/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um before the
+flow's own drop analysis.
+
+Bumps stand in a checkerboard 25 um apart, so each rail has a bump every
+50 um along both rows and columns. The array covers the tile array and the
+east strip, and the west strip has a column of its own over the SRAMs'
+central channel. The six SRAMs, counted at 5 mW each, put 30 mW into about
+61 x 261 um of the west strip, about 1.9 W/mm2, so that strip also has M7
+and M9 straps at twice the density of the array.
+
+For the drop analysis each bump feeds its rail through every M9 strap under
+its 16 um pad, at points 4 um apart along the strap, and not at one point.
+``flow/xtc_top/bumps.tcl`` reads the straps from the floorplan database and
+writes these points to ``signoff/xtc_top.bumps.toml`` (``make top-bumps``),
+which the sign-off configuration includes. The floorplan above has 195 bumps
+on each rail.
+
+The static drop of each rail is shared out between the levels, because their
+drops add.
+
+=====================================  ========
+Part                                   Drop
+=====================================  ========
+Tile, from its M5 pins to its cells    0.5%
+Top, from the bumps to the tiles' M5   2.5%
+pins and to the top's cells
+Rail, at most                          3.0%
+=====================================  ========
+
+Top port budgets
+----------------
+
+``constraints/xtc_top.sdc`` serves the flow and both sign-off modes. The
+sign-off modes set ``SIGNOFF_MODE`` to ``func`` or ``shift``. Each external
+delay counts from the mean clock arrival at the top's own registers
+(``at_mean_arrival``), so a budget stays fixed while the tree is built. Every
+minimum delay is 0, every input is driven by ``BUFx4_ASAP7_75t_R``, and every
+output drives 10 fF.
+
+====================================  ===========  =========  ==========  ===========
+Ports                                 Clock        ``func``   ``shift``   Left inside
+                                                   (ps)       (ps)        (ps, func)
+====================================  ===========  =========  ==========  ===========
+``s_smp_*``                           core_clk     470        2000        445
+``s_st_*``, ``m_st_*``, ``m_cmp_*``   core_clk     380        2000        535
+``s_axil_*``                          axi_clk      850        2000        1008
+``core_rst_n``, ``scan_en``,          core_clk     471.5      2000        443.5
+``scan_in``, ``scan_out``
+``axi_rst_n``                         axi_clk      943        2000        915
+====================================  ===========  =========  ==========  ===========
+
+The last column is the period less the budget and the 28 ps setup
+uncertainty, which is what the port's path inside the top may take.
+
+============  ===============  ===============  ==================================
+Mode          ``core_clk``     ``axi_clk``      ``scan_en``
+============  ===============  ===============  ==================================
+flow          943 ps           1886 ps, /2      free, six ``core_clk`` cycles
+``func``      943 ps           1886 ps, /2      0 by case analysis
+``shift``     5000 ps          5000 ps, /1      1 by case analysis
+============  ===============  ===============  ==================================
+
+``axi_clk`` is a generated clock of ``core_clk`` at its own port, so the
+register file and the core are timed together and no crossing is
+asynchronous. The flow leaves ``scan_en`` free, so that the tree reaches the
+registers behind every clock gate and the shift paths get hold repair. It
+changes only between shift cycles and is constant in both sign-off modes, so
+the flow gives its paths six ``core_clk`` cycles, more than the 5 ns shift
+period. All cells and nets are derated by 5% early and late, and the SRAMs,
+which have a typical view only, by 10%. The uncertainty is 28 ps for setup
+and 8 ps for hold.

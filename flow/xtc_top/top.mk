@@ -32,12 +32,13 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl flow/xtc_top/scan_insert.tcl \
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-bumps top-report top-signoff-early top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-bumps top-report top-signoff-early top-clean
 
 top-views: $(TOP_VIEWS)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Abstract and timing views of the placed tile, one corner a session
 # The views come from the tile's SDC without set_driving_cell, which
@@ -57,6 +58,8 @@ $(TOP_VIEWS) &: $(TILE_VIEW_SOURCE) constraints/xtc_tile.sdc flow/xtc_top/tile_v
 	done
 
 # Synthesis
+# Later stages run the flow's do- targets, so that only this file's
+# dependencies decide what is rebuilt.
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
 	@echo "== xtc_top: synthesis"
 	$(TOP_FLOW) clean_synth
@@ -67,13 +70,20 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
 	@echo "== xtc_top: floorplan"
 	$(TOP_FLOW) clean_floorplan
-	$(TOP_FLOW) floorplan
+	$(TOP_FLOW) do-floorplan
 
 # Global placement, pins, repair and detailed placement
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	@echo "== xtc_top: placement"
 	$(TOP_FLOW) clean_place
-	$(TOP_FLOW) place
+	$(TOP_FLOW) do-place
+
+# Clock tree, with the SRAMs on the register tree, and repair
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/xtc_top/cts_pre.tcl flow/xtc_top/cts_post.tcl \
+	flow/common/post_cts.tcl
+	@echo "== xtc_top: clock tree"
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-cts
 
 # Bump feed points for sign-off, from the grid on the floorplan
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
