@@ -7,7 +7,8 @@ module xtc_multiplier #(
   parameter bit A_SIGNED = 1'b1,
   parameter bit B_SIGNED = 1'b1,
   parameter bit NEGATE = 1'b0,
-  parameter bit ACCUMULATE = 1'b1
+  parameter bit ACCUMULATE = 1'b1,
+  parameter int INITS = 1
 ) (
   input  logic                        clk,
 
@@ -21,7 +22,8 @@ module xtc_multiplier #(
   input  logic                        first,
 
   input  logic                        accumulate_enable,
-  input  logic signed [ACC_WIDTH-1:0] init,
+  input  logic [INITS-1:0]            init_round,
+  input  logic [INITS*ACC_WIDTH-1:0]  init,
   output logic signed [ACC_WIDTH-1:0] acc
 );
 
@@ -159,10 +161,9 @@ module xtc_multiplier #(
     end
   end
 
-  // Register the carry-save pair, with the flag that starts a new sum
+  // Register the carry-save pair
   logic [ACC_WIDTH-1:0] sum_q;
   logic [ACC_WIDTH-1:0] carry_q;
-  logic                 first_q;
 
   always_ff @(posedge clk) begin
     if (compress_enable) begin
@@ -171,20 +172,46 @@ module xtc_multiplier #(
     end
   end
 
-  if (ACCUMULATE) begin : accumulate_flag
+  // Select the preload
+  logic [ACC_WIDTH-1:0] preload;
+
+  if (INITS == 1) begin : single_init
+    assign preload = init;
+  end else begin : init_rounds
+    // Register the one-hot round select a cycle ahead in every multiplier, so that the final add
+    // waits on a local register and not on a decode shared by all of them.
+    logic [INITS-1:0] round_q;
+
     always_ff @(posedge clk) begin
       if (compress_enable) begin
-        first_q <= first;
+        round_q <= init_round;
       end
     end
-  end else begin : single_product
-    assign first_q = 1'b1;
+
+    always_comb begin
+      preload = '0;
+      for (int r = 0; r < INITS; r++) begin
+        preload = preload | (init[ACC_WIDTH*r +: ACC_WIDTH] & {ACC_WIDTH{round_q[r]}});
+      end
+    end
   end
 
   // Add the pair into the accumulator
   logic [ACC_WIDTH-1:0] addend;
 
-  assign addend = first_q ? init : acc;
+  if (ACCUMULATE) begin : accumulate_flag
+    logic first_q;
+
+    always_ff @(posedge clk) begin
+      if (compress_enable) begin
+        first_q <= first;
+      end
+    end
+
+    assign addend = first_q ? preload : acc;
+  end else begin : single_product
+    assign addend = preload;
+  end
 
   always_ff @(posedge clk) begin
     if (accumulate_enable) begin

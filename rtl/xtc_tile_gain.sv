@@ -44,6 +44,7 @@ module xtc_tile_gain (
       .compress_enable   (compute_step[22]),
       .first             (1'b1),
       .accumulate_enable (compute_step[23]),
+      .init_round        (1'b1),
       .init              (init),
       .acc               (product[i])
     );

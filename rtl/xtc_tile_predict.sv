@@ -88,6 +88,7 @@ module xtc_tile_predict (
       .compress_enable   (row_compress),
       .first             (valid[2]),
       .accumulate_enable (row_accumulate),
+      .init_round        (1'b1),
       .init              (31'sd2048),
       .acc               (row_sum[i])
     );
@@ -111,6 +112,7 @@ module xtc_tile_predict (
       .compress_enable   (channel_compress),
       .first             (valid[2]),
       .accumulate_enable (channel_accumulate),
+      .init_round        (1'b1),
       .init              (27'sd4096),
       .acc               (prediction[c])
     );

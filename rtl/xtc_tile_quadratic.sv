@@ -46,6 +46,7 @@ module xtc_tile_quadratic (
       .compress_enable   (compress),
       .first             (valid[9]),
       .accumulate_enable (accumulate),
+      .init_round        (1'b1),
       .init              (init[h]),
       .acc               (partial[h])
     );

@@ -63,6 +63,7 @@ module xtc_tile_reciprocal (
     .compress_enable   (compute_step[16]),
     .first             (1'b1),
     .accumulate_enable (compute_step[17]),
+    .init_round        (1'b1),
     .init              (34'sd16384),
     .acc               (estimate)
   );
@@ -91,6 +92,7 @@ module xtc_tile_reciprocal (
     .compress_enable   (compute_step[19]),
     .first             (1'b1),
     .accumulate_enable (compute_step[20]),
+    .init_round        (1'b1),
     .init              (35'sd32768),
     .acc               (refined)
   );

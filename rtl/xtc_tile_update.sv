@@ -28,10 +28,10 @@ module xtc_tile_update (
 
   // Three rounds of six products
   logic [2:0] issue_round;
-  logic [2:0] add_round;
+  logic [2:0] compress_round;
 
   assign issue_round = valid[27:25];
-  assign add_round = valid[29:27];
+  assign compress_round = valid[28:26];
 
   logic issue;
   logic compress;
@@ -54,7 +54,6 @@ module xtc_tile_update (
   // Operands by round: multipliers 0 to 2 downdate P, 3 finishes P and starts w
   logic signed [17:0] a [6];
   logic signed [17:0] b [6];
-  logic signed [35:0] init [6];
   logic signed [35:0] acc [6];
   logic               negate [6];
 
@@ -105,34 +104,16 @@ module xtc_tile_update (
     negate[5] = 1'b0;
   end
 
-  always_comb begin
-    case (1'b1)
-      add_round[1]: begin
-        init[0] = entry_init(entry[1]);
-        init[1] = entry_init(entry[4]);
-        init[2] = entry_init(entry[7]);
-        init[3] = coefficient_init(coefficient[0][3]);
-        init[4] = coefficient_init(coefficient[0][1]);
-        init[5] = coefficient_init(coefficient[1][1]);
-      end
-      add_round[2]: begin
-        init[0] = entry_init(entry[2]);
-        init[1] = entry_init(entry[5]);
-        init[2] = entry_init(entry[8]);
-        init[3] = coefficient_init(coefficient[1][3]);
-        init[4] = coefficient_init(coefficient[0][2]);
-        init[5] = coefficient_init(coefficient[1][2]);
-      end
-      default: begin
-        init[0] = entry_init(entry[0]);
-        init[1] = entry_init(entry[3]);
-        init[2] = entry_init(entry[6]);
-        init[3] = entry_init(entry[9]);
-        init[4] = coefficient_init(coefficient[0][0]);
-        init[5] = coefficient_init(coefficient[1][0]);
-      end
-    endcase
-  end
+  // Preloads by round, round 0 in the low word
+  // Each multiplier registers its own round select, one cycle ahead of the add.
+  logic [3*36-1:0] init [6];
+
+  assign init[0] = {entry_init(entry[2]), entry_init(entry[1]), entry_init(entry[0])};
+  assign init[1] = {entry_init(entry[5]), entry_init(entry[4]), entry_init(entry[3])};
+  assign init[2] = {entry_init(entry[8]), entry_init(entry[7]), entry_init(entry[6])};
+  assign init[3] = {coefficient_init(coefficient[1][3]), coefficient_init(coefficient[0][3]), entry_init(entry[9])};
+  assign init[4] = {coefficient_init(coefficient[0][2]), coefficient_init(coefficient[0][1]), coefficient_init(coefficient[0][0])};
+  assign init[5] = {coefficient_init(coefficient[1][2]), coefficient_init(coefficient[1][1]), coefficient_init(coefficient[1][0])};
 
   for (genvar m = 0; m < 4; m++) begin : wide
     xtc_multiplier #(
@@ -140,7 +121,8 @@ module xtc_tile_update (
       .B_WIDTH    (18),
       .ACC_WIDTH  (36),
       .NEGATE     (1'b1),
-      .ACCUMULATE (1'b0)
+      .ACCUMULATE (1'b0),
+      .INITS      (3)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
@@ -151,6 +133,7 @@ module xtc_tile_update (
       .compress_enable   (compress),
       .first             (1'b1),
       .accumulate_enable (accumulate),
+      .init_round        (compress_round),
       .init              (init[m]),
       .acc               (acc[m])
     );
@@ -158,12 +141,18 @@ module xtc_tile_update (
 
   for (genvar m = 4; m < 6; m++) begin : narrow
     logic signed [30:0] narrow_acc;
+    logic [3*31-1:0]    narrow_init;
+
+    for (genvar r = 0; r < 3; r++) begin : round
+      assign narrow_init[31*r +: 31] = init[m][36*r +: 31];
+    end
 
     xtc_multiplier #(
       .A_WIDTH    (18),
       .B_WIDTH    (13),
       .ACC_WIDTH  (31),
-      .ACCUMULATE (1'b0)
+      .ACCUMULATE (1'b0),
+      .INITS      (3)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
@@ -174,7 +163,8 @@ module xtc_tile_update (
       .compress_enable   (compress),
       .first             (1'b1),
       .accumulate_enable (accumulate),
-      .init              (31'(init[m])),
+      .init_round        (compress_round),
+      .init              (narrow_init),
       .acc               (narrow_acc)
     );
 
