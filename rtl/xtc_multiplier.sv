@@ -8,7 +8,8 @@ module xtc_multiplier #(
   parameter bit B_SIGNED = 1'b1,
   parameter bit NEGATE = 1'b0,
   parameter bit ACCUMULATE = 1'b1,
-  parameter int INITS = 1
+  parameter int INITS = 1,
+  parameter int DROP_BITS = 0
 ) (
   input  logic                        clk,
 
@@ -24,7 +25,7 @@ module xtc_multiplier #(
   input  logic                        accumulate_enable,
   input  logic [INITS-1:0]            init_round,
   input  logic [INITS*ACC_WIDTH-1:0]  init,
-  output logic signed [ACC_WIDTH-1:0] acc
+  output logic signed [ACC_WIDTH-1:DROP_BITS] acc
 );
 
   // Rows left after each level of 3:2 compression
@@ -197,7 +198,9 @@ module xtc_multiplier #(
   end
 
   // Add the pair into the accumulator
+  // A single product may drop its low sum bits, which are formed only for their carries.
   logic [ACC_WIDTH-1:0] addend;
+  logic [ACC_WIDTH-1:0] total;
 
   if (ACCUMULATE) begin : accumulate_flag
     logic first_q;
@@ -213,9 +216,11 @@ module xtc_multiplier #(
     assign addend = preload;
   end
 
+  assign total = addend + sum_q + carry_q;
+
   always_ff @(posedge clk) begin
     if (accumulate_enable) begin
-      acc <= addend + sum_q + carry_q;
+      acc <= total[ACC_WIDTH-1:DROP_BITS];
     end
   end
 

@@ -63,13 +63,15 @@ module xtc_tile (
   typedef struct packed {
     logic [255:0] record;
     logic [25:0]  residual;
-    logic [3:0]   k;
     logic         pulse;
   } carry_t;
 
   carry_t             carry_9;
   carry_t             carry_17;
   carry_t             carry_25;
+  logic [3:0]         k_9;
+  logic [2:0]         k_17;
+  logic [2:0]         k_25;
   logic [255:0]       final_record;
   logic [25:0]        final_residual;
   logic signed [12:0] residual [2];
@@ -79,20 +81,23 @@ module xtc_tile (
     if (step[8]) begin
       carry_9.record <= capture_record;
       carry_9.residual <= {residual[1], residual[0]};
-      carry_9.k <= capture_k;
       carry_9.pulse <= capture_pulse;
+      k_9 <= capture_k;
     end
   end
 
+  // Carry only the low bits of k past the quadratic form, which the downdate needs
   always_ff @(posedge clk) begin
     if (step[16]) begin
       carry_17 <= carry_9;
+      k_17 <= k_9[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[24]) begin
       carry_25 <= carry_17;
+      k_25 <= k_17;
     end
   end
 
@@ -133,7 +138,7 @@ module xtc_tile (
     .clk          (clk),
     .valid        (valid[9:9]),
     .compute_step (compute_step[13:8]),
-    .k            (carry_9.k),
+    .k            (k_9),
     .x            (x),
     .pi           (pi),
     .alpha        (alpha)
@@ -186,7 +191,7 @@ module xtc_tile (
     .clk          (clk),
     .valid        (valid[29:25]),
     .compute_step (compute_step[31:25]),
-    .k            (carry_25.k),
+    .k            (k_25),
     .record       (carry_25.record),
     .residual     (carried_residual),
     .pi           (pi_operand),

@@ -1,29 +1,30 @@
 // Entry downdate and scaling
 
 module xtc_tile_downdate (
-  input  logic               clk,
-  input  logic               enable,
-  input  logic signed [35:0] acc,
-  input  logic [3:0]         k,
-  output logic signed [15:0] downdated,
-  output logic signed [15:0] scaled,
-  output logic               over
+  input  logic                clk,
+  input  logic                enable,
+  input  logic signed [35:13] acc,
+  input  logic [2:0]          k,
+  output logic signed [15:0]  downdated,
+  output logic signed [15:0]  scaled,
+  output logic                over
 );
 
   // Take u from the accumulator, exact in 24 bits
   logic signed [23:0] u;
 
-  assign u = 24'(acc >>> 13);
+  assign u = 24'(acc);
 
   // Divide by lambda as u + rnd(u, k) + rnd(u, 2k)
-  // Shift by the fixed part of k first, since k is never below 4.
+  // Shift by the fixed part of k first, since k is never below 4. The low three bits of k
+  // give k - 4 for every k from 4 to 10.
   logic [2:0]         extra;
   logic signed [23:0] first_term;
   logic signed [23:0] second_term;
   logic [6:0]         first_bits;
   logic [6:0]         second_bits;
 
-  assign extra = 3'(k - 4'd4);
+  assign extra = k - 3'd4;
   assign first_term = (u >>> 4) >>> extra;
   assign second_term = (u >>> 8) >>> (4'(extra) << 1);
 

@@ -24,8 +24,8 @@ module xtc_tile_gain (
 
   assign init = 35'sd16384 <<< scale_q;
 
-  // Form pi_i r, one product per multiplier
-  logic signed [34:0] product [4];
+  // Form pi_i r, one product per multiplier, keeping bits 34:15
+  logic signed [34:15] product [4];
 
   for (genvar i = 0; i < 4; i++) begin : entry
     xtc_multiplier #(
@@ -33,7 +33,8 @@ module xtc_tile_gain (
       .B_WIDTH    (16),
       .ACC_WIDTH  (35),
       .B_SIGNED   (1'b0),
-      .ACCUMULATE (1'b0)
+      .ACCUMULATE (1'b0),
+      .DROP_BITS  (15)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (compute_step[21]),
@@ -55,7 +56,7 @@ module xtc_tile_gain (
   logic signed [17:0] gain_next [4];
 
   for (genvar i = 0; i < 4; i++) begin : clamp
-    assign shifted[i] = 20'((product[i] >>> 15) >>> scale_q);
+    assign shifted[i] = product[i] >>> scale_q;
     assign gain_next[i] = (shifted[i][19:17] == {3{shifted[i][19]}}) ? shifted[i][17:0]
                         : {shifted[i][19], {17{~shifted[i][19]}}};
   end

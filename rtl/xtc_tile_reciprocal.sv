@@ -42,17 +42,18 @@ module xtc_tile_reciprocal (
     .seed  (seed)
   );
 
-  // Form t = m r0, rounded to Q1.16
-  logic [15:0]        first_seed;
-  logic signed [33:0] estimate;
+  // Form t = m r0, rounded to Q1.16, keeping bits 31:15
+  logic [15:0] first_seed;
+  logic [31:15] estimate;
 
   xtc_multiplier #(
     .A_WIDTH    (16),
     .B_WIDTH    (16),
-    .ACC_WIDTH  (34),
+    .ACC_WIDTH  (32),
     .A_SIGNED   (1'b0),
     .B_SIGNED   (1'b0),
-    .ACCUMULATE (1'b0)
+    .ACCUMULATE (1'b0),
+    .DROP_BITS  (15)
   ) estimate_multiplier (
     .clk               (clk),
     .operand_enable    (compute_step[15]),
@@ -64,16 +65,16 @@ module xtc_tile_reciprocal (
     .first             (1'b1),
     .accumulate_enable (compute_step[17]),
     .init_round        (1'b1),
-    .init              (34'sd16384),
+    .init              (32'd16384),
     .acc               (estimate)
   );
 
   // Newton step r = r0 (2 - m r0)
-  // The estimate t is at least 32768 * 32897 / 2^15, so 2^17 - t fits 17 bits.
-  logic [16:0]        correction;
-  logic signed [34:0] refined;
+  // The estimate t is at least 32768 * 32897 / 2^15, so 2^17 - t fits 17 bits and is -t modulo 2^17.
+  logic [16:0]         correction;
+  logic signed [34:16] refined;
 
-  assign correction = 17'(18'd131072 - estimate[32:15]);
+  assign correction = -estimate;
 
   xtc_multiplier #(
     .A_WIDTH    (16),
@@ -81,7 +82,8 @@ module xtc_tile_reciprocal (
     .ACC_WIDTH  (35),
     .A_SIGNED   (1'b0),
     .B_SIGNED   (1'b0),
-    .ACCUMULATE (1'b0)
+    .ACCUMULATE (1'b0),
+    .DROP_BITS  (16)
   ) refine_multiplier (
     .clk               (clk),
     .operand_enable    (compute_step[18]),

@@ -4,7 +4,7 @@ module xtc_tile_update (
   input  logic               clk,
   input  logic [29:25]       valid,
   input  logic [31:25]       compute_step,
-  input  logic [3:0]         k,
+  input  logic [2:0]         k,
   input  logic [255:0]       record,
   input  logic signed [12:0] residual [2],
   input  logic signed [17:0] pi [4],
@@ -54,7 +54,6 @@ module xtc_tile_update (
   // Operands by round: multipliers 0 to 2 downdate P, 3 finishes P and starts w
   logic signed [17:0] a [6];
   logic signed [17:0] b [6];
-  logic signed [35:0] acc [6];
   logic               negate [6];
 
   always_comb begin
@@ -115,14 +114,20 @@ module xtc_tile_update (
   assign init[4] = {coefficient_init(coefficient[0][2]), coefficient_init(coefficient[0][1]), coefficient_init(coefficient[0][0])};
   assign init[5] = {coefficient_init(coefficient[1][2]), coefficient_init(coefficient[1][1]), coefficient_init(coefficient[1][0])};
 
-  for (genvar m = 0; m < 4; m++) begin : wide
+  // Keep only the accumulator bits that are read: 35:13 of each P sum, 35:12 of multiplier 3, 30:12 of each w sum
+  logic signed [35:13] entry_sum [4];
+  logic signed [35:12] last_sum;
+  logic signed [30:12] narrow_sum [4:5];
+
+  for (genvar m = 0; m < 3; m++) begin : wide
     xtc_multiplier #(
       .A_WIDTH    (18),
       .B_WIDTH    (18),
       .ACC_WIDTH  (36),
       .NEGATE     (1'b1),
       .ACCUMULATE (1'b0),
-      .INITS      (3)
+      .INITS      (3),
+      .DROP_BITS  (13)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
@@ -135,13 +140,37 @@ module xtc_tile_update (
       .accumulate_enable (accumulate),
       .init_round        (compress_round),
       .init              (init[m]),
-      .acc               (acc[m])
+      .acc               (entry_sum[m])
     );
   end
 
+  xtc_multiplier #(
+    .A_WIDTH    (18),
+    .B_WIDTH    (18),
+    .ACC_WIDTH  (36),
+    .NEGATE     (1'b1),
+    .ACCUMULATE (1'b0),
+    .INITS      (3),
+    .DROP_BITS  (12)
+  ) last_multiplier (
+    .clk               (clk),
+    .operand_enable    (issue),
+    .a                 (a[3]),
+    .b                 (b[3]),
+    .negate            (negate[3]),
+    .operand_a         (),
+    .compress_enable   (compress),
+    .first             (1'b1),
+    .accumulate_enable (accumulate),
+    .init_round        (compress_round),
+    .init              (init[3]),
+    .acc               (last_sum)
+  );
+
+  assign entry_sum[3] = last_sum[35:13];
+
   for (genvar m = 4; m < 6; m++) begin : narrow
-    logic signed [30:0] narrow_acc;
-    logic [3*31-1:0]    narrow_init;
+    logic [3*31-1:0] narrow_init;
 
     for (genvar r = 0; r < 3; r++) begin : round
       assign narrow_init[31*r +: 31] = init[m][36*r +: 31];
@@ -152,7 +181,8 @@ module xtc_tile_update (
       .B_WIDTH    (13),
       .ACC_WIDTH  (31),
       .ACCUMULATE (1'b0),
-      .INITS      (3)
+      .INITS      (3),
+      .DROP_BITS  (12)
     ) multiplier (
       .clk               (clk),
       .operand_enable    (issue),
@@ -165,10 +195,8 @@ module xtc_tile_update (
       .accumulate_enable (accumulate),
       .init_round        (compress_round),
       .init              (narrow_init),
-      .acc               (narrow_acc)
+      .acc               (narrow_sum[m])
     );
-
-    assign acc[m] = 36'(narrow_acc);
   end
 
   // Downdate and scale the P products of multipliers 0 to 3
@@ -180,7 +208,7 @@ module xtc_tile_update (
     xtc_tile_downdate unit (
       .clk       (clk),
       .enable    (|compute_step[30:28]),
-      .acc       (acc[m]),
+      .acc       (entry_sum[m]),
       .k         (k),
       .downdated (downdated[m]),
       .scaled    (scaled[m]),
@@ -191,10 +219,16 @@ module xtc_tile_update (
   // Saturate the coefficient sums of multipliers 3 to 5
   logic signed [11:0] coefficient_next [6];
 
+  logic signed [21:0] coefficient_sum [3:5];
+
+  assign coefficient_sum[3] = 22'(last_sum);
+  assign coefficient_sum[4] = 22'(narrow_sum[4]);
+  assign coefficient_sum[5] = 22'(narrow_sum[5]);
+
   for (genvar m = 3; m < 6; m++) begin : coefficient_clamp
     logic signed [21:0] sum;
 
-    assign sum = 22'(acc[m] >>> 12);
+    assign sum = coefficient_sum[m];
     assign coefficient_next[m] = (sum[21:11] == {11{sum[21]}}) ? sum[11:0]
                                : {sum[21], {11{~sum[21]}}};
   end
