@@ -49,3 +49,7 @@ reason = "scan flops are swapped in after floorplan, the clock gates' test enabl
 
 [power]
 mode = "func"
+
+# The tile is tested where it stands, in the top's bench, which needs the row-buffer SRAM
+[[macro]]
+name = "fakeram_256x128"
