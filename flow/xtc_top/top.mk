@@ -34,7 +34,6 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-bumps top-report top-signoff-early top-clean
 
-top-views: $(TOP_VIEWS)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -42,9 +41,15 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Abstract and timing views of the placed tile, one corner a session
 # The views come from the tile's SDC without set_driving_cell, which
-# write_timing_model would count into every arc.
-$(TOP_VIEWS) &: $(TILE_VIEW_SOURCE) constraints/xtc_tile.sdc flow/xtc_top/tile_views.tcl
+# write_timing_model would count into every arc. They are written when
+# missing or on top-views, never by the tile's own targets, so that a top run
+# leaves the tile's build alone.
+$(TOP_VIEWS) &:
+	$(MAKE) --no-print-directory top-views
+
+top-views:
 	@echo "== xtc_top: tile views from $(TILE_VIEW_SOURCE)"
+	test -f $(TILE_VIEW_SOURCE)
 	mkdir -p $(TILE_VIEWS)/objects
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/xtc_tile/config.mk \
 		OBJECTS_DIR=$(TILE_VIEWS)/objects vars
@@ -86,14 +91,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/xtc_top/cts_pre.tcl fl
 	$(TOP_FLOW) do-cts
 
 # Bump feed points for sign-off, from the grid on the floorplan
-top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+# The reports read the databases as they are and rebuild nothing.
+top-bumps:
 	@echo "== xtc_top: bump feed points"
+	test -f $(TOP_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/xtc_top.bumps.toml \
 		openroad -no_init -exit flow/xtc_top/bumps.tcl
 
 # Placed timing at the slow corner and a picture of the placement
-top-report: $(TOP_RESULTS)/3_place.odb
+top-report:
 	@echo "== xtc_top: placed timing and picture"
+	test -f $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) vars
 	cd $(TOP_BUILD) && FLOW_VARS=$(TOP_BUILD)/objects/vars.tcl REPORT_ODB=$(TOP_RESULTS)/3_place.odb \
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_top/report_placed.tcl \
@@ -102,7 +110,8 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	python3 flow/xtc_top/picture.py $(TOP_BUILD)/reports/3_place.outlines $(TOP_BUILD)/reports/xtc_top_placed.png 900
 
 # Early sign-off on the placed database
-top-signoff-early: $(TOP_RESULTS)/3_place.odb
+top-signoff-early:
+	test -f $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/xtc_top.toml --early build/xtc_top/results/3_place.odb --out build/signoff_early/xtc_top
 
 top-clean:
