@@ -43,14 +43,15 @@ proc port_driver {port} {
   return NULL
 }
 
-# Collect scan flops with their places
+# Collect scan flops with their places and clock nets
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops [list $inst $x $y [$clock_net getName]]
 }
 set flop_count [llength $flops]
 set chain_count [llength $scan_chains]
@@ -59,6 +60,8 @@ if {!$flop_count} {
 }
 
 # Give each chain a vertical slice with an equal share of flops
+# A chain visits the flops of one clock gate before the next gate's, because each hop between
+# gated branches carries their skew and needs hold buffers; the shift path has no logic.
 set by_x [lsort -integer -index 1 $flops]
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -67,26 +70,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set slice [lrange $by_x $first $last]
   set first [expr {$last + 1}]
 
-  # Climb the column nearer the scan input and come back down the other
-  set half [expr {[llength $slice] / 2}]
-  set west [lrange $slice 0 [expr {$half - 1}]]
-  set east [lrange $slice $half end]
-  set input_box [[lindex [[$block findBTerm $scan_in] getBPins] 0] getBBox]
-  if {[$input_box xMin] >= [lindex $east 0 1]} {
-    set climb $east
-    set descend $west
-  } else {
-    set climb $west
-    set descend $east
+  # Group the slice by clock net and rank the groups by height
+  set groups [dict create]
+  foreach flop $slice {
+    dict lappend groups [lindex $flop 3] $flop
   }
+  set ranked {}
+  dict for {clock_net members} $groups {
+    set height 0
+    foreach flop $members {
+      incr height [lindex $flop 2]
+    }
+    lappend ranked [list $clock_net [expr {$height / [llength $members]}]]
+  }
+  set ranked [lsort -integer -index 1 $ranked]
+
+  # Climb through every other group and come back down through the rest
+  set climb {}
+  set descend {}
+  foreach entry $ranked {
+    if {[llength $climb] <= [llength $descend]} {
+      lappend climb [lindex $entry 0]
+    } else {
+      set descend [linsert $descend 0 [lindex $entry 0]]
+    }
+  }
+
+  # Snake through each group's rows
   set order {}
-  foreach column [list $climb $descend] direction {1 -1} {
+  foreach clock_net [concat $climb $descend] {
     set keyed {}
-    foreach flop $column {
+    foreach flop [dict get $groups $clock_net] {
       lassign $flop inst x y
       set row_band [expr {$y / $band}]
       set along [expr {$row_band % 2 ? -$x : $x}]
-      lappend keyed [list [expr {$direction * $row_band}] $along $inst]
+      lappend keyed [list $row_band $along $inst]
     }
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lappend order [lindex $entry 2]

@@ -51,11 +51,13 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 # Timing repair
-# Hold inside a block reads a few ps worse in flat timing than alone, so the tile keeps 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the tile keeps 6 ps.
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Repair runs in the hook, after the SDC is read again against the built tree; SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
