@@ -24,12 +24,16 @@ TILE_FLOORPLAN_INPUTS := flow/xtc_tile/pins.tcl flow/xtc_tile/scan_insert.tcl fl
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 TILE_PLACE_INPUTS := flow/xtc_tile/scan_stitch.tcl flow/common/scan_stitch.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-report tile-check tile-signoff-early tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-picture \
+	tile-report tile-check tile-signoff-early tile-signoff tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 
 # Synthesis
 # Later stages run the flow's do- targets, so that only the dependencies here decide what is rebuilt.
@@ -51,10 +55,54 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS
 	$(TILE_FLOW) do-place
 
 # Clock tree, then timing repair against the budgets of the built tree
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/post_cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/xtc_tile/cts_pre.tcl flow/common/post_cts.tcl
 	@echo "== xtc_tile: clock tree"
 	$(TILE_FLOW) clean_cts
 	$(TILE_FLOW) do-cts
+
+# Global route, then repair against its parasitics
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	@echo "== xtc_tile: global route"
+	$(TILE_FLOW) do-5_1_grt
+
+# Detailed route and fill cells
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	@echo "== xtc_tile: detailed route"
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	@echo "== xtc_tile: final report and GDS"
+	$(TILE_FLOW) do-finish
+	$(TILE_FLOW) do-gds
+
+# Abstract and timing views of the routed tile for the top, one corner a session
+TILE_VIEW_DIR := $(TILE_BUILD)/views
+TILE_VIEW_FILES := $(TILE_VIEW_DIR)/xtc_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/xtc_tile_$(corner).lib)
+
+tile-views: $(TILE_VIEW_FILES)
+
+$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/xtc_tile/views.tcl constraints/xtc_tile.sdc
+	@echo "== xtc_tile: views"
+	mkdir -p $(TILE_VIEW_DIR)
+	$(TILE_FLOW) vars
+	grep -v set_driving_cell constraints/xtc_tile.sdc > $(TILE_VIEW_DIR)/xtc_tile_views.sdc
+	for corner in slow typical fast; do \
+		echo "== xtc_tile: $$corner view"; \
+		FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl VIEW_CORNER=$$corner VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$(TILE_VIEW_DIR)/xtc_tile_views.sdc VIEW_DIR=$(TILE_VIEW_DIR) \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_tile/views.tcl \
+		> $(TILE_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEW_DIR)/views_$$corner.log; exit 1; }; \
+		tail -2 $(TILE_VIEW_DIR)/views_$$corner.log; \
+	done
+
+# Picture of the routed tile
+tile-picture: $(TILE_RESULTS)/6_final.gds
+	@echo "== xtc_tile: routed picture"
+	$(TILE_FLOW) vars
+	cd $(TILE_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl \
+		PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_FILE=$(TILE_BUILD)/reports/routed.png \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_tile/picture.tcl
 
 # Placed timing at the slow corner and a picture of the placement
 tile-report: $(TILE_RESULTS)/3_place.odb
@@ -75,6 +123,10 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 # Early sign-off on the placed database
 tile-signoff-early: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/xtc_tile.toml --early build/xtc_tile/results/3_place.odb --out build/signoff_early/xtc_tile
+
+# Whole sign-off run on the routed tile
+tile-signoff: $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/xtc_tile.toml --out build/signoff/xtc_tile -j $(NUM_CORES)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
