@@ -106,7 +106,7 @@ Top floorplan
 strip for the row buffer, an east strip for the output side and a south strip
 for the registers. The scripts in ``flow/xtc_top`` derive every size below
 from the tile's abstract, so the die follows the tile outline. The figures are
-those of the tile outline of 77.058 x 152.010 um.
+those of the tile outline of 76.410 x 150.660 um.
 
 .. code-block:: text
 
@@ -126,20 +126,20 @@ its west end and one row merge at its east end.
 =============================  ==================  ===========================
 Item                           Size (um)           Derivation
 =============================  ==================  ===========================
-Tile                           77.058 x 152.010    tile abstract
-Tile pitch                     86.832 x 162.000    tile plus at most 10 um, on a
+Tile                           76.410 x 150.660    tile abstract
+Tile pitch                     86.400 x 159.840    tile plus at most 10 um, on a
                                                    0.432 x 2.16 um grid
-Channels between tiles         9.774 x 9.990       pitch minus tile
-Tile array                     337.554 x 638.010   3 pitches plus one tile
+Channels between tiles         9.990 x 9.180       pitch minus tile
+Tile array                     335.610 x 630.180   3 pitches plus one tile
 West strip                     60.912              3.024 edge gap, two SRAM
                                                    columns of 16.72, an 18.3
                                                    channel, 6.2 gap to the array
-East strip                     24.030              row merges, skid buffers,
+East strip                     24.246              row merges, skid buffers,
                                                    output registers
 South strip                    12.960              register file, clock and
                                                    reset entry, scan ports
-Die                            422.496 x 652.320   strips plus array, north
-                                                   to south 1.54 times east
+Die                            420.768 x 645.840   strips plus array, north
+                                                   to south 1.53 times east
                                                    to west
 Core margin                    1.08                on every side
 =============================  ==================  ===========================
@@ -148,7 +148,7 @@ The tiles sit on a grid of 0.432 um in x and 2.16 um in y, where the top's
 tracks on M1 to M5 and its rows repeat, and ``place_macro`` then moves each
 one onto the track of its pins. The six ``fakeram_256x128`` macros stand in
 two upright columns of three, 4.32 um apart and centred on the tile array
-(from y = 200.88 um). Bank 0 forms the west column, mirrored (``MY``) so that
+(from y = 198.72 um). Bank 0 forms the west column, mirrored (``MY``) so that
 its pins on M4 face the central channel, and bank 1 the east column in
 ``R0``, whose pins face the same channel. The row-buffer and window logic
 sits in that channel between the two pin edges. The sample and state inputs
@@ -167,14 +167,14 @@ the logic next to it.
 ===========  ====================================  =====  ===========  ==========
 Edge         Ports                                 Pins   Length (um)  Layers
 ===========  ====================================  =====  ===========  ==========
-west         ``s_smp_*``, ``s_st_*``               568    652.3        M4, M6
-east         ``m_st_*``, ``m_cmp_*``               572    652.3        M4, M6
-south        ``s_axil_*``, clocks, resets,         182    422.5        M5, M7
+west         ``s_smp_*``, ``s_st_*``               568    645.8        M4, M6
+east         ``m_st_*``, ``m_cmp_*``               572    645.8        M4, M6
+south        ``s_axil_*``, clocks, resets,         182    420.8        M5, M7
              ``scan_*``
-north        none                                  0      422.5
+north        none                                  0      420.8
 ===========  ====================================  =====  ===========  ==========
 
-The west and east edges need a pin every 1.15 um on average, against a track
+The west and east edges need a pin every 1.13 um on average, against a track
 pitch of 0.048 um on M4 and 0.064 um on M6, so the pin placer has room to put
 each pin next to its register. ``flow/xtc_top/pins.tcl`` fixes the sides and
 a few spans within them.
@@ -211,7 +211,9 @@ M9     1.6         8.64, 5.4 in the west   whole die, power only, fed at the bum
                    strip
 =====  ==========  ======================  ==========================================
 
-The VDD and VSS straps of each layer alternate at half the pitch of a rail.
+The VDD and VSS straps of each layer alternate at half the pitch of a rail,
+except the M5 straps over the standard cells, which run in pairs 0.072 um
+apart like the tile's.
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 a cut pitch of 0.114 um, because the default via arrays break the
 cut spacing of the rule deck. The platform gives M8 and M9 no resistance, so
