@@ -2027,13 +2027,16 @@ module xtc_top_tb;
     check_counters();
   endtask
 
-  // Sinks that wait, alternate and stall, and bursty inputs
+  // Sinks that wait, alternate and stall, bursty inputs, and holds over pulse-free wells
   task automatic run_backpressure();
     int mixed;
+    int workload;
     load_case("mixed", mixed);
+    load_case("workload", workload);
     for (int p = 0; p < 5; p++) begin
       add_play(mixed, 0);
     end
+    add_play(workload, 0);
     start_traffic();
 
     note("sinks raise TREADY only after TVALID");
@@ -2066,6 +2069,13 @@ module xtc_top_tb;
     burst_length = 8;
     burst_gap = 80;
     set_sources(SOURCE_BURST);
+    wait_for_sample(5, 0);
+
+    // Hold every stage of every tile while a pulse-free well sits in it. In
+    // the mixed frames some stages of some tiles only ever hold pulse wells.
+    note("pulse-free frame, sinks ready in 50% of cycles");
+    set_sources(SOURCE_ALWAYS);
+    set_sinks(SINK_RANDOM, 50);
     wait_drained();
     check_accounts();
     check_counters();
@@ -2400,6 +2410,13 @@ module xtc_top_tb;
     for (int f = 0; f < case_frames[dark]; f++) begin
       add_play(dark, f);
     end
+
+    // Hold the tiles at random points while the step 7 rule keeps P
+    // unscaled. Random inputs as well keep the holds from locking to the
+    // few pairs of these small frames.
+    note("sources valid in 50% of cycles, sinks ready in 20%");
+    set_sources(SOURCE_RANDOM, 50);
+    set_sinks(SINK_RANDOM, 20);
     start_traffic();
     wait_drained();
     check_accounts();
