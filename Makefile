@@ -15,7 +15,7 @@ include flow/xtc_top/top.mk
 CI_DIR := $(BUILD_DIR)/ci
 CI_CORES ?= 6
 
-.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-signoff-function ci-tile-checks ci-top-early
+.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-mutant-proofs ci-signoff-function ci-tile-checks ci-top-early
 
 ci:
 	@echo "== ci: function checks and flow side by side"
@@ -24,7 +24,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	@echo "== ci: PASS"
 
-ci-function: ci-model ci-tile-unit ci-signoff-function
+ci-function: ci-model ci-tile-unit ci-mutant-proofs ci-signoff-function
 
 ci-model:
 	@echo "== ci: model self-checks"
@@ -33,6 +33,10 @@ ci-model:
 ci-tile-unit:
 	@echo "== ci: tile unit test"
 	FLOW_HOME=$(FLOW_HOME) bash tests/tile/run.sh
+
+ci-mutant-proofs:
+	@echo "== ci: constant-net proofs behind two mutant survivors"
+	bash tests/mutants/run.sh
 
 ci-signoff-function:
 	@echo "== ci: sign-off function checks"
