@@ -30,6 +30,18 @@ A frame costs one extra row time for the flush of its last row and a drain of
 about 45 cycles before the next frame starts. At full height that is 0.03% of
 the capacity.
 
+Size and tile count
+-------------------
+
+The first synthesis at the slow corner gave 52,608 cells for ``xtc_tile``
+(6,765 um2) and about 25,600 for the top's own logic, against planned sizes
+of 52,000 and 28,000. The twenty two-stage multipliers of the stage table
+make up about three quarters of a tile. With 16 tiles the block holds about
+845,000 cells, and 12 tiles would come nearest the 430,000 of the original
+estimate. ``NUM_TILES`` stays at 16, because the specification's throughput
+goal of 1.96 wells per cycle needs 16 tiles: 14 tiles give at most 1.75 and 12
+give 1.5. The counts of each synthesis run are in the table of runs.
+
 Number formats
 --------------
 
