@@ -380,6 +380,22 @@ AXI4-Lite channel accepts a transfer while it is asserted or in the cycle it
 is released. The core keeps its frame settings and picks up the defaults at
 the next start of frame.
 
+Power
+-----
+
+Static IR drop is shared out as 0.5% for the tile, from its M5 supply pins to
+its cells, and 2.5% for the top, from the bumps to the tiles' pins and the
+top's cells, so that the drops of the two levels add up to at most 3% per
+rail. In the top's analysis each SRAM counts at 5 mW and each tile counts as
+a macro load at its own measured full-load power, because the tiles draw
+nearly all the block's current through the top's M6 to M9 grid. The top's
+grid and bumps are sized from that total, and an analysis in which a macro
+has no power is not valid.
+
+The three load points are testbench runs: full load (``workload``), partial
+load (``partial``) and idle (``idle``). Standard-cell power at idle must be at
+most 15% of full load, and at partial load at most 62%.
+
 Scan
 ----
 
