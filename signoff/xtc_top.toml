@@ -2,8 +2,8 @@
 include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top.bumps.toml"]
 design = "designs/xtc_top.json"
 
-# The tile's views, written from its placed database until its own flow
-# delivers final ones (-D tile_views=...)
+# The tile's views, written from its placed database with its clock tree until
+# its own flow delivers final ones (-D tile_views=...)
 [vars]
 tile_views = "build/xtc_top/tile_views"
 

@@ -17,6 +17,18 @@ read_sdc $::env(VIEW_SDC)
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
+# Propagate the tile's built tree
+# The view's clock-to-register latency is what the top's tree balances to.
+# A placed tile without a tree still gives views for synthesis and placement,
+# but their latency is the delay of the unbuffered clock nets, over 2 ns, and
+# the top's tree must not be built from them.
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
+  puts "tile_views.tcl: clock tree propagated"
+} else {
+  puts "tile_views.tcl: no clock tree in $::env(VIEW_ODB)"
+}
+
 # Write the timing view
 # The source latency is left out, because the top's tree supplies it.
 set_clock_latency -source 0 [all_clocks]

@@ -6,9 +6,11 @@ TOP_CONFIG := $(CURDIR)/flow/xtc_top/config.mk
 
 # Tile views
 # Until the tile flow delivers its own, the views are written here from the
-# tile's placed database.
+# tile's database after its clock tree, or after placement where the tile has
+# no tree yet.
 TILE_VIEWS ?= $(TOP_BUILD)/tile_views
-TILE_VIEW_SOURCE ?= $(BUILD_DIR)/xtc_tile/results/3_place.odb
+TILE_VIEW_SOURCE ?= $(firstword $(wildcard $(BUILD_DIR)/xtc_tile/results/4_cts.odb) \
+	$(BUILD_DIR)/xtc_tile/results/3_place.odb)
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list goes on the command line.
 # DFFHQx4 has no scan twin, and every flop must become an SDFH.
@@ -87,6 +89,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/xtc_top/cts_pre.tcl flow/xtc_top/cts_post.tcl \
 	flow/common/post_cts.tcl
 	@echo "== xtc_top: clock tree"
+	grep -q "clock tree propagated" $(TILE_VIEWS)/tile_views_slow.log
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) do-cts
 
