@@ -5,7 +5,7 @@ TOP_FLOW_DIR := $(PROJECT_ROOT)/flow/xtc_top
 COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
 
 # Design
-# The tile's RTL is read for its ports only: its Liberty view makes it a black box.
+# The tile's RTL is read for its ports only, and its Liberty view makes it a black box.
 export DESIGN_NAME = xtc_top
 export DESIGN_NICKNAME = xtc_top
 export PLATFORM = asap7
@@ -15,7 +15,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = xtc_tile
 
 # Macros
-# TILE_VIEWS holds the tile's abstract and its slow and fast timing views.
+# TILE_VIEWS holds the tile's abstract and its timing views at each corner.
 SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/xtc_tile.lef $(SRAM_LEF)

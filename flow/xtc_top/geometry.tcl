@@ -1,9 +1,9 @@
 # xtc_top floorplan geometry
 
-# Sourced by the floorplan, macro, grid and bump scripts, which all need the
-# same strips. Sizes are in microns from the die's lower left corner. Macro
-# corners snap to 0.432 um in x and 2.16 um in y, where the top's tracks on
-# M1 to M5 and its rows repeat, so the tiles' pins land on the top's tracks.
+# Snap grid
+# Sizes are in microns from the die's lower left corner. Macro corners snap
+# to 0.432 um in x and 2.16 um in y, where the top's tracks on M1 to M5 and
+# its rows repeat, so the tiles' pins land on the top's tracks.
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }

@@ -34,7 +34,6 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # Both layers carry power only. Straps of 1.6 um keep 2.7 um apart in the
 # array and 1.1 um in the west strip, above the 1 um spacing of wide M8 and
 # M9. Every bump pad covers at least one strap of each rail.
-set west_straps [expr {int(($array_x - $core_margin_x) / 5.4)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.08 \
   -number_of_straps $west_straps
