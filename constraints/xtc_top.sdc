@@ -47,7 +47,6 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
