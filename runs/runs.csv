@@ -1,0 +1,10 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
+xtc_tile_place_0,xtc_tile,e0ffbc3,place,-23.9,-97.5,,,,,placed timing at SS; worst path control/valid[29] through a fanout-36 select into the update adds; 1042 loadless cells removed at floorplan
+xtc_tile_cts_0,xtc_tile,e0ffbc3,cts,5.2,0.0,10.0,,,7011,5576 hold buffers (+5.8% area) for 2657 endpoints; BUFx24 tree at 51 ohm/um
+xtc_tile_cts_1,xtc_tile,5e0e0a9,cts,1.1,0.0,6.0,,,6897,1410 hold buffers (+1.5%) for 564 endpoints; M5 clock RC; BUFx12; chains stitched by clock gate
+xtc_tile_grt_1,xtc_tile,5e0e0a9,grt,3.0,0.0,6.1,0,,7003,M2 46% and M3 40% used; 13 setup and 30 hold buffers added
+xtc_tile_synth_0,xtc_tile,e969268,synth,,,,,,6765,first synthesis: 52608 cells with 35% SLVT; SLVT kept out of ABC from then on
+xtc_top_synth_1,xtc_top,05778b4,synth,,,,,,120506,35543 cells with the 16 tiles and 6 SRAMs; 33771 logic cells; 13804 flops behind 117 gates; 24% SLVT
+xtc_top_place_1,xtc_top,05778b4,place,23.1,0.0,-16.3,,,,tile views from the placed tile; RTL from the working tree of that time; hold not yet repaired
+xtc_top_place_2,xtc_top,9e90f57,place,-94.6,-678.1,-40.7,,,,tile views from the tile's clock-tree database; 16 failures on scan ports of the row-3 tiles against the top's ideal clock
+xtc_top_cts_1,xtc_top,9e90f57,cts,-660,,,,,,tree balanced to the tiles with 193 delay buffers, latency 624 to 1630 ps; repair stopped with RSZ-0060 after 14014 hold buffers; no database

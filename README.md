@@ -25,14 +25,14 @@ and 28 ps setup uncertainty, ideal clocks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload`, TOPCOMMIT |
-| Latency | at most 48 cycles | 40 | bench `workload`, TOPCOMMIT |
+| Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 3a1a11e |
+| Latency | at most 48 cycles | 40 | bench `workload` at 3a1a11e |
 | `xtc_tile` setup at SS, placed | no worse than -47 ps | -23.9 ps | `xtc_tile_place_0` |
 | `xtc_tile` setup at SS, clock tree built | 0 ps | +1.1 ps, hold +6.0 ps | `xtc_tile_cts_1` |
 | `xtc_tile` global route | no overflow | 0 overflow, setup +3.0 ps | `xtc_tile_grt_1` |
-| `xtc_top` setup at SS, placed | no worse than -47 ps | TOPPLACED | `xtc_top_place_1` |
+| `xtc_top` setup at SS, placed | no worse than -47 ps | +23.1 ps with the placed tile's views; -94.6 ps with views from the tile's clock tree, on scan ports of the row-3 tiles | `xtc_top_place_1`, `xtc_top_place_2` |
 | Tile cells, first synthesis | planned 52,000 | 52,608 (6,765 um2) | `xtc_tile_synth_0` |
-| Top cells, synthesis | planned 28,000 | 35,543 with the 22 macros | `xtc_top_synth_1` |
+| Top cells, synthesis | planned 28,000 | 33,771 logic cells (35,543 with buffers, ties and the 22 macros) | `xtc_top_synth_1` |
 | Block cells | about 430,000 | about 845,000 with 16 tiles | see below |
 | Tile starting utilization | 62% | 62.0%, placed 60.7% | `xtc_tile_place_0` |
 | SLVT share | at most 28% | tile 0.5% after the tree | `xtc_tile_cts_1` |
