@@ -11,9 +11,11 @@ foreach lib $::env([dict get $libraries $corner]) {
 }
 read_db $::env(VIEW_ODB)
 
-# Read the constraints without set_driving_cell
+# Read the constraints of the built tree without set_driving_cell
 # write_timing_model would count the clock port's driver into every arc.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 # Read the routed parasitics
 read_spef $::env(VIEW_SPEF)
