@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the top's chains are stitched after global placement"
+
+# Each tile draws its own full-load power through the top's grid; 8.7 mW is the
+# tile's power at full load in its own sign-off run (runs/xtc_tile_signoff_1.rst)
+[power.macro_mw]
+xtc_tile = 8.7
