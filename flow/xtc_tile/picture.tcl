@@ -4,7 +4,7 @@ source $::env(FLOW_VARS)
 read_db $::env(PICTURE_ODB)
 
 # Draw cells, the M5 straps and the signal wires
-save_image -resolution 0.08 \
+save_image -resolution 0.15 \
   -display_option {Layers/* true} \
   -display_option {Nets/* true} \
   -display_option {Nets/Power true} \

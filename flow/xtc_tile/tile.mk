@@ -55,7 +55,8 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS
 	$(TILE_FLOW) do-place
 
 # Clock tree, then timing repair against the budgets of the built tree
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/xtc_tile/cts_pre.tcl flow/common/post_cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/xtc_tile/cts_pre.tcl flow/xtc_tile/cts_post.tcl \
+	flow/common/post_cts.tcl
 	@echo "== xtc_tile: clock tree"
 	$(TILE_FLOW) clean_cts
 	$(TILE_FLOW) do-cts
@@ -103,6 +104,7 @@ tile-picture: $(TILE_RESULTS)/6_final.gds
 	cd $(TILE_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl \
 		PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_FILE=$(TILE_BUILD)/reports/routed.png \
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_tile/picture.tcl
+	convert $(TILE_BUILD)/reports/routed.png -resize 70% -colors 64 doc/images/xtc_tile_routed.png
 
 # Placed timing at the slow corner and a picture of the placement
 tile-report: $(TILE_RESULTS)/3_place.odb
