@@ -27,6 +27,23 @@ proc port_side_net {port} {
   return $net
 }
 
+# Master of the buffers that buffer_ports put on the input ports
+proc port_buffer_master {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        return $master
+      }
+    }
+  }
+  error "scan_stitch.tcl: no input port has a buffer"
+}
+
 # Driver of the net on an output port, following a port buffer back to its input
 proc port_driver {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -124,8 +141,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tied [$driver getNet]
   $driver disconnect
   if {[$driver isOutputSignal]} {
+    # Drive the port through a buffer beside the last flop, since buffer_ports skipped the tied port
     odb::dbInst_destroy [$driver getInst]
-    [$block findBTerm $scan_out] connect $previous
+    set buffer [odb::dbInst_create $block [port_buffer_master] scan_out_buffer_$chain]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $tied
   } else {
     $driver connect $previous
   }

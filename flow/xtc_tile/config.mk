@@ -60,5 +60,5 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Repair runs in the hook, after the SDC is read again against the built tree; SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
