@@ -8,3 +8,8 @@ xtc_top_synth_1,xtc_top,05778b4,synth,,,,,,120506,35543 cells with the 16 tiles 
 xtc_top_place_1,xtc_top,05778b4,place,23.1,0.0,-16.3,,,,tile views from the placed tile; RTL from the working tree of that time; hold not yet repaired
 xtc_top_place_2,xtc_top,9e90f57,place,-94.6,-678.1,-40.7,,,,tile views from the tile's clock-tree database; 16 failures on scan ports of the row-3 tiles against the top's ideal clock
 xtc_top_cts_1,xtc_top,9e90f57,cts,-660,,,,,,tree balanced to the tiles with 193 delay buffers, latency 624 to 1630 ps; repair stopped with RSZ-0060 after 14014 hold buffers; no database
+xtc_tile_place_1,xtc_tile,380c632,place,-7.3,-9.6,,,,6698,flow's detailed-placement report at both corners; select registered in each multiplier; 76 loadless cells removed at floorplan and no flop
+xtc_tile_route_1,xtc_tile,5e0e0a9,final,14.6,0.0,-8.2,0,0,7003,flow's final report from extracted SPEF; detailed route converged in 4 passes (39 min); two root-register hold misses
+xtc_tile_signoff_1,xtc_tile,5e0e0a9,signoff,14.6,0.0,-5.3,0,0,6955,22 checks pass; fail: hold and port skew of the root registers; scan_out without buffers; rtl registers (16); record
+xtc_tile_cts_2,xtc_tile,eeb515b,cts,0.7,0.0,6.0,,,6897,1355 hold buffers (+1.4%) for 514 endpoints; root-register delay chain trimmed by two buffers; scan_out buffered
+xtc_tile_grt_2,xtc_tile,eeb515b,grt,0.8,0.0,6.1,0,,6999,31 hold buffers; not yet routed in detail

@@ -52,8 +52,8 @@ multiplier that forms a single product now takes ``DROP_BITS``: it still
 adds the low bits for their carries but registers and outputs only the bits
 above them. The estimate multiplier is 32 bits wide, and ``k`` is carried
 in three bits past the quadratic form. After the change the floorplan
-removes 76 cells, and the trace finds 76 inverters and a tie cell. Each inverter turns a flop's
-``QN`` into a bit of a multiplier's output port that the module above does
+removes 76 cells, and the trace finds 76 inverters and a tie cell. Each
+inverter turns a flop's ``QN`` into a bit of a multiplier's output port that the module above does
 not read: 74 in the predict stage, whose accumulators need those low bits for
 the running sum, and two in the refine multiplier, where synthesis took the
 bits from ``QN`` directly. No flop is removed. The tile unit test
@@ -62,4 +62,18 @@ passes bit-exact with seeds 1 and 7 (5,838 and 5,787 wells).
 Results
 -------
 
-PLACED_TABLE
+The slack of run 1 comes from the flow's detailed placement report, which
+reads both corners, where run 0's came from ``tile-report`` at the slow
+corner alone, so the two are not measured alike. Run 1's worst path lies in
+the compression tree of the wide update multipliers (``b_q`` to
+``carry_q``), no longer on the preload select.
+
+=====================================  =================  =================
+Figure                                 Run 0 (e0ffbc3)    Run 1 (380c632)
+=====================================  =================  =================
+Synthesized cells                      52,608             50,616
+Synthesized area (um2)                 6,765              6,360
+Cells removed at floorplan             1,042              76
+Flops removed at floorplan             174                0
+Placed setup WNS (ps)                  -23.9              -7.3
+=====================================  =================  =================
