@@ -78,8 +78,9 @@ Next step
 ---------
 
 The root registers should land near the mean arrival of the registers
-rather than after every gated branch. A script that removes delay
-buffers from the start of their chain while that brings them nearer the
-mean was tried on the clock tree of the earlier placement: it removed two
-buffers of 38 ps each and moved the root registers from 498 to 452 ps at
-the slow corner, against a mean of 439 ps. It is not yet part of the flow.
+rather than after every gated branch. ``flow/xtc_tile/cts_post.tcl`` now
+removes delay buffers from the start of their chain while that brings them
+nearer the mean. Tried first on the clock tree of the earlier placement, it
+removed two buffers of 38 ps each and moved the root registers from 498 to
+452 ps at the slow corner, against a mean of 439 ps. Run
+``xtc_tile_cts_2`` is the first with it in the flow.
