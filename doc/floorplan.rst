@@ -53,8 +53,9 @@ south    ``core_clk``, ``core_rst_n``, ``wake``,         9                  M5
 ``scan_in[0]`` one tenth of the way along the edge and leaves at
 ``scan_out[0]`` three tenths along, and chain 1 mirrors it in the east half.
 After global placement ``flow/common/scan_stitch.tcl`` gives each chain the
-flops of one half of the tile, up the outer column and back down the inner
-one. The power grid has rails on M1 and M2 and straps on M5 every 5.4 um,
+flops of one half of the tile and orders them one clock gate after another,
+so that a scan hop seldom crosses between gated branches, whose clocks
+differ by 40 to 50 ps. Each ``scan_out`` port gets a buffer. The power grid has rails on M1 and M2 and straps on M5 every 5.4 um,
 and the M5 straps are the tile's supply pins, where the top's M6 and M7
 straps land.
 
