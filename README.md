@@ -13,9 +13,12 @@ and collection, and the AXI4-Lite registers.
 
 ![Placed xtc_top: SRAMs in the west strip, the 4 x 4 tile array, output logic in the east strip](doc/images/xtc_top_placed.png)
 
+The routed tile is in `doc/images/xtc_tile_routed.png`.
+
 The block is **not signed off**. Both levels are placed at 943 ps. The tile
-is being taken through routing, and no whole `signoff run` has completed at
-either level yet.
+is routed to GDS and its whole `signoff run` ends in SIGNOFF FAIL with 22
+checks passed and five open (`signoff/pending`). The top is placed and its
+clock tree is not yet built.
 
 ## Targets and results
 
@@ -30,6 +33,12 @@ and 28 ps setup uncertainty, ideal clocks.
 | `xtc_tile` setup at SS, placed | no worse than -47 ps | -23.9 ps | `xtc_tile_place_0` |
 | `xtc_tile` setup at SS, clock tree built | 0 ps | +1.1 ps, hold +6.0 ps | `xtc_tile_cts_1` |
 | `xtc_tile` global route | no overflow | 0 overflow, setup +3.0 ps | `xtc_tile_grt_1` |
+| `xtc_tile` routed, sign-off | setup and hold 0 ps at SS and FF | setup +14.6 ps at SS, hold -5.3 ps at FF on 3 root registers | `xtc_tile_signoff_1` |
+| `xtc_tile` port skew | at most 47 ps (5% of the period) | 87 ps at SS | `xtc_tile_signoff_1` |
+| `xtc_tile` DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | `xtc_tile_signoff_1` |
+| `xtc_tile` static IR drop | at most 0.5% | 0.12% | `xtc_tile_signoff_1` |
+| `xtc_tile` power at full load | | 8.69 mW | `xtc_tile_signoff_1` |
+| `xtc_tile` coverage | 90% of lines and branches | 100% and 99.4% | `xtc_tile_signoff_1` |
 | `xtc_top` setup at SS, placed | no worse than -47 ps | +23.1 ps with the placed tile's views; -94.6 ps with views from the tile's clock tree, on scan ports of the row-3 tiles | `xtc_top_place_1`, `xtc_top_place_2` |
 | Tile cells, first synthesis | planned 52,000 | 52,608 (6,765 um2) | `xtc_tile_synth_0` |
 | Top cells, synthesis | planned 28,000 | 33,771 logic cells (35,543 with buffers, ties and the 22 macros) | `xtc_top_synth_1` |
@@ -37,9 +46,9 @@ and 28 ps setup uncertainty, ideal clocks.
 | Tile starting utilization | 62% | 62.0%, placed 60.7% | `xtc_tile_place_0` |
 | SLVT share | at most 28% | tile 0.5% after the tree | `xtc_tile_cts_1` |
 | Flops behind clock gates | at least 92% | tile 99.9% | `xtc_tile_place_0` |
-| Static IR drop | 0.5% tile, 2.5% top | not run | |
+| Static IR drop, top | at most 2.5% | not run | |
 | Power ratios | idle 15%, partial 62% of full | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas, top | clean | not run | |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
@@ -53,19 +62,30 @@ Closed: the specification, interface, floorplan and design review documents;
 the bit-exact reference model with its format study; the full RTL of both
 levels; the self-checking top-level testbench (ten runs, all passing
 bit-exact); constraints for the flow and the `func` and `shift` modes at both
-levels; the flow of both levels through placement; and CI.
+levels; the flow of both levels through placement and of the tile to GDS
+with its views for the top; and CI.
 
 Open:
 
-- Routing, GDS, the tile's views from its routed database, and a whole
-  `signoff run` at each level in both modes.
+- The tile's five sign-off misses: hold at FF and port skew of the three
+  root registers (reset, wake, hold), which the tree builder clocks 87 ps
+  after the mean arrival; `scan_out` ports without a buffer; 16 registers
+  (the top two accumulator bits of the accumulating multipliers) that the
+  command's `rtl` check finds different from the RTL although gate
+  simulation and equivalence pass; and the record. Fixes for the first three
+  are committed and run through global route (`xtc_tile_grt_2`), not yet
+  routed in detail.
+- The top's clock tree, balanced to the tiles' registers (a first attempt
+  left about 1 ns of skew and hold repair stopped), its own scan chains,
+  routing, GDS and a whole `signoff run` in both modes.
 - The top's mutant score is 24 of 30 against 26 (`signoff/pending`). Two
   survivors are carry bits that `tests/mutants/run.sh` proves constant, but
   the command's own proof stops at its time limit at the top's size.
 - Flat timing across the hierarchy, the scan shift simulation, the four-state
-  reset simulation of the top, power at the three load points, the IR
-  analysis with the tiles as macro loads (design review R16), coverage in CI,
-  and the scripts for the targets that the command does not measure.
+  reset simulation of the top, power at the three load points, the top's IR
+  analysis (each tile counts as an 8.7 mW macro load, design review R16),
+  coverage in CI, and the scripts for the targets that the command does not
+  measure. RTL freeze is not declared.
 - A surplus record beat after a frame's end, followed by the next start of
   frame, leaves the two input streams a frame apart until the next framing
   error or core reset.
@@ -112,7 +132,7 @@ placed tile and on the synthesized top. `.ci/run` calls it. It takes about 25
 minutes on 6 threads a job.
 
 Stage targets rebuild every result from committed files into `build/`:
-`make tile-synth tile-floorplan tile-place tile-cts` and beyond for the tile,
+`make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-signoff` for the tile,
 and `make top-views top-synth top-floorplan top-place` for the top. Make
 `build` a link to a folder outside the checkout if you want results to
 survive a new checkout.
