@@ -23,7 +23,7 @@ flow run that shows it.
      - high
      - Carry registers (record, residuals, flag, k) load for every well.
        Only compute registers are gated on pulse wells.
-     - bench run ``mixed``
+     - bench run ``geometry`` (pulse and pulse-free wells on every tile)
    * - R2
      - In a 16-column row the read-ahead of word m+1 and the write-back of
        word m-1 are the same word. Reading first returns rows r-2 and r-1,
@@ -36,21 +36,22 @@ flow run that shows it.
        still on its port, so the OR merge repeats it every cycle.
      - medium
      - A well counts as busy until the edge after its output cycle.
-     - bench run ``bursty``
+     - bench run ``backpressure`` (bursts with 80-cycle gaps)
    * - R4
      - A core reset at beat 13 of a 16 x 2 frame restarts the block's counts
        while the sources go on, so every later frame is two beats off.
      - high
      - After a core reset or a framing error, discard until ``tuser`` on each
        stream and restart the counts there.
-     - bench runs ``framing`` and ``resets``
+     - bench runs ``framing`` and ``core_reset``
    * - R5
      - Once the root gate of an idle tile closes, its wake and reset
        registers get no clock, and at power-up the gate is unknown.
      - high
      - Reset, wake and hold registers and the gate enable run on the ungated
        clock. The enable is wake, reset or busy.
-     - bench run ``resets``; four-state reset simulation (not yet run)
+     - bench run ``core_reset``; four-state reset simulation of the tile
+       (``tests/tile/run.sh``), of the top not yet run
    * - R6
      - A hold taken from ``TREADY`` deadlocks against a sink that waits for
        ``TVALID`` and stops the block when outputs are ready on alternate
