@@ -44,7 +44,7 @@ and 28 ps setup uncertainty, ideal clocks.
 | Top cells, synthesis | planned 28,000 | 33,771 logic cells (35,543 with buffers, ties and the 22 macros) | `xtc_top_synth_1` |
 | Block cells | about 430,000 | about 845,000 with 16 tiles | see below |
 | Tile starting utilization | 62% | 62.0%, placed 60.7% | `xtc_tile_place_0` |
-| SLVT share | at most 28% | tile 0.5% after the tree | `xtc_tile_cts_1` |
+| SLVT share | at most 28% block-wide | tile 0.5% after the tree, top 24% at synthesis | `xtc_tile_cts_1`, `xtc_top_synth_1` |
 | Flops behind clock gates | at least 92% | tile 99.9% | `xtc_tile_place_0` |
 | Static IR drop, top | at most 2.5% | not run | |
 | Power ratios | idle 15%, partial 62% of full | not run | |
@@ -52,8 +52,8 @@ and 28 ps setup uncertainty, ideal clocks.
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
-quarters of it, so 12 tiles would come nearest 430,000 cells. The locked
-throughput goal of 1.96 wells per cycle needs 16 tiles, so the count stays at
+quarters of it, so 12 tiles would come nearest 430,000 cells. The
+specification's throughput goal of 1.96 wells per cycle needs 16 tiles, so the count stays at
 16 (specification, "Size and tile count").
 
 ## Status
