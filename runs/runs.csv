@@ -13,3 +13,4 @@ xtc_tile_route_1,xtc_tile,5e0e0a9,final,14.6,0.0,-8.2,0,0,7003,flow's final repo
 xtc_tile_signoff_1,xtc_tile,5e0e0a9,signoff,14.6,0.0,-5.3,0,0,6955,22 checks pass; fail: hold and port skew of the root registers; scan_out without buffers; rtl registers (16); record
 xtc_tile_cts_2,xtc_tile,eeb515b,cts,0.7,0.0,6.0,,,6897,1355 hold buffers (+1.4%) for 514 endpoints; root-register delay chain trimmed by two buffers; scan_out buffered
 xtc_tile_grt_2,xtc_tile,eeb515b,grt,0.8,0.0,6.1,0,,6999,31 hold buffers; not yet routed in detail
+xtc_tile_signoff_2,xtc_tile,eeb515b,signoff,10.5,0.0,-6.6,0,0,6951,22 checks pass; port skew and scan_out buffers now pass; open: 4 root-register hold misses at FF, rtl registers (16), record

@@ -17,7 +17,7 @@ The routed tile is in `doc/images/xtc_tile_routed.png`.
 
 The block is **not signed off**. Both levels are placed at 943 ps. The tile
 is routed to GDS and its whole `signoff run` ends in SIGNOFF FAIL with 22
-checks passed and five open (`signoff/pending`). The top is placed and its
+checks passed and three open (`signoff/pending`). The top is placed and its
 clock tree is not yet built.
 
 ## Targets and results
@@ -33,8 +33,8 @@ and 28 ps setup uncertainty, ideal clocks.
 | `xtc_tile` setup at SS, placed | no worse than -47 ps | -23.9 ps | `xtc_tile_place_0` |
 | `xtc_tile` setup at SS, clock tree built | 0 ps | +1.1 ps, hold +6.0 ps | `xtc_tile_cts_1` |
 | `xtc_tile` global route | no overflow | 0 overflow, setup +3.0 ps | `xtc_tile_grt_1` |
-| `xtc_tile` routed, sign-off | setup and hold 0 ps at SS and FF | setup +14.6 ps at SS, hold -5.3 ps at FF on 3 root registers | `xtc_tile_signoff_1` |
-| `xtc_tile` port skew | at most 47 ps (5% of the period) | 87 ps at SS | `xtc_tile_signoff_1` |
+| `xtc_tile` routed, sign-off | setup and hold 0 ps at SS and FF | setup +10.5 ps at SS, hold -6.6 ps at FF on 4 root-register endpoints | `xtc_tile_signoff_2` |
+| `xtc_tile` port skew | at most 47 ps (5% of the period) | 87 ps at SS, then within the limit after the root chain was trimmed | `xtc_tile_signoff_1`, `xtc_tile_signoff_2` |
 | `xtc_tile` DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | `xtc_tile_signoff_1` |
 | `xtc_tile` static IR drop | at most 0.5% | 0.12% | `xtc_tile_signoff_1` |
 | `xtc_tile` power at full load | | 8.69 mW | `xtc_tile_signoff_1` |
@@ -67,14 +67,11 @@ with its views for the top; and CI.
 
 Open:
 
-- The tile's five sign-off misses: hold at FF and port skew of the three
-  root registers (reset, wake, hold), which the tree builder clocks 87 ps
-  after the mean arrival; `scan_out` ports without a buffer; 16 registers
-  (the top two accumulator bits of the accumulating multipliers) that the
-  command's `rtl` check finds different from the RTL although gate
-  simulation and equivalence pass; and the record. Fixes for the first three
-  are committed and run through global route (`xtc_tile_grt_2`), not yet
-  routed in detail.
+- The tile's three sign-off misses (`xtc_tile_signoff_2`): hold at FF of
+  -6.6 ps on four endpoints at the root registers (reset, wake, hold); 16
+  registers (the top two accumulator bits of the accumulating multipliers)
+  that the command's `rtl` check finds different from the RTL although gate
+  simulation and equivalence pass; and the record.
 - The top's clock tree, balanced to the tiles' registers (a first attempt
   left about 1 ns of skew and hold repair stopped), its own scan chains,
   routing, GDS and a whole `signoff run` in both modes.
