@@ -8,7 +8,7 @@ Ports of xtc_top
 ----------------
 
 All streams are AXI4-Stream on ``core_clk``. The registers are AXI4-Lite on
-``axi_clk``. ``SCAN_CHAINS`` is ``2 * NUM_TILES + 3``.
+``axi_clk``. ``SCAN_CHAINS`` is ``2 * NUM_TILES + 5``.
 
 ===================  ===  =====  ==========================================
 Port                 Dir  Width  Use
@@ -55,8 +55,8 @@ s_axil_rresp         out  2
 s_axil_rvalid        out  1
 s_axil_rready        in   1
 scan_en              in   1      test enable, 0 in functional mode
-scan_in              in   35     scan chain inputs (16 tiles)
-scan_out             out  35     scan chain outputs (16 tiles)
+scan_in              in   37     scan chain inputs (16 tiles)
+scan_out             out  37     scan chain outputs (16 tiles)
 ===================  ===  =====  ==========================================
 
 Every output comes from a register, and every input is registered before it

@@ -401,8 +401,9 @@ Scan
 
 Every flop is replaced by a scan flop after synthesis. Each tile has two
 chains on its own ports ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has
-``2 * NUM_TILES + 3`` chains: the tiles' chains pass straight through to the
-top's ports, followed by two chains of the top's ``core_clk`` flops and one of
-its ``axi_clk`` flops. No chain mixes the two clocks. ``scan_en`` drives every
+``2 * NUM_TILES + 5`` chains: the tiles' chains pass straight through to the
+top's ports, followed by four chains of the top's 13,646 ``core_clk`` flops
+and one of its 157 ``axi_clk`` flops, so that no chain is much longer than
+3,500 flops. No chain mixes the two clocks. ``scan_en`` drives every
 clock gate's test enable. In the RTL the scan outputs of the top's own chains
 are tied low and the scan inputs are unread until the chains are stitched.

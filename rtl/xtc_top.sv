@@ -4,7 +4,7 @@ module xtc_top
   import xtc_pkg::*;
 #(
   parameter int NUM_TILES = 16,
-  localparam int SCAN_CHAINS = 2 * NUM_TILES + 3
+  localparam int SCAN_CHAINS = 2 * NUM_TILES + 5
 ) (
   input  logic                             core_clk,
   input  logic                             axi_clk,

@@ -67,7 +67,7 @@ module xtc_top_tb;
   // Port register, eight cycles of tile reset and the TREADY register after release
   localparam int READY_AFTER_RESET = 10;
 
-  localparam int SCAN_CHAINS = 35;
+  localparam int SCAN_CHAINS = 37;
   localparam int LOAD_DEPTH = 4096;
   localparam int AXI_TIMEOUT = 64;
 

@@ -6,7 +6,7 @@ module top_tb;
   timeprecision 1ps;
 
   parameter int NUM_TILES = 16;
-  localparam int SCAN_CHAINS = 2 * NUM_TILES + 3;
+  localparam int SCAN_CHAINS = 2 * NUM_TILES + 5;
   localparam int MAX_BEATS = 8192;
 
   // Clocks, axi_clk rising on every other core_clk edge
