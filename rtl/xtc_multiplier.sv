@@ -163,14 +163,32 @@ module xtc_multiplier #(
   end
 
   // Register the carry-save pair
-  logic [ACC_WIDTH-1:0] sum_q;
-  logic [ACC_WIDTH-1:0] carry_q;
+  // The top digit of an odd-width signed multiplier is never 2 or -2, so no carry leaves the product's
+  // width. Above it the pair holds only the sign offset in the sum and zeros in the carry, and those
+  // constant bits are not registered.
+  localparam int PRODUCT_BITS = A_BITS + B_BITS;
+  localparam bit SHORT_TOP_DIGIT = B_SIGNED && (B_BITS % 2 == 1);
+  localparam int PAIR_WIDTH = (SHORT_TOP_DIGIT && PRODUCT_BITS < ACC_WIDTH) ? PRODUCT_BITS : ACC_WIDTH;
+
+  logic [PAIR_WIDTH-1:0] sum_q;
+  logic [PAIR_WIDTH-1:0] carry_q;
 
   always_ff @(posedge clk) begin
     if (compress_enable) begin
-      sum_q <= reduce[LEVELS].row[0];
-      carry_q <= reduce[LEVELS].row[1];
+      sum_q <= reduce[LEVELS].row[0][PAIR_WIDTH-1:0];
+      carry_q <= reduce[LEVELS].row[1][PAIR_WIDTH-1:0];
     end
+  end
+
+  logic [ACC_WIDTH-1:0] pair_sum;
+  logic [ACC_WIDTH-1:0] pair_carry;
+
+  if (PAIR_WIDTH < ACC_WIDTH) begin : constant_top
+    assign pair_sum = {SIGN_OFFSET[ACC_WIDTH-1:PAIR_WIDTH], sum_q};
+    assign pair_carry = {(ACC_WIDTH - PAIR_WIDTH)'(0), carry_q};
+  end else begin : full_pair
+    assign pair_sum = sum_q;
+    assign pair_carry = carry_q;
   end
 
   // Select the preload
@@ -216,7 +234,7 @@ module xtc_multiplier #(
     assign addend = preload;
   end
 
-  assign total = addend + sum_q + carry_q;
+  assign total = addend + pair_sum + pair_carry;
 
   always_ff @(posedge clk) begin
     if (accumulate_enable) begin
