@@ -15,7 +15,7 @@ set max_insertion [setting MAX_INSERTION_PS ""]
 
 puts "$target_name: core_clk at the slow corner in func, the top's arrival at each tile plus the tile's own insertion"
 set tile_report [input_file TILE_REPORT build/signoff/xtc_tile/report.json]
-set tile_lib [input_file TILE_LIB build/xtc_top/tile_views/xtc_tile_slow.lib]
+set tile_lib [input_file TILE_LIB build/xtc_tile/views/xtc_tile_slow.lib]
 
 # Take the tile's mean register arrival from its own sign-off run
 puts "xtc_tile"

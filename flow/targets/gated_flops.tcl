@@ -83,8 +83,11 @@ proc count_level {name path design_file} {
     incr gated [expr {$gates > 0}]
   }
   judge [expr {$flops > 0}] "$name: $flops flops found"
-  set spread [lmap depth [lsort -integer [dict keys $depths]] {expr {"$depth gates: [dict get $depths $depth]"}}]
-  puts "  note  $name: flops by clock gates on their clock path, [join $spread {, }]"
+  set by_depth {}
+  foreach depth [lsort -integer [dict keys $depths]] {
+    lappend by_depth "$depth: [dict get $depths $depth]"
+  }
+  puts "  note  $name: flops by the number of clock gates on their clock path, [join $by_depth {, }]"
   if {[llength $stray]} {
     puts "  note  $name: [llength $stray] flops not reached from a clock port count as ungated[examples $stray]"
   }

@@ -6,7 +6,7 @@ work=$selftest/clock_skew
 mkdir -p $work
 echo "== selftest clock_skew: tile view with its clock tree paths renamed"
 
-tile_lib=${TILE_LIB:-build/xtc_top/tile_views/xtc_tile_slow.lib}
+tile_lib=${TILE_LIB:-build/xtc_tile/views/xtc_tile_slow.lib}
 if ! sed "s/_clock_tree_path/_removed_path/" $tile_lib > $work/no_insertion.lib; then
   echo "selftest clock_skew: FAIL, the bad input was not built from $tile_lib"
   exit 1
