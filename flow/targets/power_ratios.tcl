@@ -14,20 +14,31 @@ set reports [dict create]
 foreach level {xtc_tile xtc_top} {
   foreach load {full partial idle} {
     set variable "[string toupper [string range $level 4 end]]_[string toupper $load]_REPORT"
-    dict set reports $level $load [input_file $variable build/targets/power/$level/$load/report.json]
+    set path [setting $variable build/targets/power/$level/$load/report.json]
+    puts "  input $variable = $path"
+    dict set reports $level $load $path
   }
 }
 
 # Read one run's standard-cell power, the database it ran on, and the bench run it took
 proc standard_cell_power {level load path} {
   global runs
-  set report [json::json2dict [read [open $path]]]
   set label "$level $load"
-  if {![dict exists $report checks power] || ![dict exists $report figures power_mw]} {
-    judge 0 "$label: $path has no power check or figure"
+  if {![file isfile $path]} {
+    judge 0 "$label: no report $path"
+    return {}
+  }
+  set report [json::json2dict [read [open $path]]]
+  if {![dict exists $report checks power items]} {
+    judge 0 "$label: $path has no power check"
     return {}
   }
   set check [dict get $report checks power]
+  if {![dict exists $report figures power_mw]} {
+    set reason [lmap item [dict get $check items] {dict get $item text}]
+    judge 0 "$label: the power check says [dict get $check status] and gives no figure[examples $reason]"
+    return {}
+  }
   set run ""
   foreach item [dict get $check items] {
     if {[dict get $item name] eq "total"} {
@@ -55,20 +66,32 @@ foreach level {xtc_tile xtc_top} {
   set databases {}
   foreach load {full partial idle} {
     lassign [standard_cell_power $level $load [dict get $reports $level $load]] cells database
-    if {$cells eq ""} {
-      finish
-    }
     dict set power $level $load $cells
     lappend databases $database
   }
   set databases [lsort -unique $databases]
-  judge [expr {[llength $databases] == 1 && $databases ne ""}] \
-    "$level: three load points on one database ([llength $databases] found)"
+  if {"" ni [dict values [dict get $power $level]]} {
+    judge [expr {[llength $databases] == 1 && [lindex $databases 0] ne ""}] \
+      "$level: three load points on one database ([llength $databases] found)"
+  }
+}
+
+foreach level {xtc_tile xtc_top} {
+  foreach load {full partial idle} {
+    if {[dict get $power $level $load] eq ""} {
+      finish
+    }
+  }
 }
 
 # Count the tiles in the top's instance power table
 set tiles 0
-set table [open [file join [file dirname [dict get $reports xtc_top full]] power instances.tsv]]
+set table_path [file join [file dirname [dict get $reports xtc_top full]] power instances.tsv]
+if {![file isfile $table_path]} {
+  judge 0 "no instance power table $table_path"
+  finish
+}
+set table [open $table_path]
 while {[gets $table line] >= 0} {
   if {[lindex [split $line \t] 1] eq "xtc_tile"} {
     incr tiles

@@ -5,10 +5,16 @@ TARGETS_CORES ?= 2
 TARGETS_OPENROAD := openroad -no_init -no_splash -threads $(TARGETS_CORES) -exit
 TARGETS_DATABASE_SCRIPTS := gated_flops slvt_share tile_utilization channel_widths clock_skew bump_sources
 
+# Final databases, as the sign-off configurations name them
+TARGETS_TILE_ODB := $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/xtc_tile.toml)
+TARGETS_TOP_ODB := $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/xtc_top.toml)
+
 # The gated-flop count may take the placed top until the routed one exists.
-# The self-tests take the newest top database there is.
-TARGETS_GATED_TOP_ODB := $(firstword $(wildcard build/xtc_top/results/6_final.odb) build/xtc_top/results/3_place.odb)
-TARGETS_TEST_TOP_ODB := $(firstword $(wildcard build/xtc_top/results/6_final.odb build/xtc_top/results/3_place.odb) \
+# The self-tests build their bad inputs from the newest databases there are.
+TARGETS_GATED_TOP_ODB := $(firstword $(wildcard $(TARGETS_TOP_ODB)) build/xtc_top/results/3_place.odb)
+TARGETS_TEST_TILE_ODB := $(firstword $(wildcard $(TARGETS_TILE_ODB) build/xtc_tile/results/6_final.odb) \
+	build/xtc_tile/results/3_place.odb)
+TARGETS_TEST_TOP_ODB := $(firstword $(wildcard $(TARGETS_TOP_ODB) build/xtc_top/results/3_place.odb) \
 	build/xtc_top/results/2_floorplan.odb)
 
 # Power at each load point
@@ -26,12 +32,12 @@ targets-power: $(TARGETS_POWER_REPORTS)
 
 # A failed run still leaves its report, and power_ratios.tcl judges its
 # status. A missing database leaves none, which power_ratios.tcl fails on.
-$(TARGETS_BUILD)/power/xtc_tile/%/report.json: $(wildcard build/xtc_tile/results/6_final.odb) flow/targets/xtc_tile_power.toml
+$(TARGETS_BUILD)/power/xtc_tile/%/report.json: $(wildcard $(TARGETS_TILE_ODB)) flow/targets/xtc_tile_power.toml
 	@echo "== targets: xtc_tile power, $* load ($(TARGETS_RUN_$*))"
 	-signoff run flow/targets/xtc_tile_power.toml --only power -D load=$(TARGETS_RUN_$*) -j $(TARGETS_CORES) \
 		--out $(TARGETS_BUILD)/power/xtc_tile/$*
 
-$(TARGETS_BUILD)/power/xtc_top/%/report.json: $(wildcard build/xtc_top/results/6_final.odb) flow/targets/xtc_top_power.toml
+$(TARGETS_BUILD)/power/xtc_top/%/report.json: $(wildcard $(TARGETS_TOP_ODB)) flow/targets/xtc_top_power.toml
 	@echo "== targets: xtc_top power, $* load ($(TARGETS_RUN_$*))"
 	-signoff run flow/targets/xtc_top_power.toml --only power -D load=$(TARGETS_RUN_$*) -j $(TARGETS_CORES) \
 		--out $(TARGETS_BUILD)/power/xtc_top/$*
@@ -42,9 +48,10 @@ targets: targets-power
 	@failed=""; \
 	for script in $(TARGETS_DATABASE_SCRIPTS); do \
 		echo "== targets: $$script"; \
-		top=$${TOP_ODB:-}; \
+		top=$${TOP_ODB:-$(TARGETS_TOP_ODB)}; \
 		if [ $$script = gated_flops ]; then top=$${TOP_ODB:-$(TARGETS_GATED_TOP_ODB)}; fi; \
-		TOP_ODB=$$top $(TARGETS_OPENROAD) flow/targets/$$script.tcl > $(TARGETS_BUILD)/logs/$$script.log 2>&1 \
+		TILE_ODB=$${TILE_ODB:-$(TARGETS_TILE_ODB)} TOP_ODB=$$top \
+			$(TARGETS_OPENROAD) flow/targets/$$script.tcl > $(TARGETS_BUILD)/logs/$$script.log 2>&1 \
 			|| failed="$$failed $$script"; \
 		grep -v '^\[\(INFO\|WARNING\)' $(TARGETS_BUILD)/logs/$$script.log; \
 	done; \
@@ -59,7 +66,8 @@ targets-selftest:
 	@failed=""; \
 	for test in tests/targets/*.sh; do \
 		TARGETS_OPENROAD="$(TARGETS_OPENROAD)" TARGETS_SELFTEST=$(TARGETS_BUILD)/selftest \
-		TARGETS_TOP_ODB=$(TARGETS_TEST_TOP_ODB) bash $$test || failed="$$failed $$test"; \
+		TILE_ODB=$${TILE_ODB:-$(TARGETS_TEST_TILE_ODB)} TARGETS_TOP_ODB=$(TARGETS_TEST_TOP_ODB) \
+		bash $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "== targets-selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "== targets-selftest: PASS"
