@@ -26,6 +26,17 @@ DARK_ENTRIES = [20000, 8000, 8000, 0, 20000, -8000, 0, 20000, 0, 20000]
 # They saturate pi and the gain and reach the largest alpha, which random records never do.
 NARROW_CORNERS = [(2, -2048, -32768), (7, 2047, -32768), (12, -2048, 32767)]
 
+# Directed wells of the narrow case, each taken by the tile that its column gives: row, column,
+# north and south samples, west and east samples (channel 0, channel 1), then the diagonal and the
+# off-diagonal entries of P. The center sample and the coefficients are zero.
+# Tile 3: x'Px is negative, so alpha sits at its floor, and the update's g_3 pi_3 product of about
+# 2^29 reaches the top bits of its accumulator.
+# Tile 5: alpha is 585344, and the Newton step's product r0 d lies 670 below half an LSB of r, so
+# its rounding decides r.
+NARROW_DIRECTED = [
+    (1, 3, (-1024, -1024), (-1024, -1024), 0, -16384),
+    (2, 5, (-2048, 2047), (2047, 2047), 16384, 0),
+]
 
 class Frame:
     def __init__(self, columns, rows, thresholds, k):
@@ -244,6 +255,9 @@ def main():
     records = case.records(0.3)
     for column, level, entry in NARROW_CORNERS:
         records[4][column] = model.pack_record([entry] * 10, [[2047] * 4, [-2048] * 4])
+    for row, column, _, _, diagonal, off_diagonal in NARROW_DIRECTED:
+        entries = [diagonal if slot in model.DIAGONAL_SLOTS else off_diagonal for slot in range(10)]
+        records[row][column] = model.pack_record(entries, [[0] * 4, [0] * 4])
 
     def narrow_samples(frame):
         samples = case.steady()
@@ -251,6 +265,12 @@ def main():
         for column, level, entry in NARROW_CORNERS:
             for row, offset in [(3, 0), (5, 0), (4, -1), (4, 1)]:
                 samples[row, column + offset] = level
+        for row, column, vertical, horizontal, _, _ in NARROW_DIRECTED:
+            samples[row, column] = 0
+            samples[row - 1, column] = vertical
+            samples[row + 1, column] = vertical
+            samples[row, column - 1] = horizontal
+            samples[row, column + 1] = horizontal
         return samples
 
     build(case, narrow_samples, records)
