@@ -74,6 +74,8 @@ ci-tile-checks:
 # Top views from the placed tile, top synthesis, early sign-off on the netlist
 ci-top-early: ci-tile-checks
 	@echo "== ci: top synthesis with the placed tile's views"
-	$(MAKE) --no-print-directory top-synth NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory top-views NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory top-synth NUM_CORES=$(CI_CORES) TILE_VIEWS=$(BUILD_DIR)/xtc_top/tile_views
 	@echo "== ci: early sign-off of the synthesized top"
-	signoff run signoff/xtc_top.toml --early build/xtc_top/results/1_2_yosys.v -j $(CI_CORES) --out $(CI_DIR)/xtc_top.early
+	signoff run signoff/xtc_top.toml --early build/xtc_top/results/1_2_yosys.v -D tile_views=build/xtc_top/tile_views \
+		-j $(CI_CORES) --out $(CI_DIR)/xtc_top.early

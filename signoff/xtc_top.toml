@@ -2,10 +2,10 @@
 include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top.bumps.toml"]
 design = "designs/xtc_top.json"
 
-# The tile's views, written from its placed database with its clock tree until
-# its own flow delivers final ones (-D tile_views=...)
+# The routed tile's views; CI's early run names the placed tile's instead
+# (-D tile_views=build/xtc_top/tile_views)
 [vars]
-tile_views = "build/xtc_top/tile_views"
+tile_views = "build/xtc_tile/views"
 
 [files]
 synth = "build/xtc_top/results/1_2_yosys.v"

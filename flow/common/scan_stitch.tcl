@@ -1,6 +1,8 @@
 # Scan chain stitching by location
 
 # Expects scan_chains, a list of {scan_in_port scan_out_port}, and scan_band_rows.
+# scan_chain_clocks, where set, names each chain's clock port, and a chain then
+# takes only flops of that clock. scan_end_low ends each chain at its slice's bottom.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {$scan_band_rows * $row_height}]
@@ -60,32 +62,86 @@ proc port_driver {port} {
   return NULL
 }
 
-# Collect scan flops with their places and clock nets
+# Clock port behind a clock net, through clock gates and buffers
+proc clock_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Collect scan flops with their places, clock nets and clock ports
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
   set clock_net [[$inst findITerm CLK] getNet]
-  lappend flops [list $inst $x $y [$clock_net getName]]
+  lappend flops [list $inst $x $y [$clock_net getName] [clock_root $clock_net]]
 }
-set flop_count [llength $flops]
-set chain_count [llength $scan_chains]
-if {!$flop_count} {
+if {![llength $flops]} {
   error "scan_stitch.tcl: no scan flops"
 }
+set chain_count [llength $scan_chains]
+if {![info exists scan_end_low]} {
+  set scan_end_low 0
+}
+if {![info exists scan_chain_clocks]} {
+  set scan_chain_clocks [lrepeat $chain_count ""]
+}
+if {[llength $scan_chain_clocks] != $chain_count} {
+  error "scan_stitch.tcl: scan_chain_clocks does not name one clock a chain"
+}
 
-# Give each chain a vertical slice with an equal share of flops
+# Share each clock's flops among its chains
+set stitched 0
+set shares [dict create]
+foreach clock [lsort -unique $scan_chain_clocks] {
+  set members {}
+  foreach flop $flops {
+    if {$clock eq "" || [lindex $flop 4] eq $clock} {
+      lappend members $flop
+    }
+  }
+  set chains [llength [lsearch -all -exact $scan_chain_clocks $clock]]
+  dict set shares $clock [list [lsort -integer -index 1 $members] 0 0 $chains]
+  incr stitched [llength $members]
+}
+if {$stitched != [llength $flops]} {
+  error "scan_stitch.tcl: [expr {[llength $flops] - $stitched}] scan flops are on no chain's clock"
+}
+
+# Give each chain a vertical slice with an equal share of its clock's flops
 # A chain visits the flops of one clock gate before the next gate's, because each hop between
 # gated branches carries their skew and needs hold buffers; the shift path has no logic.
-set by_x [lsort -integer -index 1 $flops]
-set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $scan_chains $chain] scan_in scan_out
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set clock [lindex $scan_chain_clocks $chain]
+  lassign [dict get $shares $clock] by_x first index chains
+  set flop_count [llength $by_x]
+  set last [expr {($index + 1) * $flop_count / $chains - 1}]
   set slice [lrange $by_x $first $last]
-  set first [expr {$last + 1}]
+  dict set shares $clock [list $by_x [expr {$last + 1}] [expr {$index + 1}] $chains]
+  if {![llength $slice]} {
+    error "scan_stitch.tcl: chain $scan_in has no flops"
+  }
 
   # Group the slice by clock net and rank the groups by height
   set groups [dict create]
@@ -114,6 +170,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Snake through each group's rows
+  # With scan_end_low set, the descending groups are walked from the top row
+  # down, so that the chain ends at the bottom of its slice, near its port.
   set order {}
   foreach clock_net [concat $climb $descend] {
     set keyed {}
@@ -123,7 +181,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set along [expr {$row_band % 2 ? -$x : $x}]
       lappend keyed [list $row_band $along $inst]
     }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set direction -increasing
+    if {$scan_end_low && [lsearch -exact $descend $clock_net] >= 0} {
+      set direction -decreasing
+    }
+    foreach entry [lsort -integer $direction -index 0 [lsort -integer -index 1 $keyed]] {
       lappend order [lindex $entry 2]
     }
   }

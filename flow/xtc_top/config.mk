@@ -20,6 +20,10 @@ SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/xtc_tile.lef $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/xtc_tile_slow.lib $(SRAM_LIB)
+# The kit ships no layout for the SRAM, so the merge leaves its cell empty.
+TILE_GDS ?= $(PROJECT_ROOT)/build/xtc_tile/results/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Libraries and corners
 # LVT comes first so that flops and clock buffers are LVT, as in the tile.
@@ -52,14 +56,19 @@ export IO_PLACER_V = M5 M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
-# The SRAMs leave the macro tree and hang on the register tree.
+# Wide clock gates are split, the tiles get a tree of their own balanced to
+# their internal registers, and the SRAMs hang on the register tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# cts_post.tcl reads the tiles' internal latency from their slow view.
+export TILE_VIEWS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)

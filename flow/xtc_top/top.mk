@@ -5,12 +5,12 @@ TOP_RESULTS := $(TOP_BUILD)/results
 TOP_CONFIG := $(CURDIR)/flow/xtc_top/config.mk
 
 # Tile views
-# Until the tile flow delivers its own, the views are written here from the
-# tile's database after its clock tree, or after placement where the tile has
-# no tree yet.
-TILE_VIEWS ?= $(TOP_BUILD)/tile_views
-TILE_VIEW_SOURCE ?= $(firstword $(wildcard $(BUILD_DIR)/xtc_tile/results/4_cts.odb) \
-	$(BUILD_DIR)/xtc_tile/results/3_place.odb)
+# The top reads the routed tile's views (make tile-views). CI, which has no
+# routed tile, passes TILE_VIEWS=$(EARLY_VIEWS) after top-views has written
+# views from the tile's placed database.
+TILE_VIEWS ?= $(BUILD_DIR)/xtc_tile/views
+EARLY_VIEWS := $(TOP_BUILD)/tile_views
+EARLY_VIEW_SOURCE ?= $(BUILD_DIR)/xtc_tile/results/3_place.odb
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list goes on the command line.
 # DFFHQx4 has no scan twin, and every flop must become an SDFH.
@@ -28,40 +28,52 @@ TOP_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TILE_VIEWS=$(TILE_VIEWS)
 
 TOP_RTL := $(wildcard rtl/xtc_*.sv)
-TOP_VIEWS := $(TILE_VIEWS)/xtc_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/xtc_tile_$(corner).lib)
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_VIEWS) constraints/xtc_top.sdc flow/xtc_top/config.mk flow/common/synth.tcl
+TILE_VIEWS_STAMP := $(TOP_BUILD)/tile_views.md5
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TILE_VIEWS_STAMP) constraints/xtc_top.sdc flow/xtc_top/config.mk flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flow/xtc_top/macros.tcl \
 	flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl flow/xtc_top/scan_insert.tcl \
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-bumps top-report top-signoff-early top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-report \
+	top-signoff-early top-signoff top-clean
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
-# Abstract and timing views of the placed tile, one corner a session
+# Tile views by content
+# The stamp changes only when a view's content does, so that a rewritten but
+# equal view set rebuilds nothing, and the top never rebuilds the tile.
+.PHONY: top-views-stamp
+$(TILE_VIEWS_STAMP): top-views-stamp
+	@mkdir -p $(TOP_BUILD)
+	@for view in xtc_tile.lef xtc_tile_slow.lib xtc_tile_typical.lib xtc_tile_fast.lib; do \
+		test -s $(TILE_VIEWS)/$$view || { echo "top.mk: $(TILE_VIEWS)/$$view is missing (make tile-views)"; exit 1; }; \
+	done
+	@cd $(TILE_VIEWS) && md5sum xtc_tile.lef xtc_tile_slow.lib xtc_tile_typical.lib xtc_tile_fast.lib > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# Early views from the placed tile, one corner a session
 # The views come from the tile's SDC without set_driving_cell, which
-# write_timing_model would count into every arc. They are written when
-# missing or on top-views, never by the tile's own targets, so that a top run
-# leaves the tile's build alone.
-$(TOP_VIEWS) &:
-	$(MAKE) --no-print-directory top-views
-
+# write_timing_model would count into every arc.
 top-views:
-	@echo "== xtc_top: tile views from $(TILE_VIEW_SOURCE)"
-	test -f $(TILE_VIEW_SOURCE)
-	mkdir -p $(TILE_VIEWS)/objects
+	@echo "== xtc_top: early tile views from $(EARLY_VIEW_SOURCE)"
+	test -f $(EARLY_VIEW_SOURCE)
+	mkdir -p $(EARLY_VIEWS)/objects
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/xtc_tile/config.mk \
-		OBJECTS_DIR=$(TILE_VIEWS)/objects vars
-	grep -v set_driving_cell constraints/xtc_tile.sdc > $(TILE_VIEWS)/xtc_tile_views.sdc
+		OBJECTS_DIR=$(EARLY_VIEWS)/objects vars
+	grep -v set_driving_cell constraints/xtc_tile.sdc > $(EARLY_VIEWS)/xtc_tile_views.sdc
 	for corner in slow typical fast; do \
-		FLOW_VARS=$(TILE_VIEWS)/objects/vars.tcl VIEW_ODB=$(TILE_VIEW_SOURCE) VIEW_CORNER=$$corner \
-		VIEW_SDC=$(TILE_VIEWS)/xtc_tile_views.sdc VIEW_DIR=$(TILE_VIEWS) \
+		FLOW_VARS=$(EARLY_VIEWS)/objects/vars.tcl VIEW_ODB=$(EARLY_VIEW_SOURCE) VIEW_CORNER=$$corner \
+		VIEW_SDC=$(EARLY_VIEWS)/xtc_tile_views.sdc VIEW_DIR=$(EARLY_VIEWS) \
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_top/tile_views.tcl \
-		> $(TILE_VIEWS)/tile_views_$$corner.log 2>&1 || exit 1; \
-		tail -3 $(TILE_VIEWS)/tile_views_$$corner.log; \
+		> $(EARLY_VIEWS)/tile_views_$$corner.log 2>&1 || exit 1; \
+		tail -3 $(EARLY_VIEWS)/tile_views_$$corner.log; \
 	done
 
 # Synthesis
@@ -79,8 +91,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUT
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_FLOW) do-floorplan
 
-# Global placement, pins, repair and detailed placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+# Global placement, scan chains, pins, repair and detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/xtc_top/scan_stitch.tcl flow/common/scan_stitch.tcl
 	@echo "== xtc_top: placement"
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) do-place
@@ -89,9 +101,28 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/xtc_top/cts_pre.tcl flow/xtc_top/cts_post.tcl \
 	flow/common/post_cts.tcl
 	@echo "== xtc_top: clock tree"
-	grep -q "clock tree propagated" $(TILE_VIEWS)/tile_views_slow.log
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) do-cts
+
+# Global route, then repair against its parasitics
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	@echo "== xtc_top: global route"
+	$(TOP_FLOW) do-5_1_grt
+
+# Detailed route and fill cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	@echo "== xtc_top: detailed route"
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS with the tiles' layout merged in
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	@echo "== xtc_top: final report and GDS"
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
+# Whole sign-off run on the routed top
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(NUM_CORES)
 
 # Bump feed points for sign-off, from the grid on the floorplan
 # The reports read the databases as they are and rebuild nothing.
