@@ -95,6 +95,10 @@ foreach inst [sta::network_leaf_instances] {
     continue
   }
   set pin [get_pins -of_objects $inst -filter "lib_pin_name == core_clk"]
+  if {![sta::is_clock $pin]} {
+    judge 0 "[get_full_name $inst]: no clock reaches core_clk"
+    continue
+  }
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   set offset [expr {$arrival + $tile_mean - $top_mean}]
   lappend offsets $offset

@@ -70,17 +70,18 @@ foreach level {xtc_tile xtc_top} {
     lappend databases $database
   }
   set databases [lsort -unique $databases]
-  if {"" ni [dict values [dict get $power $level]]} {
-    judge [expr {[llength $databases] == 1 && [lindex $databases 0] ne ""}] \
-      "$level: three load points on one database ([llength $databases] found)"
+  if {"" in [dict values [dict get $power $level]]} {
+    continue
+  }
+  judge [expr {[llength $databases] == 1 && [lindex $databases 0] ne ""}] \
+    "$level: three load points on one database ([llength $databases] found)"
+  foreach load {partial idle} {
+    puts "  note  $level: $load at [format %.1f [percent [dict get $power $level $load] [dict get $power $level full]]]% of full load"
   }
 }
-
 foreach level {xtc_tile xtc_top} {
-  foreach load {full partial idle} {
-    if {[dict get $power $level $load] eq ""} {
-      finish
-    }
+  if {"" in [dict values [dict get $power $level]]} {
+    finish
   }
 }
 
@@ -106,9 +107,6 @@ foreach load {full partial idle} {
 }
 puts "  note  block: full load [format %.3f [dict get $power block full]] mW of standard cells"
 foreach load {partial idle} {
-  foreach level {xtc_tile xtc_top} {
-    puts "  note  $level: $load at [format %.1f [percent [dict get $power $level $load] [dict get $power $level full]]]% of full load"
-  }
   set ratio [percent [dict get $power block $load] [dict get $power block full]]
   judge [expr {[dict get $power block full] > 0 && $ratio <= [dict get $max_ratio $load]}] \
     "block ($tiles x xtc_tile + xtc_top): $load at [format %.1f $ratio]% of full load,\
