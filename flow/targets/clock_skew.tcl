@@ -84,9 +84,26 @@ if {!$clock_buffers} {
   finish
 }
 
-# Compare each tile's mean arrival with the top's own registers
+# Measure the top's own registers, macros aside
 set top_mean [mean_clock_arrival core_clk]
-puts "  note  xtc_top: mean arrival at its own registers [format %.1f $top_mean] ps"
+set top_early ""
+set top_late ""
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in {xtc_tile fakeram_256x128}} {
+    continue
+  }
+  set first [get_property $pin arrival_min_rise]
+  set last [get_property $pin arrival_max_rise]
+  set top_early [expr {$top_early eq "" ? $first : min($top_early, $first)}]
+  set top_late [expr {$top_late eq "" ? $last : max($top_late, $last)}]
+}
+judge [expr {$top_early ne ""}] "xtc_top: own registers from [format %.1f $top_early] to [format %.1f $top_late] ps,\
+  mean [format %.1f $top_mean] ps"
+if {$top_early eq ""} {
+  finish
+}
+
+# Compare each tile's mean arrival with the top's own registers
 set offsets {}
 set early ""
 set late ""
@@ -119,10 +136,12 @@ set spread [expr {max(0, [tcl::mathfunc::max {*}$offsets]) - min(0, [tcl::mathfu
 judge [expr {$worst <= $max_offset}] \
   "cross-level skew: tiles' mean arrival up to [format %.1f $worst] ps from the top's registers (at most $max_offset ps)"
 puts "  note  spread of the mean arrivals over the top and its tiles [format %.1f $spread] ps"
-set insertion_text "insertion: tile registers from [format %.1f $early] to [format %.1f $late] ps after the core_clk port"
+set latest [expr {max($late, $top_late)}]
+set insertion_text "insertion: [format %.1f $latest] ps from the core_clk port to the latest register,\
+  tile registers from [format %.1f $early] to [format %.1f $late] ps"
 if {$max_insertion eq ""} {
   judge 0 "$insertion_text, and the specification gives no limit"
 } else {
-  judge [expr {$late <= $max_insertion}] "$insertion_text (at most $max_insertion ps)"
+  judge [expr {$latest <= $max_insertion}] "$insertion_text (at most $max_insertion ps)"
 }
 finish
