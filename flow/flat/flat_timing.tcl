@@ -30,6 +30,7 @@ record mode $mode
 record corner $corner
 
 # Check the inputs
+set signoff_folders [list xtc_tile $::env(FLAT_SIGNOFF_TILE) xtc_top $::env(FLAT_SIGNOFF_TOP)]
 foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
   if {![file isfile $::env($name)]} {
     error "flat_timing.tcl: $name names a missing file: $::env($name)"
@@ -61,6 +62,9 @@ foreach library [concat $::env($cell_libraries) $sram_library] {
     set copy [open $library w]
     puts -nonewline $copy $text
     close $copy
+    if {$count == 0} {
+      error "flat_timing.tcl: no clock gate arc to free in [file tail $library]"
+    }
     puts "  $count clock gate arcs freed in [file tail $library]"
   }
   read_liberty $library
@@ -262,7 +266,7 @@ proc signoff_slacks {folder} {
 # Sum up each level's figures
 # At the top, a path into or out of a tile ends or starts on one of its macro pins.
 set hierarchical [dict create]
-foreach {level folder} [list xtc_tile $::env(FLAT_SIGNOFF_TILE) xtc_top $::env(FLAT_SIGNOFF_TOP)] {
+foreach {level folder} $signoff_folders {
   set slacks [signoff_slacks $folder]
   if {![llength $slacks]} {
     lappend failures "no sign-off timing of $level in $mode at $corner under $folder"
