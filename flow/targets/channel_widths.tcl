@@ -5,8 +5,9 @@ set script_dir [file dirname [info script]]
 source $script_dir/verdict.tcl
 source $script_dir/database.tcl
 
-# Widths from the floorplan document's top floorplan table, in um as printed
-# there. Each must match to the digits given, so 18.3 covers 18.25 to 18.35.
+# Widths from the floorplan document's top floorplan section, in um as
+# printed there. Each must match to the digits given, so 18.3 covers 18.25 to
+# 18.35.
 set widths {
   tile_channel_x 9.990
   tile_channel_y 9.180
