@@ -53,7 +53,8 @@ flat-timing: flat-vars
 
 # Flat timing of the placed top
 # The netlist and a placement estimate of the top's parasitics come from FLAT_TOP_ODB, so that
-# the script can run before the top is routed. The top's clock then has no tree.
+# the script can run before the top is routed. A placed top has no clock tree, so its slacks
+# show the clock nets unbuffered.
 FLAT_TOP_ODB ?= $(BUILD_DIR)/xtc_top/results/3_place.odb
 
 flat-placed: FLAT_OUT = $(FLAT_BUILD)/placed

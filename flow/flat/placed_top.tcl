@@ -1,6 +1,6 @@
-# Placed top netlist for flat timing
+# Unrouted top for flat timing
 
-# Load the placed database at the slow corner
+# Load the database at the slow corner
 source $::env(FLOW_VARS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -13,8 +13,7 @@ source $::env(FLOW_HOME)/scripts/util.tcl
 write_verilog -remove_cells [find_physical_only_masters] $::env(PLACED_NETLIST)
 puts "placed_top.tcl: wrote $::env(PLACED_NETLIST)"
 
-# Write the placement estimate of the top's parasitics
-# The flow's wire RC comes from the platform, and the clock nets have no tree yet.
+# Write the placement estimate of the top's parasitics with the platform's wire RC
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(PLACED_SPEF)
 puts "placed_top.tcl: wrote $::env(PLACED_SPEF)"
