@@ -77,6 +77,11 @@ yosys -q -p "$reads write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 
   echo "run.sh: yosys could not read the Liberty files"
   exit 1
 }
+# Give cells with no pins, such as the taps that write_verilog keeps, an empty model
+{ grep -ohE '^\s*[A-Za-z0-9_]+\s+\S+\s*\(\);' "$tile_netlist" ${top_netlist:+"$top_netlist"} || true; } \
+  | awk '{print $1}' | sort -u | while read -r cell; do
+    grep -q "^module $cell(" "$out/cells.v" || echo "module $cell (); endmodule"
+  done > "$out/empty_cells.v"
 unknown="$(grep -ohE '^\s*ICG[A-Za-z0-9_]+' "$tile_netlist" ${top_netlist:+"$top_netlist"} | sort -u | grep -v '^\s*ICGx1_ASAP7_75t_R$' || true)"
 if [ -n "$unknown" ]; then
   echo "run.sh: no model for clock gates $unknown"
@@ -118,7 +123,7 @@ start=$SECONDS
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-PINMISSING -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --top-module scan_tb -Mdir "$out/obj_dir" "${defines[@]}" \
-  tests/scan/scan_tb.sv tests/scan/clock_gate_cell.v "$out/cells.v" "${sources[@]}" \
+  tests/scan/scan_tb.sv tests/scan/clock_gate_cell.v "$out/cells.v" "$out/empty_cells.v" "${sources[@]}" \
   > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     echo "run.sh: Verilator build failed"
