@@ -1,13 +1,23 @@
 # Flat timing of xtc_top
 
-# Pick the mode and corner
-source $::env(FLOW_VARS)
+# Pick the mode, corner and inputs
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 if {$mode ni {func shift} || $corner ni {SS FF}} {
   error "flat_timing.tcl: unknown mode $mode or corner $corner"
 }
+set inputs [dict create]
+foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
+  dict set inputs $name $::env($name)
+}
+set signoff_folders [list xtc_tile $::env(FLAT_SIGNOFF_TILE) xtc_top $::env(FLAT_SIGNOFF_TOP)]
+
+# Read the flow's library lists
+# They come after this session's own settings, because the flow's variables can carry
+# settings from the make command line.
+source $::env(FLOW_VARS)
+
 file mkdir $out
 set started [clock milliseconds]
 set failures {}
@@ -30,13 +40,12 @@ record mode $mode
 record corner $corner
 
 # Check the inputs
-set signoff_folders [list xtc_tile $::env(FLAT_SIGNOFF_TILE) xtc_top $::env(FLAT_SIGNOFF_TOP)]
-foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
-  if {![file isfile $::env($name)]} {
-    error "flat_timing.tcl: $name names a missing file: $::env($name)"
+dict for {name file} $inputs {
+  if {![file isfile $file]} {
+    error "flat_timing.tcl: $name names a missing file: $file"
   }
-  puts "  $name $::env($name)"
-  record [string tolower [string range $name 5 end]] [file normalize $::env($name)]
+  puts "  $name $file"
+  record [string tolower [string range $name 5 end]] [file normalize $file]
 }
 
 # Read the corner's cells and the SRAM
@@ -73,8 +82,8 @@ progress "read [llength $::env($cell_libraries)] cell libraries and the SRAM"
 
 # Read both netlists and link the top
 # Without black boxes, a tile or cell that no netlist or library defines stops the link.
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog [dict get $inputs FLAT_TILE_NETLIST]
+read_verilog [dict get $inputs FLAT_TOP_NETLIST]
 if {![link_design -no_black_boxes xtc_top]} {
   error "flat_timing.tcl: xtc_top does not link"
 }
@@ -94,10 +103,10 @@ proc read_parasitics {file args} {
   read_spef {*}$args $file
   sta::set_path_divider /
 }
-read_parasitics $::env(FLAT_TOP_SPEF)
+read_parasitics [dict get $inputs FLAT_TOP_SPEF]
 progress "read the top's parasitics"
 foreach tile $tile_names {
-  read_parasitics $::env(FLAT_TILE_SPEF) -path $tile
+  read_parasitics [dict get $inputs FLAT_TILE_SPEF] -path $tile
 }
 progress "read the tile's parasitics into [llength $tile_names] instances"
 
@@ -140,7 +149,7 @@ set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc [dict get $inputs FLAT_SDC]
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -151,7 +160,7 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   record reference_$clock $pin
   puts "  $clock port budgets count from $pin"
 }
-progress "read [file tail $::env(FLAT_SDC)] in $mode"
+progress "read [file tail [dict get $inputs FLAT_SDC]] in $mode"
 
 # Report setup and hold of the whole block
 foreach {side check} {max setup min hold} {
