@@ -60,21 +60,20 @@ def read_verdict(path):
 def cell(summary, key):
     compare = summary.get("compare_" + key)
     if not compare:
-        value = summary.get(key, ["-"])[0]
-        return value
-    flat, tile, top, *rest = compare + [""] * 4
-    difference = rest[0] if rest else ""
-    if difference:
-        return f"{flat} ({float(difference):+.2f})"
-    return f"{flat} (no sign-off)"
+        return summary.get(key, ["-"])[0]
+    flat = compare[0]
+    difference = compare[3] if len(compare) > 3 else "-"
+    if difference in ("", "-"):
+        return f"{flat} (no sign-off)"
+    return f"{flat} ({float(difference):+.2f})"
 
 
 def simple_table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(text).ljust(width) for text, width in zip(header, widths)), rule]
+    lines = [rule, "  ".join(str(text).ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
-        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)))
+        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
     return lines
 
@@ -120,6 +119,14 @@ def main():
     lines += simple_table(["Mode", "Corner", "Verdict", "Run time", "Peak memory"], rows)
     if notes:
         lines += ["", "The sessions failed on these items:", ""] + notes
+    differing = sorted({
+        f"- The {key[len('netlist_differs_'):]} sign-off run read {values[0]}, not the netlist timed here."
+        for summary in summaries.values()
+        for key, values in summary.items()
+        if key.startswith("netlist_differs_")
+    })
+    if differing:
+        lines += ["", "Compare the differences with care:", ""] + differing
     lines.append("")
 
     text = "\n".join(lines)

@@ -282,6 +282,11 @@ foreach {level folder} $signoff_folders {
     continue
   }
   record signoff_$level [file normalize $folder]
+  set netlist [dict get $inputs [dict get {xtc_tile FLAT_TILE_NETLIST xtc_top FLAT_TOP_NETLIST} $level]]
+  if {[catch {exec cmp -s $netlist $folder/layout/final.v}]} {
+    record netlist_differs_$level $folder/layout/final.v
+    puts "  note: the $level sign-off run read another netlist than $netlist"
+  }
   set figures [dict create setup_tns 0.0 hold_tns 0.0]
   foreach entry $slacks {
     lassign $entry side slack port end start
