@@ -107,6 +107,7 @@ module xtc_collect
     .clk       (core_clk),
     .reset_n   (reset_n),
     .flush     (1'b0),
+    .store     (1'b0),
     .push      (tag_push),
     .push_data (tag),
     .pop       (head_load),

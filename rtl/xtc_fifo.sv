@@ -9,6 +9,7 @@ module xtc_fifo #(
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  flush,
+  input  logic                  store,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -29,8 +30,10 @@ module xtc_fifo #(
   endfunction
 
   // Store pushed entries
+  // store writes the free entry at the write pointer without taking it, so
+  // that a caller can write before it knows whether the entry is kept.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push || store) begin
       entries[write_pointer] <= push_data;
     end
   end

@@ -21,8 +21,11 @@ module xtc_skid
 );
 
   // Buffer behind the output register
-  // The sink's ready only enables the output register. The data select
-  // depends on registers alone, because the port arrives late in the cycle.
+  // The sink's ready only enables the output register and the buffer's
+  // pointers. Every pushed beat is written into the buffer's free entry,
+  // whether or not it goes straight to the output register, so that the
+  // entries' enables depend on registers alone: the port arrives late in the
+  // cycle and could not reach their clock gates in time.
   logic             buffer_empty;
   logic [WIDTH-1:0] buffer_head;
   logic             take;
@@ -40,6 +43,7 @@ module xtc_skid
     .clk       (core_clk),
     .reset_n   (reset_n),
     .flush     (1'b0),
+    .store     (push),
     .push      (push & !bypass),
     .push_data (push_data),
     .pop       (load & !buffer_empty),

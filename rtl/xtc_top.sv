@@ -273,6 +273,7 @@ module xtc_top
     .clk       (core_clk),
     .reset_n   (core_reset_n),
     .flush     (abandon),
+    .store     (1'b0),
     .push      (tested_valid),
     .push_data (tested_pair),
     .pop       (window_pop),
