@@ -42,7 +42,7 @@ define flat_sessions
 			{ $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT)/$${mode}_$$corner \
 				/usr/bin/time -v -o $(FLAT_OUT)/$${mode}_$$corner.time \
 				sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/flow/flat/flat_timing.tcl 2>&1; } \
-				| tee $(FLAT_OUT)/$${mode}_$$corner.log | grep --line-buffered -E '^flat_timing|^  '; \
+				| tee $(FLAT_OUT)/$${mode}_$$corner.log | grep --line-buffered -E '^flat_timing|^  |^Error'; \
 		done; \
 	done
 	python3 flow/flat/compare.py $(FLAT_OUT)
