@@ -24,7 +24,7 @@ TILE_FLOORPLAN_INPUTS := flow/xtc_tile/pins.tcl flow/xtc_tile/scan_insert.tcl fl
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 TILE_PLACE_INPUTS := flow/xtc_tile/scan_stitch.tcl flow/common/scan_stitch.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-picture \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views tile-picture \
 	tile-report tile-check tile-signoff-early tile-signoff tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -77,32 +77,74 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 	$(TILE_FLOW) do-finish
 	$(TILE_FLOW) do-gds
 
-# Abstract and timing views of the routed tile for the top, one corner a session
+# Hold ECO on the routed tile
+# The flow repairs hold last at global route, and the routed wires took about 13 ps from the root registers'
+# paths at the fast corner. The ECO repairs hold against extracted parasitics and writes its database as the
+# fill stage of its own results folder, where the flow's final report and GDS then run.
+TILE_ECO := $(TILE_BUILD)/eco
+TILE_ECO_RESULTS := $(TILE_ECO)/results
+TILE_ECO_HOLD_MARGIN := 8
+
+TILE_ECO_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TILE_CONFIG) \
+	WORK_HOME=$(TILE_BUILD) \
+	RESULTS_DIR=$(TILE_ECO_RESULTS) \
+	LOG_DIR=$(TILE_ECO)/logs \
+	REPORTS_DIR=$(TILE_ECO)/reports \
+	OBJECTS_DIR=$(TILE_ECO)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
+
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/xtc_tile/eco.tcl constraints/xtc_tile.sdc
+	@echo "== xtc_tile: hold ECO"
+	rm -rf $(TILE_ECO)
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	ECO_ODB=$(TILE_RESULTS)/6_final.odb ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
+		$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@echo "== xtc_tile: final report and GDS of the ECO"
+	$(TILE_ECO_FLOW) do-6_report
+	$(TILE_ECO_FLOW) do-gds
+
+# Abstract and timing views of the ECO's tile for the top, one corner a session
+# The top reads the views folder while it builds, so the new set is written beside it and swapped in by one
+# rename, and a reader never sees half a set.
 TILE_VIEW_DIR := $(TILE_BUILD)/views
+TILE_VIEW_NEW := $(TILE_BUILD)/views.new
 TILE_VIEW_FILES := $(TILE_VIEW_DIR)/xtc_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/xtc_tile_$(corner).lib)
 
 tile-views: $(TILE_VIEW_FILES)
 
-$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/xtc_tile/views.tcl constraints/xtc_tile.sdc
+$(TILE_VIEW_FILES) &: $(TILE_ECO_RESULTS)/6_final.gds flow/xtc_tile/views.tcl constraints/xtc_tile.sdc
 	@echo "== xtc_tile: views"
-	mkdir -p $(TILE_VIEW_DIR)
+	rm -rf $(TILE_VIEW_NEW)
+	mkdir -p $(TILE_VIEW_NEW)
 	$(TILE_FLOW) vars
-	grep -v set_driving_cell constraints/xtc_tile.sdc > $(TILE_VIEW_DIR)/xtc_tile_views.sdc
+	grep -v set_driving_cell constraints/xtc_tile.sdc > $(TILE_VIEW_NEW)/xtc_tile_views.sdc
 	for corner in slow typical fast; do \
 		echo "== xtc_tile: $$corner view"; \
-		FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl VIEW_CORNER=$$corner VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
-		VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$(TILE_VIEW_DIR)/xtc_tile_views.sdc VIEW_DIR=$(TILE_VIEW_DIR) \
+		FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl VIEW_CORNER=$$corner VIEW_ODB=$(TILE_ECO_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef VIEW_SDC=$(TILE_VIEW_NEW)/xtc_tile_views.sdc VIEW_DIR=$(TILE_VIEW_NEW) \
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_tile/views.tcl \
-		> $(TILE_VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEW_DIR)/views_$$corner.log; exit 1; }; \
-		tail -2 $(TILE_VIEW_DIR)/views_$$corner.log; \
+		> $(TILE_VIEW_NEW)/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEW_NEW)/views_$$corner.log; exit 1; }; \
+		tail -2 $(TILE_VIEW_NEW)/views_$$corner.log; \
 	done
+	if [ -d $(TILE_VIEW_DIR) ]; then \
+		mv --exchange $(TILE_VIEW_NEW) $(TILE_VIEW_DIR) && rm -rf $(TILE_VIEW_NEW); \
+	else \
+		mv $(TILE_VIEW_NEW) $(TILE_VIEW_DIR); \
+	fi
+	@echo "== xtc_tile: views in $(TILE_VIEW_DIR)"
 
 # Picture of the routed tile
-tile-picture: $(TILE_RESULTS)/6_final.gds
+tile-picture: $(TILE_ECO_RESULTS)/6_final.gds
 	@echo "== xtc_tile: routed picture"
 	$(TILE_FLOW) vars
 	cd $(TILE_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl \
-		PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_FILE=$(TILE_BUILD)/reports/routed.png \
+		PICTURE_ODB=$(TILE_ECO_RESULTS)/6_final.odb PICTURE_FILE=$(TILE_BUILD)/reports/routed.png \
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_tile/picture.tcl
 	convert $(TILE_BUILD)/reports/routed.png -resize 70% -colors 64 doc/images/xtc_tile_routed.png
 
@@ -126,9 +168,9 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 tile-signoff-early: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/xtc_tile.toml --early build/xtc_tile/results/3_place.odb --out build/signoff_early/xtc_tile
 
-# Whole sign-off run on the routed tile
-tile-signoff: $(TILE_RESULTS)/6_final.gds
+# Whole sign-off run on the ECO's tile
+tile-signoff: $(TILE_ECO_RESULTS)/6_final.gds
 	signoff run signoff/xtc_tile.toml --out build/signoff/xtc_tile -j $(NUM_CORES)
 
 tile-clean:
-	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
+	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects $(TILE_ECO)
