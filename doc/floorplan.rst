@@ -247,6 +247,40 @@ pins and to the top's cells
 Rail, at most                          3.0%
 =====================================  ========
 
+Top clock tree
+--------------
+
+The top's own flops, the tiles and the SRAMs are clocked by three kinds of
+tree, all from the ``core_clk`` port in the middle of the south edge, so that
+the tiles' internal registers and the SRAMs see the clock with the top's
+flops.
+
+Before the tree is built, ``flow/xtc_top/cts_pre.tcl`` splits every clock
+gate whose flops number more than 96 or span more than 60 um into copies
+beside each cluster, so that no gated branch crosses the die. It takes the
+tiles' and SRAMs' clock pins off the clock net. The stock tree builder then
+balances the top's flops and gates.
+
+``flow/xtc_top/cts_post.tcl`` builds the rest by hand, with ``BUFx12``
+repeaters every 100 um. The tiles' trunk runs up the channel between the two
+middle columns, with a branch under each tile row and a buffer at each tile.
+Each SRAM has a run of its own along the south strip and up beside its clock
+pin. The script then pads, with chains of ``BUFx4``, in this order:
+
+#. the register tree at its root, until the latest tile pin plus the tile's
+   internal latency meets the mean register arrival,
+#. each tile, up to that mean less the tile's internal latency, which it
+   reads from the tile's slow view as the mean of its earliest and latest
+   register,
+#. each SRAM, up to the mean,
+#. ``axi_clk``, up to the ``core_clk`` mean, since the register file and the
+   core are timed as one clock and its divided clock.
+
+The pads are measured at the slow corner from the placement estimate. The
+output buffers' output registers (``xtc_skid``) keep plain enabled flops,
+because their enable follows the sink's ready port, which arrives 380 ps into
+the cycle, too late for a gate that is clocked ahead of its flops.
+
 Top port budgets
 ----------------
 
