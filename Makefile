@@ -9,6 +9,8 @@ all: tile-place
 
 include flow/xtc_tile/tile.mk
 include flow/xtc_top/top.mk
+include flow/targets/targets.mk
+include flow/flat/flat.mk
 
 # Continuous integration
 # The function checks and the flow run side by side, each on its own threads.
