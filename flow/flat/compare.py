@@ -87,17 +87,18 @@ def main():
     first = next((s for s in summaries.values() if s), {})
     lines = ["Flat timing of xtc_top", "======================", ""]
     lines.append(
-        "Each session links the top's netlist "
-        f"({first.get('top_netlist', ['-'])[0]}) with the tile's "
-        f"({first.get('tile_netlist', ['-'])[0]}), reads the top's parasitics "
-        f"({first.get('top_spef', ['-'])[0]}) and the tile's "
-        f"({first.get('tile_spef', ['-'])[0]}) under each of the "
-        f"{first.get('tiles', ['-'])[0]} tile instances, and times the top's constraints "
-        "with propagated clocks. Slacks are in ps. The figure in parentheses is the flat figure "
-        "minus the hierarchical one from the sign-off runs of both levels. The hierarchical WNS "
-        "is the worse of the two levels, and its TNS counts the tile's once for each instance."
+        f"Each session links the top's netlist with the tile's, reads the parasitics of the top and "
+        f"of each of the {first.get('tiles', ['-'])[0]} tile instances, and times the top's constraints "
+        "with propagated clocks. Slacks are in ps. The figure in parentheses is the flat figure minus "
+        "the hierarchical one from the sign-off runs of both levels. The hierarchical WNS is the worse "
+        "of the two levels, and its TNS counts the tile's once for each instance."
     )
     lines.append("")
+    sources = out / "inputs" / "sources.txt"
+    if sources.is_file():
+        lines += ["The sessions read copies of these files, taken when the run started::", ""]
+        lines += ["    " + line for line in sources.read_text().splitlines()]
+        lines.append("")
 
     header = ["Figure"] + [f"{mode} {corner}" for mode, corner in SESSIONS]
     rows = []

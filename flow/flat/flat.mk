@@ -16,8 +16,8 @@ FLAT_SIGNOFF_TOP ?= $(BUILD_DIR)/signoff/xtc_top
 FLAT_OUT ?= $(FLAT_BUILD)/final
 
 FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLAT_BUILD)/objects/vars.tcl \
-	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-	FLAT_TILE_NETLIST=$(abspath $(FLAT_TILE_NETLIST)) FLAT_TILE_SPEF=$(abspath $(FLAT_TILE_SPEF)) \
+	FLAT_TOP_NETLIST=$(abspath $(FLAT_OUT))/inputs/xtc_top.v FLAT_TOP_SPEF=$(abspath $(FLAT_OUT))/inputs/xtc_top.spef \
+	FLAT_TILE_NETLIST=$(abspath $(FLAT_OUT))/inputs/xtc_tile.v FLAT_TILE_SPEF=$(abspath $(FLAT_OUT))/inputs/xtc_tile.spef \
 	FLAT_SIGNOFF_TILE=$(abspath $(FLAT_SIGNOFF_TILE)) FLAT_SIGNOFF_TOP=$(abspath $(FLAT_SIGNOFF_TOP)) \
 	FLAT_SDC=$(CURDIR)/constraints/xtc_top.sdc
 
@@ -31,11 +31,18 @@ flat-vars:
 		TILE_VIEWS=$(BUILD_DIR)/xtc_top/tile_views vars
 
 # One session for each mode and corner, one after another
-# Each session holds the whole block with sixteen tiles' parasitics, about 12 GB.
+# Each session holds the whole block with sixteen tiles' parasitics, about 12 GB. The sessions
+# read copies of the inputs, so that a level rebuilt during the run cannot change them.
 define flat_sessions
 	@echo "== flat: xtc_top from $(FLAT_TOP_NETLIST) and $(FLAT_TILE_NETLIST)"
 	rm -rf $(FLAT_OUT)
-	mkdir -p $(FLAT_OUT)
+	mkdir -p $(FLAT_OUT)/inputs
+	ls -l --time-style=+%F.%T $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
+		| tee $(FLAT_OUT)/inputs/sources.txt
+	cp $(FLAT_TOP_NETLIST) $(FLAT_OUT)/inputs/xtc_top.v
+	cp $(FLAT_TOP_SPEF) $(FLAT_OUT)/inputs/xtc_top.spef
+	cp $(FLAT_TILE_NETLIST) $(FLAT_OUT)/inputs/xtc_tile.v
+	cp $(FLAT_TILE_SPEF) $(FLAT_OUT)/inputs/xtc_tile.spef
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			echo "== flat: $$mode at $$corner"; \
