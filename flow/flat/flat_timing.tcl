@@ -129,10 +129,10 @@ foreach line [split $annotation \n] {
   if {$driver eq ""} {
     set driver [get_ports -quiet $name]
   }
-  if {[llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
-    lappend unannotated $name
-  } else {
+  if {$driver ne "" && [llength [get_fanout -from $driver -pin_levels 1 -flat]] == 1} {
     incr unloaded
+  } else {
+    lappend unannotated $name
   }
 }
 set listing [open $out/unannotated.txt w]
