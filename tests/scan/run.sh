@@ -120,7 +120,10 @@ echo "run.sh: building the $level netlist with Verilator"
 defines=(-DSCAN_CHAINS="$chain_count")
 [ "$level" = top ] && defines+=(-DTOP_LEVEL)
 start=$SECONDS
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+# Compile without optimisation in many small groups: the top's netlist in one group at -Os did not
+# finish in 20 minutes, and the shift runs only a few thousand cycles.
+verilator --binary --timing -j "$threads" --output-groups 16 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  -Wno-fatal -Wno-lint -Wno-style \
   -Wno-PINMISSING -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --top-module scan_tb -Mdir "$out/obj_dir" "${defines[@]}" \
   tests/scan/scan_tb.sv tests/scan/clock_gate_cell.v "$out/cells.v" "$out/empty_cells.v" "${sources[@]}" \

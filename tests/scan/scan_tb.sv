@@ -17,7 +17,7 @@ module scan_tb;
   int inversions [Chains];
   int checked [Chains];
   int misses [Chains];
-  bit applied [Chains][$];
+  logic [Chains-1:0] applied [$];
 
   // Shift clock of 5 ns on every clock port
   always #2.5 clock = ~clock;
@@ -128,11 +128,9 @@ module scan_tb;
     scan_en = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < Chains; chain++) begin
-        bit value;
-        value = 1'($urandom);
-        scan_in[chain] = value;
-        applied[chain].push_back(value);
+        scan_in[chain] = 1'($urandom);
       end
+      applied.push_back(scan_in);
       @(posedge clock);
       @(negedge clock);
 
@@ -144,7 +142,7 @@ module scan_tb;
         if (index < 0 || index >= CheckedBits) begin
           continue;
         end
-        expected = applied[chain][index] ^ inversions[chain][0];
+        expected = applied[index][chain] ^ inversions[chain][0];
         checked[chain]++;
         if (scan_out[chain] !== expected) begin
           misses[chain]++;
