@@ -77,6 +77,7 @@ yosys -q -p "$reads write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 
   echo "run.sh: yosys could not read the Liberty files"
   exit 1
 }
+
 # Give cells with no pins, such as the taps that write_verilog keeps, an empty model
 { grep -ohE '^\s*[A-Za-z0-9_]+\s+\S+\s*\(\);' "$tile_netlist" ${top_netlist:+"$top_netlist"} || true; } \
   | awk '{print $1}' | sort -u | while read -r cell; do
