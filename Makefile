@@ -17,7 +17,8 @@ include flow/flat/flat.mk
 CI_DIR := $(BUILD_DIR)/ci
 CI_CORES ?= 6
 
-.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-mutant-proofs ci-signoff-function ci-tile-checks ci-top-early
+.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-mutant-proofs ci-reset ci-signoff-function ci-tile-checks \
+	ci-tile-scan ci-targets-selftest ci-top-early
 
 ci:
 	@echo "== ci: function checks and flow side by side"
@@ -26,7 +27,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	@echo "== ci: PASS"
 
-ci-function: ci-model ci-tile-unit ci-mutant-proofs ci-signoff-function
+ci-function: ci-model ci-tile-unit ci-mutant-proofs ci-reset ci-signoff-function
 
 ci-model:
 	@echo "== ci: model self-checks"
@@ -40,12 +41,33 @@ ci-mutant-proofs:
 	@echo "== ci: constant-net proofs behind two mutant survivors"
 	bash tests/mutants/run.sh
 
+# Four-state reset of the top, and once with no reset, where it must fail
+ci-reset:
+	@echo "== ci: four-state reset check"
+	OUT=$(CI_DIR)/reset bash tests/reset/run.sh
+	@echo "== ci: four-state reset check without a core reset (must fail)"
+	! OUT=$(CI_DIR)/reset_none bash tests/reset/run.sh +core_reset_cycles=0 > $(CI_DIR)/reset_none.log 2>&1
+	tail -3 $(CI_DIR)/reset_none.log
+
+# Bench, coverage and mutants of both levels
 ci-signoff-function:
 	@echo "== ci: sign-off function checks"
-	signoff run signoff/xtc_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_tile
-	signoff run signoff/xtc_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_top
+	signoff run signoff/xtc_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_tile
+	signoff run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_top
 
-ci-flow: ci-tile-checks ci-top-early
+ci-flow: ci-tile-checks ci-tile-scan ci-targets-selftest ci-top-early
+
+# Scan shift through both chains of the placed tile, and on broken chains
+ci-tile-scan: ci-tile-checks
+	@echo "== ci: scan shift simulation of the placed tile"
+	OUT=$(CI_DIR)/scan bash tests/scan/run.sh tile $(TILE_RESULTS)/3_place.odb
+	@echo "== ci: scan shift simulation on broken chains (each must fail)"
+	OUT=$(CI_DIR)/scan_broken bash tests/scan/broken.sh $(TILE_RESULTS)/3_place.odb
+
+# Each target script once on a bad input
+ci-targets-selftest: ci-tile-checks ci-top-early
+	@echo "== ci: target scripts on bad inputs"
+	$(MAKE) --no-print-directory targets-selftest TARGETS_BUILD=$(CI_DIR)/targets
 
 # Tile through placement, then the placed checks, each shown to fail once
 ci-tile-checks:
@@ -73,11 +95,11 @@ ci-tile-checks:
 	@echo "== ci: early sign-off of the placed tile"
 	signoff run signoff/xtc_tile.toml --early build/xtc_tile/results/3_place.odb -j $(CI_CORES) --out $(CI_DIR)/xtc_tile.early
 
-# Top views from the placed tile, top synthesis, early sign-off on the netlist
+# Top views from the placed tile, top synthesis and floorplan, early sign-off on the netlist
 ci-top-early: ci-tile-checks
-	@echo "== ci: top synthesis with the placed tile's views"
+	@echo "== ci: top synthesis and floorplan with the placed tile's views"
 	$(MAKE) --no-print-directory top-views NUM_CORES=$(CI_CORES)
-	$(MAKE) --no-print-directory top-synth NUM_CORES=$(CI_CORES) TILE_VIEWS=$(BUILD_DIR)/xtc_top/tile_views
+	$(MAKE) --no-print-directory top-floorplan NUM_CORES=$(CI_CORES) TILE_VIEWS=$(BUILD_DIR)/xtc_top/tile_views
 	@echo "== ci: early sign-off of the synthesized top"
 	signoff run signoff/xtc_top.toml --early build/xtc_top/results/1_2_yosys.v -D tile_views=build/xtc_top/tile_views \
 		-j $(CI_CORES) --out $(CI_DIR)/xtc_top.early

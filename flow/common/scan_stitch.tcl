@@ -3,6 +3,8 @@
 # Expects scan_chains, a list of {scan_in_port scan_out_port}, and scan_band_rows.
 # scan_chain_clocks, where set, names each chain's clock port, and a chain then
 # takes only flops of that clock. scan_end_low ends each chain at its slice's bottom.
+# scan_before_pins stitches ahead of pin placement and port buffering, so that
+# the pin placer puts each scan port beside its chain's end.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {$scan_band_rows * $row_height}]
@@ -103,6 +105,9 @@ set chain_count [llength $scan_chains]
 if {![info exists scan_end_low]} {
   set scan_end_low 0
 }
+if {![info exists scan_before_pins]} {
+  set scan_before_pins 0
+}
 if {![info exists scan_chain_clocks]} {
   set scan_chain_clocks [lrepeat $chain_count ""]
 }
@@ -202,7 +207,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set tied [$driver getNet]
   $driver disconnect
-  if {[$driver isOutputSignal]} {
+  if {[$driver isOutputSignal] && $scan_before_pins} {
+    # Put the port on the last flop's output, for the pin placer to follow
+    # and buffer_ports to buffer later
+    odb::dbInst_destroy [$driver getInst]
+    set port [[ord::get_db_block] findBTerm $scan_out]
+    $port disconnect
+    $port connect $previous
+  } elseif {[$driver isOutputSignal]} {
     # Drive the port through a buffer beside the last flop, since buffer_ports skipped the tied port
     odb::dbInst_destroy [$driver getInst]
     set buffer [odb::dbInst_create $block [port_buffer_master] scan_out_buffer_$chain]

@@ -279,5 +279,17 @@ foreach sram $srams {
 puts [format "cts_post.tcl: core_clk registers %.1f ps, axi_clk registers %.1f ps" \
   [register_arrival core_clk] [register_arrival axi_clk]]
 
-# Port budgets, repair and legalisation after the tree
-source [file join [file dirname [info script]] .. common post_cts.tcl]
+# Read the constraints again against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+# The top's hold repair needs more buffers than the resizer's default 20% of
+# the instances: about 4,000 endpoints start 30 to 110 ps short at FF, where
+# the tree balanced at SS leaves its branches apart.
+repair_timing_helper -max_buffer_percent 50
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose

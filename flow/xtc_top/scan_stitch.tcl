@@ -8,4 +8,5 @@ for {set chain 32} {$chain < 37} {incr chain} {
 set scan_chain_clocks {core_clk core_clk core_clk core_clk axi_clk}
 set scan_band_rows 4
 set scan_end_low 1
+set scan_before_pins 1
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
