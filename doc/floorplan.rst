@@ -276,10 +276,7 @@ pin. The script then pads, with chains of ``BUFx4``, in this order:
 #. ``axi_clk``, up to the ``core_clk`` mean, since the register file and the
    core are timed as one clock and its divided clock.
 
-The pads are measured at the slow corner from the placement estimate. The
-output buffers' output registers (``xtc_skid``) keep plain enabled flops,
-because their enable follows the sink's ready port, which arrives 380 ps into
-the cycle, too late for a gate that is clocked ahead of its flops.
+The pads are measured at the slow corner from the placement estimate.
 
 Top port budgets
 ----------------

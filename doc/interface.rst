@@ -59,8 +59,11 @@ scan_in              in   37     scan chain inputs (16 tiles)
 scan_out             out  37     scan chain outputs (16 tiles)
 ===================  ===  =====  ==========================================
 
-Every output comes from a register, and every input is registered before it
-is used. No path runs from an input port to an output port.
+Every output comes from a register, except the data, ``tlast`` and ``tuser``
+of ``m_st`` and ``m_cmp``, which come from the head of the stream's output
+buffer through its one-hot read select. Every input is registered before it
+is used, and ``TREADY`` of an output only pops its buffer. No path runs from an
+input port to an output port.
 
 Streams
 -------

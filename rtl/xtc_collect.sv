@@ -108,7 +108,6 @@ module xtc_collect
     .reset_n   (reset_n),
     .flush     (1'b0),
     .push      (tag_push),
-    .keep      (1'b1),
     .push_data (tag),
     .pop       (head_load),
     .head_data (queue_head),

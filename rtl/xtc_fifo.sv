@@ -10,7 +10,6 @@ module xtc_fifo #(
   input  logic                  reset_n,
   input  logic                  flush,
   input  logic                  push,
-  input  logic                  keep,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head_data,
@@ -30,13 +29,6 @@ module xtc_fifo #(
   endfunction
 
   // Store pushed entries
-  // A push always writes the free entry at the write pointer, and keep
-  // decides whether the entry is taken. The entries' enables then follow
-  // push alone, so that a caller can decide late whether to keep it.
-  logic take;
-
-  assign take = push & keep;
-
   always_ff @(posedge clk) begin
     if (push) begin
       entries[write_pointer] <= push_data;
@@ -46,7 +38,7 @@ module xtc_fifo #(
   // Move the pointers and keep the empty flag as a register
   logic [COUNT_BITS-1:0] count_next;
 
-  assign count_next = count + COUNT_BITS'(take) - COUNT_BITS'(pop);
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
@@ -55,7 +47,7 @@ module xtc_fifo #(
       count <= '0;
       empty <= 1'b1;
     end else begin
-      if (take) begin
+      if (push) begin
         write_pointer <= advance(write_pointer);
       end
       if (pop) begin

@@ -20,52 +20,32 @@ module xtc_skid
   output logic [OCCUPANCY_BITS-1:0] occupancy
 );
 
-  // Buffer behind the output register
-  // The sink's ready only enables the output register and the buffer's
-  // pointers. Every pushed beat is written into the buffer's free entry,
-  // whether or not it goes straight to the output register, so that the
-  // entries' enables depend on registers alone: the port arrives late in the
-  // cycle and could not reach their clock gates in time.
-  logic             buffer_empty;
-  logic [WIDTH-1:0] buffer_head;
-  logic             take;
-  logic             load;
-  logic             bypass;
+  // Buffer the beats
+  // The stream's data comes from the buffer's head through its one-hot read
+  // select, and the sink's ready only pops the buffer. No data register's
+  // enable follows the ready port, which arrives late in the cycle and would
+  // have to reach every bit of the beat.
+  logic take;
+  logic empty;
 
   assign take = m_valid & m_ready;
-  assign load = !m_valid | m_ready;
-  assign bypass = load & buffer_empty & push;
 
   xtc_fifo #(
     .WIDTH (WIDTH),
-    .DEPTH (SKID_BUFFER_DEPTH)
+    .DEPTH (SKID_CAPACITY)
   ) u_buffer (
     .clk       (core_clk),
     .reset_n   (reset_n),
-    .flush     (1'b0),
+    .flush     (!port_reset_n),
     .push      (push),
-    .keep      (!bypass),
     .push_data (push_data),
-    .pop       (load & !buffer_empty),
-    .head_data (buffer_head),
+    .pop       (take),
+    .head_data (m_data),
     .count     (),
-    .empty     (buffer_empty)
+    .empty     (empty)
   );
 
-  // Output register
-  always_ff @(posedge core_clk) begin
-    if (!reset_n || !port_reset_n) begin
-      m_valid <= 1'b0;
-    end else if (load) begin
-      m_valid <= !buffer_empty | push;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (load && (push || !buffer_empty)) begin
-      m_data <= buffer_empty ? push_data : buffer_head;
-    end
-  end
+  assign m_valid = !empty;
 
   // Count the beats held
   always_ff @(posedge core_clk) begin

@@ -274,7 +274,6 @@ module xtc_top
     .reset_n   (core_reset_n),
     .flush     (abandon),
     .push      (tested_valid),
-    .keep      (1'b1),
     .push_data (tested_pair),
     .pop       (window_pop),
     .head_data (window_head),

@@ -67,6 +67,9 @@ Two misses remained, and each led to a change:
   own buffer beside its clock pin.
 - Splitting the output buffers' gates spread their enables over 300 um, and
   the enable from ``m_st_tready`` (380 ps into the cycle) reached the copies
-  561 ps late. The output buffers (``xtc_skid`` and its FIFO) now keep plain
-  enabled flops (``SYNTH_UNGATED``), which takes 13 of 117 gates away; the
-  tiles keep the block's share of gated flops above 92%.
+  561 to 674 ps late. Plain enables did no better: at placement, with ideal
+  clocks, ``m_st_tready`` reached the 512 output register bits of
+  ``u_state_skid`` 232 ps late through a fanout tree 12 cells deep. The
+  output buffer (``xtc_skid``) is now a FIFO whose head drives the stream
+  through its one-hot read select, and ``TREADY`` only pops it, so no data
+  register's enable follows the ready port.

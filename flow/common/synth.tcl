@@ -40,15 +40,7 @@ if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
 
 # Gate every enabled register group
 # The test enable is tied low here and moved to scan_en after floorplan, where the scan flops are swapped in.
-# Modules named in SYNTH_UNGATED keep plain enabled flops, for enables that
-# arrive too late in the cycle for a gate's setup ahead of its early clock.
-set gated_selection *
-if {[env_var_exists_and_non_empty SYNTH_UNGATED]} {
-  foreach pattern $::env(SYNTH_UNGATED) {
-    lappend gated_selection $pattern/* %d
-  }
-}
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 {*}$gated_selection
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # Map flops and logic
 if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {

@@ -42,9 +42,6 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# The output registers' enable follows the sinks' ready ports, which arrive
-# 380 ps into the cycle, so they keep plain enabled flops, not clock gates.
-export SYNTH_UNGATED = xtc_skid*
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
