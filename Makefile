@@ -12,6 +12,32 @@ include flow/xtc_top/top.mk
 include flow/targets/targets.mk
 include flow/flat/flat.mk
 
+# Sign-off of both levels
+# Every level is built from its sources to GDS and views, then the command runs
+# at each level, then the project's own checks. A failed step does not stop
+# the later ones, and the target fails at the end if any step failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory top-final
+	@failed=""; \
+	for step in tile-signoff top-signoff targets flat-timing signoff-scan signoff-reset; do \
+		echo "== signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "== signoff: every step passed"
+
+# Scan shift through every chain of both levels, from the final netlists
+.PHONY: signoff-scan signoff-reset
+signoff-scan:
+	OUT=$(BUILD_DIR)/sim/scan_tile bash tests/scan/run.sh tile $(TILE_RESULTS)/6_final.v
+	OUT=$(BUILD_DIR)/sim/scan_top bash tests/scan/run.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+
+# Four-state reset of the top
+signoff-reset:
+	OUT=$(BUILD_DIR)/sim/reset bash tests/reset/run.sh
+
 # Continuous integration
 # The function checks and the flow run side by side, each on its own threads.
 CI_DIR := $(BUILD_DIR)/ci
