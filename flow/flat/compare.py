@@ -7,15 +7,15 @@ import sys
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 FIGURES = [
-    ("setup_wns_ps", "Setup WNS"),
-    ("setup_tns_ps", "Setup TNS"),
-    ("hold_wns_ps", "Hold WNS"),
-    ("hold_tns_ps", "Hold TNS"),
-    ("into_tile_setup_ps", "Into a tile, setup"),
-    ("into_tile_hold_ps", "Into a tile, hold"),
-    ("out_of_tile_setup_ps", "Out of a tile, setup"),
-    ("out_of_tile_hold_ps", "Out of a tile, hold"),
-    ("tile_internal_hold_ps", "Inside a tile, hold"),
+    ("setup_wns_ps", "Setup WNS", ("xtc_tile", "xtc_top")),
+    ("setup_tns_ps", "Setup TNS", ("xtc_tile", "xtc_top")),
+    ("hold_wns_ps", "Hold WNS", ("xtc_tile", "xtc_top")),
+    ("hold_tns_ps", "Hold TNS", ("xtc_tile", "xtc_top")),
+    ("into_tile_setup_ps", "Into a tile, setup", ("xtc_top",)),
+    ("into_tile_hold_ps", "Into a tile, hold", ("xtc_top",)),
+    ("out_of_tile_setup_ps", "Out of a tile, setup", ("xtc_top",)),
+    ("out_of_tile_hold_ps", "Out of a tile, hold", ("xtc_top",)),
+    ("tile_internal_hold_ps", "Inside a tile, hold", ("xtc_tile",)),
 ]
 
 
@@ -57,14 +57,15 @@ def read_verdict(path):
     return "error", error[-1:]
 
 
-def cell(summary, key):
+def cell(summary, key, levels):
     compare = summary.get("compare_" + key)
     if not compare:
         return summary.get(key, ["-"])[0]
-    flat = compare[0]
-    difference = compare[3] if len(compare) > 3 else "-"
+    flat, tile, top, difference = (compare + ["-"] * 4)[:4]
     if difference in ("", "-"):
-        return f"{flat} (no sign-off)"
+        values = {"xtc_tile": tile, "xtc_top": top}
+        missing = " and ".join(level for level in levels if values[level] == "-")
+        return f"{flat} (no {missing} sign-off)"
     return f"{flat} ({float(difference):+.2f})"
 
 
@@ -102,8 +103,8 @@ def main():
 
     header = ["Figure"] + [f"{mode} {corner}" for mode, corner in SESSIONS]
     rows = []
-    for key, label in FIGURES:
-        rows.append([label] + [cell(summaries[session], key) for session in SESSIONS])
+    for key, label, levels in FIGURES:
+        rows.append([label] + [cell(summaries[session], key, levels) for session in SESSIONS])
     lines += simple_table(header, rows)
     lines.append("")
 
