@@ -14,17 +14,8 @@ set max_offset [setting MAX_CROSS_SKEW_PS 30]
 set max_insertion [setting MAX_INSERTION_PS ""]
 
 puts "$target_name: core_clk at the slow corner in func, the top's arrival at each tile plus the tile's own insertion"
-set tile_report [input_file TILE_REPORT build/signoff/xtc_tile/report.json]
-set tile_lib [input_file TILE_LIB build/xtc_tile/views/xtc_tile_slow.lib]
-
-# Take the tile's mean register arrival from its own sign-off run
 puts "xtc_tile"
-set figures [dict get [json::json2dict [read [open $tile_report]]] figures]
-set tile_mean ""
-if {[dict exists $figures clock_arrival_core_clk_func_SS_ns]} {
-  set tile_mean [expr {1000.0 * [dict get $figures clock_arrival_core_clk_func_SS_ns]}]
-}
-judge [expr {$tile_mean ne ""}] "mean register arrival [format %.1f [expr {$tile_mean eq {} ? 0 : $tile_mean}]] ps in $tile_report"
+set tile_lib [input_file TILE_LIB build/xtc_tile/views/xtc_tile_slow.lib]
 
 # Take the tile's insertion range from the clock pin of its slow view
 set text [read [open $tile_lib]]
@@ -44,9 +35,19 @@ if {[dict size $tile_insertion] != 2} {
   finish
 }
 judge 1 "insertion [dict get $tile_insertion min] to [dict get $tile_insertion max] ps at core_clk rising in $tile_lib"
+
+# Take the tile's mean register arrival from its own sign-off run
+set tile_report [input_file TILE_REPORT build/signoff/xtc_tile/report.json]
+set figures [dict get [json::json2dict [read [open $tile_report]]] figures]
+set tile_mean ""
+if {[dict exists $figures clock_arrival_core_clk_func_SS_ns]} {
+  set tile_mean [expr {1000.0 * [dict get $figures clock_arrival_core_clk_func_SS_ns]}]
+}
 if {$tile_mean eq ""} {
+  judge 0 "no mean register arrival at the slow corner in $tile_report"
   finish
 }
+judge 1 "mean register arrival [format %.1f $tile_mean] ps in $tile_report"
 judge [expr {$tile_mean >= [dict get $tile_insertion min] && $tile_mean <= [dict get $tile_insertion max]}] \
   "the run's mean arrival lies within the view's insertion range"
 

@@ -10,10 +10,6 @@ package require json
 set min_gated_pct [setting MIN_GATED_PCT 92]
 
 puts "$target_name: flops whose clock pin is reached from a clock port through an ICG"
-set tile_odb [input_file TILE_ODB build/xtc_tile/results/6_final.odb]
-set top_odb [input_file TOP_ODB build/xtc_top/results/6_final.odb]
-set tile_design [input_file TILE_DESIGN designs/xtc_tile.json]
-set top_design [input_file TOP_DESIGN designs/xtc_top.json]
 
 # Follow a clock pin back through repeaters and clock gates to its port, counting the gates
 proc clock_source {iterm} {
@@ -102,8 +98,12 @@ proc judge_share {name flops gated} {
 }
 
 # Judge each level, then the block with every tile placed in the top
+set tile_odb [input_file TILE_ODB build/xtc_tile/results/6_final.odb]
+set tile_design [input_file TILE_DESIGN designs/xtc_tile.json]
 lassign [count_level xtc_tile $tile_odb $tile_design] tile_flops tile_gated
 judge_share xtc_tile $tile_flops $tile_gated
+set top_odb [input_file TOP_ODB build/xtc_top/results/6_final.odb]
+set top_design [input_file TOP_DESIGN designs/xtc_top.json]
 lassign [count_level xtc_top $top_odb $top_design] top_flops top_gated top_block
 judge_share xtc_top $top_flops $top_gated
 set tiles [count_master $top_block xtc_tile]

@@ -10,12 +10,15 @@ TARGETS_TILE_ODB := $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/xtc_tile.t
 TARGETS_TOP_ODB := $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/xtc_top.toml)
 
 # The gated-flop count may take the placed top until the routed one exists.
-# The self-tests build their bad inputs from the newest databases there are.
+# The self-tests build their bad inputs from the newest databases there are,
+# and need the tile placed and the top floorplanned at least.
 TARGETS_GATED_TOP_ODB := $(firstword $(wildcard $(TARGETS_TOP_ODB)) build/xtc_top/results/3_place.odb)
 TARGETS_TEST_TILE_ODB := $(firstword $(wildcard $(TARGETS_TILE_ODB) build/xtc_tile/results/6_final.odb) \
 	build/xtc_tile/results/3_place.odb)
 TARGETS_TEST_TOP_ODB := $(firstword $(wildcard $(TARGETS_TOP_ODB) build/xtc_top/results/3_place.odb) \
 	build/xtc_top/results/2_floorplan.odb)
+TARGETS_TEST_TILE_LIB := $(firstword $(wildcard build/xtc_tile/views/xtc_tile_slow.lib) \
+	build/xtc_top/tile_views/xtc_tile_slow.lib)
 
 # Power at each load point
 # Each load point is its own bench run, set as the power workload of a
@@ -66,7 +69,8 @@ targets-selftest:
 	@failed=""; \
 	for test in tests/targets/*.sh; do \
 		TARGETS_OPENROAD="$(TARGETS_OPENROAD)" TARGETS_SELFTEST=$(TARGETS_BUILD)/selftest \
-		TILE_ODB=$${TILE_ODB:-$(TARGETS_TEST_TILE_ODB)} TARGETS_TOP_ODB=$(TARGETS_TEST_TOP_ODB) \
+		TILE_ODB=$${TILE_ODB:-$(TARGETS_TEST_TILE_ODB)} TILE_LIB=$${TILE_LIB:-$(TARGETS_TEST_TILE_LIB)} \
+		TARGETS_TOP_ODB=$(TARGETS_TEST_TOP_ODB) \
 		bash $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "== targets-selftest: FAIL:$$failed"; exit 1; fi; \

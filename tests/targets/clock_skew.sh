@@ -13,4 +13,4 @@ if ! sed "s/_clock_tree_path/_removed_path/" $tile_lib > $work/no_insertion.lib;
 fi
 
 expect_fail clock_skew "FAIL  no min and max clock tree path of core_clk" $work/run.log \
-  env TILE_LIB=$work/no_insertion.lib TOP_ODB=$top_odb $openroad_run flow/targets/clock_skew.tcl
+  env TILE_LIB=$work/no_insertion.lib $openroad_run flow/targets/clock_skew.tcl

@@ -22,4 +22,4 @@ TCL
 build_input gated_flops $work/build.log env TILE_ODB=$tile_odb BAD_ODB=$work/ungated.odb $openroad_run $work/ungate.tcl
 
 expect_fail gated_flops "FAIL  xtc_tile: 0.00% of flops behind a clock gate" $work/run.log \
-  env TILE_ODB=$work/ungated.odb TOP_ODB=$top_odb $openroad_run flow/targets/gated_flops.tcl
+  env TILE_ODB=$work/ungated.odb $openroad_run flow/targets/gated_flops.tcl

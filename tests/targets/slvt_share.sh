@@ -21,5 +21,6 @@ write_db $::env(BAD_ODB)
 TCL
 build_input slvt_share $work/build.log env TILE_ODB=$tile_odb BAD_ODB=$work/slvt.odb $openroad_run $work/swap.tcl
 
+# The bad tile also stands in for the top, so the test needs no top database.
 expect_fail slvt_share "% SLVT, " $work/run.log \
-  env TILE_ODB=$work/slvt.odb TOP_ODB=$top_odb $openroad_run flow/targets/slvt_share.tcl
+  env TILE_ODB=$work/slvt.odb TOP_ODB=$work/slvt.odb $openroad_run flow/targets/slvt_share.tcl
