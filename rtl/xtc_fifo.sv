@@ -3,6 +3,7 @@
 module xtc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8,
+  parameter int SELECT_COPIES = 1,
   localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
@@ -62,21 +63,38 @@ module xtc_fifo #(
   // A shallow FIFO keeps its read position one-hot as well, so that each
   // select bit drives one entry and the read is a single AND-OR.
   if (DEPTH <= 8) begin : g_one_hot
-    logic [DEPTH-1:0] read_select;
+    localparam int SLICE = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
 
-    always_ff @(posedge clk) begin
-      if (!reset_n || flush) begin
-        read_select <= DEPTH'(1);
-      end else if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    // Keep a copy of the select for each slice of the head
+    // A wide head that drives ports spreads along the die's edge, and one
+    // select register could not reach every bit in time. The copies are
+    // kept apart, since synthesis would merge equal registers.
+    (* keep *) logic [DEPTH-1:0] read_select [SELECT_COPIES];
+
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
+      always_ff @(posedge clk) begin
+        if (!reset_n || flush) begin
+          read_select[copy] <= DEPTH'(1);
+        end else if (pop) begin
+          read_select[copy] <= {read_select[copy][DEPTH-2:0], read_select[copy][DEPTH-1]};
+        end
       end
     end
 
-    always_comb begin
-      head_data = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        head_data = head_data | (entries[entry] & {WIDTH{read_select[entry]}});
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_slice
+      localparam int LOW = copy * SLICE;
+      localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+      logic [BITS-1:0] slice_data;
+
+      always_comb begin
+        slice_data = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          slice_data = slice_data | (entries[entry][LOW +: BITS] & {BITS{read_select[copy][entry]}});
+        end
       end
+
+      assign head_data[LOW +: BITS] = slice_data;
     end
   end else begin : g_binary
     assign head_data = entries[read_pointer];

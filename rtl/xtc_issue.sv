@@ -80,8 +80,12 @@ module xtc_issue
     end
   end
 
+  // Capture on every ready cycle
+  // Ready is high only while the port register is free or read in the same
+  // cycle, and the record is used only with port_valid, so the registered
+  // ready alone enables its gate: the valid port arrives late in the cycle.
   always_ff @(posedge core_clk) begin
-    if (s_st_tvalid && s_st_tready) begin
+    if (s_st_tready) begin
       port_record <= s_st_tdata;
       port_last <= s_st_tlast;
       port_user <= s_st_tuser;

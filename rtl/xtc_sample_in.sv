@@ -73,8 +73,11 @@ module xtc_sample_in
     end
   end
 
+  // Capture on every ready cycle
+  // The beat is used only with port_valid, and the registered ready alone
+  // enables its gate, since the valid port arrives late in the cycle.
   always_ff @(posedge core_clk) begin
-    if (s_smp_tvalid && s_smp_tready) begin
+    if (s_smp_tready) begin
       port_data <= s_smp_tdata;
       port_last <= s_smp_tlast;
       port_user <= s_smp_tuser;

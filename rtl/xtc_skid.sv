@@ -27,16 +27,18 @@ module xtc_skid
   // have to reach every bit of the beat.
   logic take;
   logic empty;
+  logic port_blocked;
 
   assign take = m_valid & m_ready;
 
   xtc_fifo #(
-    .WIDTH (WIDTH),
-    .DEPTH (SKID_CAPACITY)
+    .WIDTH         (WIDTH),
+    .DEPTH         (SKID_CAPACITY),
+    .SELECT_COPIES ((WIDTH + 63) / 64)
   ) u_buffer (
     .clk       (core_clk),
     .reset_n   (reset_n),
-    .flush     (!port_reset_n),
+    .flush     (1'b0),
     .push      (push),
     .push_data (push_data),
     .pop       (take),
@@ -45,7 +47,15 @@ module xtc_skid
     .empty     (empty)
   );
 
-  assign m_valid = !empty;
+  // Hold valid low from the first edge of the port reset
+  // A single register takes the port, since the buffer's control registers
+  // lie too far from it; the core reset clears the buffer a few cycles later,
+  // while the port reset is still held.
+  always_ff @(posedge core_clk) begin
+    port_blocked <= !port_reset_n;
+  end
+
+  assign m_valid = !empty & !port_blocked;
 
   // Count the beats held
   always_ff @(posedge core_clk) begin
