@@ -14,3 +14,8 @@ xtc_tile_signoff_1,xtc_tile,5e0e0a9,signoff,14.6,0.0,-5.3,0,0,6955,22 checks pas
 xtc_tile_cts_2,xtc_tile,eeb515b,cts,0.7,0.0,6.0,,,6897,1355 hold buffers (+1.4%) for 514 endpoints; root-register delay chain trimmed by two buffers; scan_out buffered
 xtc_tile_grt_2,xtc_tile,eeb515b,grt,0.8,0.0,6.1,0,,6999,31 hold buffers; not yet routed in detail
 xtc_tile_signoff_2,xtc_tile,eeb515b,signoff,10.5,0.0,-6.6,0,0,6951,22 checks pass; port skew and scan_out buffers now pass; open: 4 root-register hold misses at FF, rtl registers (16), record
+xtc_tile_synth_1,xtc_tile,2dac9cb,synth,,,,,,6256,49571 cells; carry-save pair bits above the product's width no longer registered; 5145 flops as before
+xtc_tile_cts_3,xtc_tile,2dac9cb,cts,14.9,0.0,6.0,,,6781,1560 hold buffers (+1.7%) for 581 endpoints; root-register chain trimmed by two buffers
+xtc_tile_grt_3,xtc_tile,2dac9cb,grt,2.2,0.0,6.1,0,,6895,11 hold buffers and one setup buffer
+xtc_tile_route_2,xtc_tile,2dac9cb,final,5.9,0.0,-3.5,0,0,6895,converged in 5 passes (77 min on 3 threads); hold from a SPEF read for each corner (the flow's report read -12.5 ps from one read)
+xtc_tile_eco_1,xtc_tile,6fbc0aa,eco,11.1,0.0,4.2,0,17193,6900,55 hold buffers; all signal nets routed again from their guides (51 min); written after extraction so the router's patches were lost: 17193 sign-off routing markers and 2 GDS wire misses

@@ -94,6 +94,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Write the database ahead of extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco.tcl: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
 # Check hold on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -102,6 +106,3 @@ foreach corner $::env(CORNERS) {
 }
 report_hold "after the ECO"
 report_worst_slack -max
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco.tcl: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

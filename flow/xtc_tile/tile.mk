@@ -107,18 +107,21 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds flow/xtc_tile/eco.t
 		$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	@echo "== xtc_tile: final report and GDS of the ECO"
 	$(TILE_ECO_FLOW) do-6_report
+	python3 flow/xtc_tile/def_split_ends.py $(TILE_ECO_RESULTS)/6_final.def
 	$(TILE_ECO_FLOW) do-gds
 
 # Abstract and timing views of the ECO's tile for the top, one corner a session
+# TILE_VIEW_SOURCE names another results folder, such as the flow's own.
 # The top reads the views folder while it builds, so the new set is written beside it and swapped in by one
 # rename, and a reader never sees half a set.
 TILE_VIEW_DIR := $(TILE_BUILD)/views
 TILE_VIEW_NEW := $(TILE_BUILD)/views.new
+TILE_VIEW_SOURCE ?= $(TILE_ECO_RESULTS)
 TILE_VIEW_FILES := $(TILE_VIEW_DIR)/xtc_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/xtc_tile_$(corner).lib)
 
 tile-views: $(TILE_VIEW_FILES)
 
-$(TILE_VIEW_FILES) &: $(TILE_ECO_RESULTS)/6_final.gds flow/xtc_tile/views.tcl constraints/xtc_tile.sdc
+$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE)/6_final.gds flow/xtc_tile/views.tcl constraints/xtc_tile.sdc
 	@echo "== xtc_tile: views"
 	rm -rf $(TILE_VIEW_NEW)
 	mkdir -p $(TILE_VIEW_NEW)
@@ -126,14 +129,14 @@ $(TILE_VIEW_FILES) &: $(TILE_ECO_RESULTS)/6_final.gds flow/xtc_tile/views.tcl co
 	grep -v set_driving_cell constraints/xtc_tile.sdc > $(TILE_VIEW_NEW)/xtc_tile_views.sdc
 	for corner in slow typical fast; do \
 		echo "== xtc_tile: $$corner view"; \
-		FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl VIEW_CORNER=$$corner VIEW_ODB=$(TILE_ECO_RESULTS)/6_final.odb \
-		VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef VIEW_SDC=$(TILE_VIEW_NEW)/xtc_tile_views.sdc VIEW_DIR=$(TILE_VIEW_NEW) \
+		FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl VIEW_CORNER=$$corner VIEW_ODB=$(TILE_VIEW_SOURCE)/6_final.odb \
+		VIEW_SPEF=$(TILE_VIEW_SOURCE)/6_final.spef VIEW_SDC=$(TILE_VIEW_NEW)/xtc_tile_views.sdc VIEW_DIR=$(TILE_VIEW_NEW) \
 		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_tile/views.tcl \
 		> $(TILE_VIEW_NEW)/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEW_NEW)/views_$$corner.log; exit 1; }; \
 		tail -2 $(TILE_VIEW_NEW)/views_$$corner.log; \
 	done
 	if [ -d $(TILE_VIEW_DIR) ]; then \
-		mv --exchange $(TILE_VIEW_NEW) $(TILE_VIEW_DIR) && rm -rf $(TILE_VIEW_NEW); \
+		mv -T --exchange $(TILE_VIEW_NEW) $(TILE_VIEW_DIR) && rm -rf $(TILE_VIEW_NEW); \
 	else \
 		mv $(TILE_VIEW_NEW) $(TILE_VIEW_DIR); \
 	fi
