@@ -148,8 +148,9 @@ Core margin                    1.08                on every side
 The tiles sit on a grid of 0.432 um in x and 2.16 um in y, where the top's
 tracks on M1 to M5 and its rows repeat, and ``place_macro`` then moves each
 one onto the track of its pins. The six ``fakeram_256x128`` macros stand in
-two upright columns of three, 4.32 um apart and centred on the tile array
-(from y = 198.72 um). Bank 0 forms the west column, mirrored (``MY``) so that
+two upright columns of three, centred on the tile array (from y = 198.72 um).
+Their pitch of 4.32 um more than the macro's height is rounded up to the
+2.16 um row grid, which leaves 4.56 um between macros of a column. Bank 0 forms the west column, mirrored (``MY``) so that
 its pins on M4 face the central channel, and bank 1 the east column in
 ``R0``, whose pins face the same channel. The row-buffer and window logic
 sits in that channel between the two pin edges. The sample and state inputs

@@ -14,7 +14,7 @@ set widths {
   west_edge_gap 3.024
   sram_channel 18.3
   sram_array_gap 6.2
-  sram_spacing 4.32
+  sram_spacing 4.56
   east_strip 24.246
   south_strip 12.960
   core_margin 1.08

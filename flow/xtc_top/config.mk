@@ -74,6 +74,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
+# Global route
+# The flow keeps the floorplan's layer settings, so the top's own are set
+# again ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+
 # Reports
 # M8 and M9 have no resistance in the platform, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
