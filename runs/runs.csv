@@ -19,3 +19,4 @@ xtc_tile_cts_3,xtc_tile,2dac9cb,cts,14.9,0.0,6.0,,,6781,1560 hold buffers (+1.7%
 xtc_tile_grt_3,xtc_tile,2dac9cb,grt,2.2,0.0,6.1,0,,6895,11 hold buffers and one setup buffer
 xtc_tile_route_2,xtc_tile,2dac9cb,final,5.9,0.0,-3.5,0,0,6895,converged in 5 passes (77 min on 3 threads); hold from a SPEF read for each corner (the flow's report read -12.5 ps from one read)
 xtc_tile_eco_1,xtc_tile,6fbc0aa,eco,11.1,0.0,4.2,0,17193,6900,55 hold buffers; all signal nets routed again from their guides (51 min); written after extraction so the router's patches were lost: 17193 sign-off routing markers and 2 GDS wire misses
+xtc_tile_signoff_3,xtc_tile,8be1411,signoff,5.9,0.0,-3.0,0,0,6847,24 checks pass with rtl now among them; fail: clocks (76.8 ps slew at TT on result_residual[2]); open: hold at FF on 2 root-register paths and record; run on the flow's database

@@ -7,8 +7,12 @@ for the RTL), because the ECO's database of ``xtc_tile_eco_1`` had lost the
 router's patches. The views for the top were written from the same
 database with ``make tile-views TILE_VIEW_SOURCE=build/xtc_tile/results``.
 
-The RTL change holds: ``rtl`` passes all five items, and ``equiv``, ``lvs``
-and the layout checks pass on the rebuilt tile. Two misses remain:
+The run ended SIGNOFF FAIL with 24 checks passed, because the clock slew
+row was added to ``signoff/pending`` only once the run had shown it. The
+RTL change holds: ``rtl`` passes all five items, and ``equiv``, ``lvs``,
+``drc``, ``routing``, ``gatesim``, ``bench`` and ``mutants`` pass on the
+rebuilt tile (6,847 um2 of cells, 62.5% utilization, 8.62 mW, 0.13% IR
+drop). Two misses remain:
 
 .. code-block:: text
 
