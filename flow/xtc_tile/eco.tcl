@@ -1,4 +1,4 @@
-# Hold ECO on the routed tile
+# Hold and clock-slew ECO on the routed tile
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -38,10 +38,86 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold against the extracted parasitics
-# Only hold is repaired: setup met at sign-off, and a setup move could resize cells on clean wires.
+# Start the incremental route ahead of every edit
 remove_fillers
 global_route -start_incremental
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Move far clock sinks to the nearest leaf of their gated branch
+# The tree builder hung result_residual[2] on a leaf 83 um away among the result_record flops, which left its
+# clock pin 77 ps of slew at TT. A leaf of the same clock gate stands beside it, at the same depth of the tree.
+# Only sinks beyond 75 um move, since every other clock pin had 43 ps or less.
+set units [$block getDbUnitsPerMicron]
+set leaf_reach [expr {75 * $units}]
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$leaf getName]]} {
+    continue
+  }
+  set leaf_net [[$leaf findITerm Y] getNet]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [$leaf_net getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDF* [[$sink getMaster] getName]]} {
+      continue
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    set reach [expr {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y)}]
+    if {$reach <= $leaf_reach} {
+      continue
+    }
+
+    # Find the net out of the branch's clock gate, then its leaves
+    set branch [[$leaf findITerm A] getNet]
+    set driver [driver_inst $branch]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set branch [[$driver findITerm A] getNet]
+      set driver [driver_inst $branch]
+    }
+    set nearest $leaf
+    set nearest_reach $reach
+    set frontier [list $branch]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach load [$net getITerms] {
+        set buffer [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        set output [[$buffer findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lappend frontier $output
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {[string match clkbuf_leaf_* [$buffer getName]] && $distance < $nearest_reach} {
+          set nearest $buffer
+          set nearest_reach $distance
+        }
+      }
+    }
+    if {$nearest eq $leaf} {
+      continue
+    }
+    set nearest_net [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $nearest_net
+    puts "eco.tcl: moved [$sink getName] from [$leaf getName] ([format %.1f [expr {double($reach) / $units}]] um)\
+      to [$nearest getName] ([format %.1f [expr {double($nearest_reach) / $units}]] um)"
+  }
+}
+
+# Repair hold against the extracted parasitics
+# Only hold is repaired: setup met at sign-off, and a setup move could resize cells on clean wires.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Find the added and resized cells
@@ -70,8 +146,9 @@ foreach inst $held {
 check_placement -verbose
 
 # Route the changed nets globally, then every net again in detail from its guides
-# A detailed route over the old wires ran to 500,000 markers in its first pass, so every signal wire is dropped
-# and the router starts from the guides, which only the changed nets have new.
+# A detailed route over the old wires, with only the changed nets unrouted, reached 484,000 markers at 30% of
+# its first pass, so every signal wire is dropped and the router starts from the guides, which only the
+# changed nets have new.
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set unrouted 0
 foreach net [$block getNets] {
@@ -106,3 +183,15 @@ foreach corner $::env(CORNERS) {
 }
 report_hold "after the ECO"
 report_worst_slack -max
+
+# Report the worst clock-pin slew
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts "eco.tcl: worst clock-pin slew [format %.1f $worst_slew] ps at $worst_pin"
