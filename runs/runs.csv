@@ -20,3 +20,5 @@ xtc_tile_grt_3,xtc_tile,2dac9cb,grt,2.2,0.0,6.1,0,,6895,11 hold buffers and one 
 xtc_tile_route_2,xtc_tile,2dac9cb,final,5.9,0.0,-3.5,0,0,6895,converged in 5 passes (77 min on 3 threads); hold from a SPEF read for each corner (the flow's report read -12.5 ps from one read)
 xtc_tile_eco_1,xtc_tile,6fbc0aa,eco,11.1,0.0,4.2,0,17193,6900,55 hold buffers; all signal nets routed again from their guides (51 min); written after extraction so the router's patches were lost: 17193 sign-off routing markers and 2 GDS wire misses
 xtc_tile_signoff_3,xtc_tile,8be1411,signoff,5.9,0.0,-3.0,0,0,6847,24 checks pass with rtl now among them; fail: clocks (76.8 ps slew at TT on result_residual[2]); open: hold at FF on 2 root-register paths and record; run on the flow's database
+xtc_top_cts_1,xtc_top,190bb73,cts,,,,,,,tree trials on the placed top without repair; stock tree padded the ungated flops by 19 delay buffers behind the clock gates' macro tree; gates split and tiles given their own tree
+xtc_top_cts_2,xtc_top,86159e2,cts,-136.0,-43702.6,10.0,,,,14382 hold buffers; setup misses on core_rst_n to the output buffers' control, the one read select to m_st_tdata and s_st_tvalid to the issue's gates led to d36d72a

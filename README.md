@@ -13,82 +13,116 @@ and collection, and the AXI4-Lite registers.
 
 ![Placed xtc_top: SRAMs in the west strip, the 4 x 4 tile array, output logic in the east strip](doc/images/xtc_top_placed.png)
 
-The routed tile is in `doc/images/xtc_tile_routed.png`.
+The picture is the placed top of the first full pass (commit 86159e2, run
+`xtc_top_cts_2`). The routed tile is in `doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. Both levels are placed at 943 ps. The tile
-is routed to GDS and its whole `signoff run` ends in SIGNOFF FAIL with 22
-checks passed and three open (`signoff/pending`). The top is placed and its
-clock tree is not yet built.
+The block is **not signed off**. The first full pass took the tile to GDS
+and through three whole `signoff run`s, the last ending in SIGNOFF FAIL
+with 24 checks passed. It took the top through its clock tree and into
+routing, where it stands (`runs/xtc_top_cts_2.rst`); the top has no routed
+database, GDS or whole sign-off run yet. The RTL changes that pass found
+are in, and the RTL is frozen at d36d72a (see Freeze below).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, listed with their
-commits in `runs/runs.csv`. Placed timing is at the slow corner with 5% OCV
-and 28 ps setup uncertainty, ideal clocks.
+Each figure names its run; `runs/runs.csv` gives the commit of each run.
+Timing is at the slow corner (SS) or the fast one (FF) with 5% OCV and the
+specification's uncertainty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 3a1a11e |
-| Latency | at most 48 cycles | 40 | bench `workload` at 3a1a11e |
-| `xtc_tile` setup at SS, placed | no worse than -47 ps | -23.9 ps | `xtc_tile_place_0` |
-| `xtc_tile` setup at SS, clock tree built | 0 ps | +1.1 ps, hold +6.0 ps | `xtc_tile_cts_1` |
-| `xtc_tile` global route | no overflow | 0 overflow, setup +3.0 ps | `xtc_tile_grt_1` |
-| `xtc_tile` routed, sign-off | setup and hold 0 ps at SS and FF | setup +10.5 ps at SS, hold -6.6 ps at FF on 4 root-register endpoints | `xtc_tile_signoff_2` |
-| `xtc_tile` port skew | at most 47 ps (5% of the period) | 87 ps at SS, then within the limit after the root chain was trimmed | `xtc_tile_signoff_1`, `xtc_tile_signoff_2` |
-| `xtc_tile` DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | `xtc_tile_signoff_1` |
-| `xtc_tile` static IR drop | at most 0.5% | 0.12% | `xtc_tile_signoff_1` |
-| `xtc_tile` power at full load | | 8.69 mW | `xtc_tile_signoff_1` |
-| `xtc_tile` coverage | 90% of lines and branches | 100% and 99.4% | `xtc_tile_signoff_1` |
-| `xtc_top` setup at SS, placed | no worse than -47 ps | +23.1 ps with the placed tile's views; -94.6 ps with views from the tile's clock tree, on scan ports of the row-3 tiles | `xtc_top_place_1`, `xtc_top_place_2` |
-| Tile cells, first synthesis | planned 52,000 | 52,608 (6,765 um2) | `xtc_tile_synth_0` |
-| Top cells, synthesis | planned 28,000 | 33,771 logic cells (35,543 with buffers, ties and the 22 macros) | `xtc_top_synth_1` |
-| Block cells | about 430,000 | about 845,000 with 16 tiles | see below |
-| Tile starting utilization | 62% | 62.0%, placed 60.7% | `xtc_tile_place_0` |
-| SLVT share | at most 28% block-wide | tile 0.5% after the tree, top 24% at synthesis | `xtc_tile_cts_1`, `xtc_top_synth_1` |
-| Flops behind clock gates | at least 92% | tile 99.9% | `xtc_tile_place_0` |
-| Static IR drop, top | at most 2.5% | not run | |
-| Power ratios | idle 15%, partial 62% of full | not run | |
-| DRC, LVS, antennas, top | clean | not run | |
+| Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at d36d72a |
+| Latency | at most 48 cycles | 40 | bench `workload` at d36d72a |
+| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +5.9 ps at SS | `xtc_tile_signoff_3` |
+| `xtc_tile` hold, routed, sign-off | 0 ps | -3.0 ps at FF on 2 root-register endpoints | `xtc_tile_signoff_3` |
+| `xtc_tile` clock slew | at most 60 ps at TT | 76.8 ps on one flop (`result_residual[2]`) | `xtc_tile_signoff_3` |
+| `xtc_tile` DRC, LVS, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_3` |
+| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_3` |
+| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_3` |
+| `xtc_top` setup after the clock tree | 0 ps | -136.0 ps at SS, 633 endpoints (placement estimate) | `xtc_top_cts_2` |
+| `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 14,382 hold buffers | `xtc_top_cts_2` |
+| Tiles' registers against the top's | balanced | 905.3 to 912.9 ps against a mean of 900.7 ps at SS | `xtc_top_cts_2` |
+| `xtc_top` routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
+| Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
+| Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
+| Flops behind clock gates | at least 92% | 99.48% block-wide (tile 99.92%, top 96.85%) | `flow/targets/gated_flops.tcl` on `xtc_tile_route_2` and `xtc_top_cts_2` |
+| SLVT share | at most 28% block-wide | 1.24% (11,003 of 884,130 cells) | `flow/targets/slvt_share.tcl`, same databases |
+| Tile starting utilization | 62% | 60.91% (final 62.54%) | `flow/targets/tile_utilization.tcl` on `xtc_tile_synth_1` |
+| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on `xtc_top_cts_2` |
+| Bump sources for IR drop | on the straps, 50 um a rail | 195 bumps a rail, each on its strap | `flow/targets/bump_sources.tcl` |
+| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone: idle 2.4%, partial 50.6%; block not run | `flow/targets/power_ratios.tcl` on `xtc_tile_route_2` |
+| Cross-level clock skew | at most 30 ps | not judged on parasitics: the script needs the routed top | |
+| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains on a placed top at b4cb8fa | `tests/scan/run.sh`, CI run at 513a9b6 for the tile |
+| Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at d36d72a |
+| Block cells | about 430,000 | 884,130 with 16 tiles | `flow/targets/slvt_share.tcl` |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
 quarters of it, so 12 tiles would come nearest 430,000 cells. The
-specification's throughput goal of 1.96 wells per cycle needs 16 tiles, so the count stays at
-16 (specification, "Size and tile count").
+specification's throughput goal of 1.96 wells per cycle needs 16 tiles, so
+the count stays at 16 (specification, "Size and tile count").
 
 ## Status
 
 Closed: the specification, interface, floorplan and design review documents;
 the bit-exact reference model with its format study; the full RTL of both
-levels; the self-checking top-level testbench (ten runs, all passing
-bit-exact); constraints for the flow and the `func` and `shift` modes at both
-levels; the flow of both levels through placement and of the tile to GDS
-with its views for the top; and CI.
+levels, now frozen; the self-checking top-level testbench (ten runs, all
+passing bit-exact); constraints for the flow and the `func` and `shift`
+modes at both levels; the tile's flow to GDS with its views for the top;
+the top's flow through its clock tree; the project's own scripts for the
+scan shift, the four-state reset, flat timing and every target the command
+does not measure, each shown to fail on a bad input; and CI, which now
+includes coverage, the reset check, the tile's scan shift and the target
+scripts' self-tests.
 
 Open:
 
-- The tile's three sign-off misses (`xtc_tile_signoff_2`): hold at FF of
-  -6.6 ps on four endpoints at the root registers (reset, wake, hold); 16
-  registers (the top two accumulator bits of the accumulating multipliers)
-  that the command's `rtl` check finds different from the RTL although gate
-  simulation and equivalence pass; and the record.
-- The top's clock tree, balanced to the tiles' registers (a first attempt
-  left about 1 ns of skew and hold repair stopped), its own scan chains,
-  routing, GDS and a whole `signoff run` in both modes.
-- The top's mutant score is 24 of 30 against 26 (`signoff/pending`). Two
-  survivors are carry bits that `tests/mutants/run.sh` proves constant, but
-  the command's own proof stops at its time limit at the top's size.
-- Flat timing across the hierarchy, the scan shift simulation, the four-state
-  reset simulation of the top, power at the three load points, the top's IR
-  analysis (each tile counts as an 8.7 mW macro load, design review R16),
-  coverage in CI, and the scripts for the targets that the command does not
-  measure. RTL freeze is not declared.
+- The tile's sign-off misses (`signoff/pending`): hold at FF on two
+  root-register paths, the clock slew of one result flop, and the record.
+  The hold ECO (`make tile-eco`) cleared the hold misses once but wrote its
+  database after extraction, and is being run again with both fixes.
+- The top's routing, GDS and whole `signoff run` in both modes. The first
+  global route of the clock-tree database overflowed where only M6 and M7
+  cross the tiles; `flow/xtc_top/grt_layers.tcl` now keeps their full
+  capacity (762 gcells short after ten rounds, from 10,155).
+- The top's setup misses after the clock tree (`runs/xtc_top_cts_2.rst`). The
+  output buffers, the port registers' enables and the port reset are fixed
+  in the frozen RTL, which has not been implemented through routing yet. The
+  scan through-paths of the far tiles (-130.5 ps) and the reset and hold
+  distribution to the tiles (-119.9 and -89.5 ps) are long wires from the
+  south strip, still open.
+- The top's database was built with the tile views from before the tile's
+  rebuild; the rebuilt tile's abstract has its obstructions 36 nm lower, so
+  the top must be built again from the current views.
+- Flat timing, the cross-level skew and the top's power at the three load
+  points need the routed top. The flat script has only run on the placed
+  top.
+- The tile's starting utilization (60.91% against 62%) follows from the
+  rebuilt RTL, which registers 32 fewer flops; the outline was not derived
+  again.
+- The specification gives no limit for the cross-level clock insertion, so
+  its script reports the figure without a verdict.
 - A surplus record beat after a frame's end, followed by the next start of
   frame, leaves the two input streams a frame apart until the next framing
   error or core reset.
 - The format study misses its bias rule for steady neighbors at k = 6 over
   20,000 updates (9.9 against 7.5 LSB), which longer runs do not show
   (`doc/format_study.rst`).
+- The four-state reset check passes with resets of one to three cycles as
+  well, because the simulation has no delays, so it cannot catch a reset
+  that is too short but not zero. It treats `tlast`, `tuser`, `bresp` and
+  `rresp` as payload, checked only while their valid is high.
+- Top mutant survivor 10 (tile 15's reset no longer clears its well
+  positions) cannot reach a port, and 11 cannot change any output.
+
+## Freeze
+
+The RTL is frozen at d36d72a. The first full pass called for its last
+changes: the tile's multipliers no longer register constant carry-save bits
+(the `rtl` check of `xtc_tile_signoff_2`), and the top's output buffers,
+port registers and port reset were changed after the clock-tree runs
+(`runs/xtc_top_cts_1.rst`, `runs/xtc_top_cts_2.rst`). From here on every RTL
+change names its reason from a report, a review or a failing test.
 
 ## Repository
 
@@ -100,9 +134,11 @@ Open:
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `tests/tile/`, `tests/top/` | unit and smoke benches of the RTL |
 | `tests/mutants/` | proofs that stand in for the command on two survivors |
+| `tests/scan/`, `tests/reset/` | scan shift simulation of the gate netlists, four-state reset check of the top |
+| `tests/targets/` | bad inputs on which each target script must fail |
 | `tb/` | the top-level sign-off testbench |
 | `constraints/` | SDC of each level, for the flow and the `func` and `shift` modes |
-| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks, by level |
+| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks, by level; `flow/targets/` and `flow/flat/` hold the target scripts and flat timing |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -112,7 +148,7 @@ Open:
 The project needs the machine's EDA tools where they are installed:
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
-NumPy, and the `signoff` command, which is the project's sign-off. Only a
+NumPy, Tcl with tcllib, and the `signoff` command, which is the project's sign-off. Only a
 `signoff run` that ends in SIGNOFF PASS is signed off.
 
 ## Building and testing
@@ -122,14 +158,18 @@ The test command is
     make ci
 
 It runs the model's self-checks, the tile unit test, the constant-net proofs,
-`signoff run --only lock,design,bench,mutants` at both levels, the tile flow
-through placement with the placed-design and floorplan checks (each also run
-once on a broken input, where it must fail), `signoff run --early` on the
-placed tile and on the synthesized top. `.ci/run` calls it. It takes about 25
-minutes on 6 threads a job.
+the four-state reset check (once more without a core reset, where it must
+fail), `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the tile flow through placement with the placed-design and
+floorplan checks and the scan shift simulation (each also run once on a
+broken input, where it must fail), the self-tests of the target scripts, and
+`signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
+calls it. It took 21 minutes on 3 threads a job (CI run at 513a9b6).
 
 Stage targets rebuild every result from committed files into `build/`:
-`make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-signoff` for the tile,
-and `make top-views top-synth top-floorplan top-place` for the top. Make
-`build` a link to a folder outside the checkout if you want results to
-survive a new checkout.
+`make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
+for the tile, `make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff`
+for the top, `make targets`, `make flat-timing` and `make signoff`, which
+builds both levels to GDS and runs the command and the project's own checks
+at each. Make `build` a link to a folder outside the checkout if you want
+results to survive a new checkout.
