@@ -3,7 +3,7 @@
 module xtc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8,
-  parameter int SELECT_COPIES = 1,
+  parameter int SELECT_SLICE = WIDTH,
   localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
@@ -63,25 +63,35 @@ module xtc_fifo #(
   // A shallow FIFO keeps its read position one-hot as well, so that each
   // select bit drives one entry and the read is a single AND-OR.
   if (DEPTH <= 8) begin : g_one_hot
-    localparam int SLICE = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+    localparam int SLICE = SELECT_SLICE;
+    localparam int COPIES = (WIDTH + SLICE - 1) / SLICE;
 
     // Keep a copy of the select for each slice of the head
     // A wide head that drives ports spreads along the die's edge, and one
     // select register could not reach every bit in time. The copies are
     // kept apart, since synthesis would merge equal registers.
-    (* keep *) logic [DEPTH-1:0] read_select [SELECT_COPIES];
+    (* keep *) logic [DEPTH-1:0] read_select [COPIES];
 
-    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
+    // Rotate the selects on the ungated clock
+    // The update is written as an exclusive OR rather than an enable, so
+    // that synthesis gives the copies no clock gate: the pop follows the
+    // sink's ready port, which arrives too late for a gate clocked ahead of
+    // its flops.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+      logic [DEPTH-1:0] rotated;
+
+      assign rotated = {read_select[copy][DEPTH-2:0], read_select[copy][DEPTH-1]};
+
       always_ff @(posedge clk) begin
         if (!reset_n || flush) begin
           read_select[copy] <= DEPTH'(1);
-        end else if (pop) begin
-          read_select[copy] <= {read_select[copy][DEPTH-2:0], read_select[copy][DEPTH-1]};
+        end else begin
+          read_select[copy] <= read_select[copy] ^ ({DEPTH{pop}} & (read_select[copy] ^ rotated));
         end
       end
     end
 
-    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_slice
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_slice
       localparam int LOW = copy * SLICE;
       localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
 

@@ -32,9 +32,9 @@ module xtc_skid
   assign take = m_valid & m_ready;
 
   xtc_fifo #(
-    .WIDTH         (WIDTH),
-    .DEPTH         (SKID_CAPACITY),
-    .SELECT_COPIES ((WIDTH + 63) / 64)
+    .WIDTH        (WIDTH),
+    .DEPTH        (SKID_CAPACITY),
+    .SELECT_SLICE (64)
   ) u_buffer (
     .clk       (core_clk),
     .reset_n   (reset_n),
