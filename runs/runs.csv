@@ -22,3 +22,4 @@ xtc_tile_eco_1,xtc_tile,6fbc0aa,eco,11.1,0.0,4.2,0,17193,6900,55 hold buffers; a
 xtc_tile_signoff_3,xtc_tile,8be1411,signoff,5.9,0.0,-3.0,0,0,6847,24 checks pass with rtl now among them; fail: clocks (76.8 ps slew at TT on result_residual[2]); open: hold at FF on 2 root-register paths and record; run on the flow's database
 xtc_top_cts_1,xtc_top,190bb73,cts,,,,,,,tree trials on the placed top without repair; stock tree padded the ungated flops by 19 delay buffers behind the clock gates' macro tree; gates split and tiles given their own tree
 xtc_top_cts_2,xtc_top,86159e2,cts,-136.0,-43702.6,10.0,,,,14382 hold buffers; setup misses on core_rst_n to the output buffers' control, the one read select to m_st_tdata and s_st_tvalid to the issue's gates led to d36d72a
+xtc_top_cts_3,xtc_top,d36d72a,cts,-185.2,-4123.0,10.0,,,,frozen-RTL candidate through the tree in its own folder; 15985 hold buffers; RTL misses left: ready port to the read selects' gates and the last slice's select to tlast, changed in 305086b
