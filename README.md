@@ -21,7 +21,7 @@ and through three whole `signoff run`s, the last ending in SIGNOFF FAIL
 with 24 checks passed. It took the top through its clock tree and into
 routing, where it stands (`runs/xtc_top_cts_2.rst`); the top has no routed
 database, GDS or whole sign-off run yet. The RTL changes that pass found
-are in, and the RTL is frozen at d36d72a (see Freeze below).
+are in, but the RTL is not yet frozen (see Freeze below).
 
 ## Targets and results
 
@@ -41,6 +41,7 @@ specification's uncertainty.
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_3` |
 | `xtc_top` setup after the clock tree | 0 ps | -136.0 ps at SS, 633 endpoints (placement estimate) | `xtc_top_cts_2` |
 | `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 14,382 hold buffers | `xtc_top_cts_2` |
+| `xtc_top` setup after the clock tree, latest RTL | 0 ps | -189.7 ps at SS, 127 endpoints (placement estimate) | `xtc_top_cts_4` |
 | Tiles' registers against the top's | balanced | 905.3 to 912.9 ps against a mean of 900.7 ps at SS | `xtc_top_cts_2` |
 | `xtc_top` routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
@@ -66,7 +67,7 @@ the count stays at 16 (specification, "Size and tile count").
 
 Closed: the specification, interface, floorplan and design review documents;
 the bit-exact reference model with its format study; the full RTL of both
-levels, now frozen; the self-checking top-level testbench (ten runs, all
+levels; the self-checking top-level testbench (ten runs, all
 passing bit-exact); constraints for the flow and the `func` and `shift`
 modes at both levels; the tile's flow to GDS with its views for the top;
 the top's flow through its clock tree; the project's own scripts for the
@@ -85,12 +86,12 @@ Open:
   global route of the clock-tree database overflowed where only M6 and M7
   cross the tiles; `flow/xtc_top/grt_layers.tcl` now keeps their full
   capacity (762 gcells short after ten rounds, from 10,155).
-- The top's setup misses after the clock tree (`runs/xtc_top_cts_2.rst`). The
-  output buffers, the port registers' enables and the port reset are fixed
-  in the frozen RTL, which has not been implemented through routing yet. The
-  scan through-paths of the far tiles (-130.5 ps) and the reset and hold
-  distribution to the tiles (-119.9 and -89.5 ps) are long wires from the
-  south strip, still open.
+- The top's setup misses after the clock tree. With the latest RTL
+  (`runs/xtc_top_cts_4.rst`) 127 endpoints are short at SS, worst -189.7 ps:
+  the output streams' ready ports to their buffers' control along the east
+  edge, the scan through-paths of the far tiles, the port reset to the
+  output valids' blocking registers and the tiles' issue valids. The latest
+  RTL has not been routed.
 - The top's database was built with the tile views from before the tile's
   rebuild; the rebuilt tile's abstract has its obstructions 36 nm lower, so
   the top must be built again from the current views.
@@ -117,12 +118,15 @@ Open:
 
 ## Freeze
 
-The RTL is frozen at d36d72a. The first full pass called for its last
-changes: the tile's multipliers no longer register constant carry-save bits
-(the `rtl` check of `xtc_tile_signoff_2`), and the top's output buffers,
-port registers and port reset were changed after the clock-tree runs
-(`runs/xtc_top_cts_1.rst`, `runs/xtc_top_cts_2.rst`). From here on every RTL
-change names its reason from a report, a review or a failing test.
+The RTL freeze is not declared. The first full pass called for RTL changes,
+and each names the run behind it: the tile's multipliers no longer register
+constant carry-save bits (the `rtl` check of `xtc_tile_signoff_2`), and the
+top's output buffers, port registers and port reset were changed after the
+clock-tree runs (`runs/xtc_top_cts_1.rst` to `runs/xtc_top_cts_4.rst`). The
+clock-tree run of the latest RTL (305086b, `xtc_top_cts_4`) still misses
+setup by up to 190 ps from the output streams' ready ports to their buffers'
+control along the east edge, which calls for a change of the buffers'
+structure or of their pin placement before the RTL can freeze.
 
 ## Repository
 
