@@ -31,8 +31,8 @@ specification's uncertainty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at d36d72a |
-| Latency | at most 48 cycles | 40 | bench `workload` at d36d72a |
+| Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 305086b |
+| Latency | at most 48 cycles | 40 | bench `workload` at 305086b |
 | `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +5.9 ps at SS | `xtc_tile_signoff_3` |
 | `xtc_tile` hold, routed, sign-off | 0 ps | -3.0 ps at FF on 2 root-register endpoints | `xtc_tile_signoff_3` |
 | `xtc_tile` clock slew | at most 60 ps at TT | 76.8 ps on one flop (`result_residual[2]`) | `xtc_tile_signoff_3` |
@@ -54,7 +54,7 @@ specification's uncertainty.
 | Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone: idle 2.4%, partial 50.6%; block not run | `flow/targets/power_ratios.tcl` on `xtc_tile_route_2` |
 | Cross-level clock skew | at most 30 ps | not judged on parasitics: the script needs the routed top | |
 | Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains on a placed top at b4cb8fa | `tests/scan/run.sh`, CI run at 513a9b6 for the tile |
-| Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at d36d72a |
+| Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
 | Block cells | about 430,000 | 884,130 with 16 tiles | `flow/targets/slvt_share.tcl` |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
