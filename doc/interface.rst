@@ -59,9 +59,11 @@ scan_in              in   37     scan chain inputs (16 tiles)
 scan_out             out  37     scan chain outputs (16 tiles)
 ===================  ===  =====  ==========================================
 
-Every output comes from a register, except the data, ``tlast`` and ``tuser``
-of ``m_st`` and ``m_cmp``, which come from the head of the stream's output
-buffer through its one-hot read select. Every input is registered before it
+Every output comes from a register, except those of ``m_st`` and ``m_cmp``.
+Their data, ``tlast`` and ``tuser`` come from the head of the stream's output
+buffer through its one-hot read select, and ``TVALID`` is the AND of the
+buffer's registered not-empty flag and a register that holds it low from the
+first edge at which ``core_rst_n`` is low. Every input is registered before it
 is used, and ``TREADY`` of an output only pops its buffer. No path runs from an
 input port to an output port.
 
