@@ -24,3 +24,4 @@ xtc_top_cts_1,xtc_top,190bb73,cts,,,,,,,tree trials on the placed top without re
 xtc_top_cts_2,xtc_top,86159e2,cts,-136.0,-43702.6,10.0,,,,14382 hold buffers; setup misses on core_rst_n to the output buffers' control, the one read select to m_st_tdata and s_st_tvalid to the issue's gates led to d36d72a
 xtc_top_cts_3,xtc_top,d36d72a,cts,-185.2,-4123.0,10.0,,,,frozen-RTL candidate through the tree in its own folder; 15985 hold buffers; RTL misses left: ready port to the read selects' gates and the last slice's select to tlast, changed in 305086b
 xtc_top_cts_4,xtc_top,305086b,cts,-189.7,,-3.3,,,,selects on the ungated clock moved the ready-port miss from their gates to their D inputs (-173.0 ps); tlast and tuser clear
+xtc_top_grt_1,xtc_top,1492773,grt,,,,37,,,M6 and M7 at full capacity; 37 gcells short after 25 rounds, from 10155 with the stock derating; not routed in detail

@@ -43,7 +43,8 @@ specification's uncertainty.
 | `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 14,382 hold buffers | `xtc_top_cts_2` |
 | `xtc_top` setup after the clock tree, latest RTL | 0 ps | -189.7 ps at SS, 127 endpoints (placement estimate) | `xtc_top_cts_4` |
 | Tiles' registers against the top's | balanced | 905.3 to 912.9 ps against a mean of 900.7 ps at SS | `xtc_top_cts_2` |
-| `xtc_top` routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
+| `xtc_top` global route | no overflow | 37 gcells short after 25 rounds | `xtc_top_grt_1` |
+| `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
 | Flops behind clock gates | at least 92% | 99.48% block-wide (tile 99.92%, top 96.85%) | `flow/targets/gated_flops.tcl` on `xtc_tile_route_2` and `xtc_top_cts_2` |
@@ -83,9 +84,11 @@ Open:
   The hold ECO (`make tile-eco`) cleared the hold misses once but wrote its
   database after extraction, and is being run again with both fixes.
 - The top's routing, GDS and whole `signoff run` in both modes. The first
-  global route of the clock-tree database overflowed where only M6 and M7
-  cross the tiles; `flow/xtc_top/grt_layers.tcl` now keeps their full
-  capacity (762 gcells short after ten rounds, from 10,155).
+  global route of the clock-tree database of `xtc_top_cts_2` overflowed
+  where only M6 and M7 cross the tiles (10,155 gcells short after ten
+  rounds). `flow/xtc_top/grt_layers.tcl` keeps their full capacity, and the
+  second route came down to 37 gcells short after 25 rounds (`xtc_top_grt_1`),
+  all in the row channels under tile rows 1 and 3 near the middle columns.
 - The top's setup misses after the clock tree. With the latest RTL
   (`runs/xtc_top_cts_4.rst`) 127 endpoints are short at SS, worst -189.7 ps:
   the output streams' ready ports to their buffers' control along the east
