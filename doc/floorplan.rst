@@ -279,6 +279,19 @@ pin. The script then pads, with chains of ``BUFx4``, in this order:
 
 The pads are measured at the slow corner from the placement estimate.
 
+Top scan chains
+---------------
+
+The top's own flops form five chains on ``scan_in[36:32]`` and
+``scan_out[36:32]``: four of its 13,646 ``core_clk`` flops, 3,411 or 3,412
+each, and one of its 157 ``axi_clk`` flops, so that no chain mixes the two
+clocks. ``flow/xtc_top/scan_stitch.tcl`` stitches them after the first global
+placement and before the pins are placed, so that the pin placer puts each
+scan port on the south edge beside its chain. Each clock's flops are shared
+among its chains in vertical slices, and a chain ends at the bottom of its
+slice. The tiles' 32 chains pass straight through to ``scan_in[31:0]`` and
+``scan_out[31:0]``.
+
 Top port budgets
 ----------------
 
