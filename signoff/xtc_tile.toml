@@ -4,8 +4,15 @@ design = "designs/xtc_tile.json"
 
 [files]
 synth = "build/xtc_tile/results/1_2_yosys.v"
-odb = "build/xtc_tile/results/6_final.odb"
-gds = "build/xtc_tile/results/6_final.gds"
+odb = "build/xtc_tile/eco/results/6_final.odb"
+gds = "build/xtc_tile/eco/results/6_final.gds"
+
+# The hold and clock-slew ECO starts from the flow's routed tile
+[frozen]
+start = "build/xtc_tile/results/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["result_residual[2]$_SDFFCE_PN0P_"]
+reason = "the ECO moves result_residual[2] from a leaf 86.5 um away to the leaf of the same clock gate beside it, for its clock-pin slew"
 
 [[mode]]
 name = "func"
