@@ -21,6 +21,14 @@ shift, and no clock pin is over the limit at TT:
            fail pending/slew/*/TT: nothing fails under the pending row xtc_tile:clocks:slew/*/TT: remove the row
    PASS  rtl          5 of 5 items passed, 604 s
 
+Every other check that ran passed: placement, size, structure, grid,
+design, equiv, lvs, parasitics, electrical, corners, routing (6 of 6, no
+marker), exceptions, constrained, sdc, rtl, crossings, bench, power,
+coverage and ir. The run was stopped after 1,008 s, with gatesim, drc and
+mutants still running, so those three were not judged on this database.
+The tile's views were then written from the ECO's database with
+``make tile-views`` and swapped in.
+
 The three failures are of the configuration, not of the tile. ``frozen``
 reports the one clock sink that the ECO moved on purpose, so the table now
 lists it under ``except`` with its reason. ``slack`` and ``clocks`` fail
