@@ -16,9 +16,13 @@ and collection, and the AXI4-Lite registers.
 The picture is the placed top of the first full pass (commit 86159e2, run
 `xtc_top_cts_2`). The routed tile is in `doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. The first full pass took the tile to GDS
-and through three whole `signoff run`s, the last ending in SIGNOFF FAIL
-with 24 checks passed. It took the top through its clock tree and into
+The block is **not signed off**. The first full pass took the tile to GDS,
+through a hold and clock-slew ECO on its routed database (`make tile-eco`)
+and through four `signoff run`s. The last whole one before the ECO ended in
+SIGNOFF FAIL with 24 checks passed (`xtc_tile_signoff_3`); the run on the
+ECO's database cleared its hold and slew misses and every timing check, but
+was stopped before `gatesim`, `drc` and `mutants` ended and failed only on
+configuration rows since fixed (`xtc_tile_signoff_4`). It took the top through its clock tree and into
 routing, where it stands (`runs/xtc_top_cts_2.rst`); the top has no routed
 database, GDS or whole sign-off run yet. The RTL changes that pass found
 are in, but the RTL is not yet frozen (see Freeze below).
@@ -33,10 +37,11 @@ specification's uncertainty.
 | --- | --- | --- | --- |
 | Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 305086b |
 | Latency | at most 48 cycles | 40 | bench `workload` at 305086b |
-| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +5.9 ps at SS | `xtc_tile_signoff_3` |
-| `xtc_tile` hold, routed, sign-off | 0 ps | -3.0 ps at FF on 2 root-register endpoints | `xtc_tile_signoff_3` |
-| `xtc_tile` clock slew | at most 60 ps at TT | 76.8 ps on one flop (`result_residual[2]`) | `xtc_tile_signoff_3` |
-| `xtc_tile` DRC, LVS, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_3` |
+| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +6.7 ps at SS (after the hold ECO) | `xtc_tile_signoff_4` |
+| `xtc_tile` hold, routed, sign-off | 0 ps | +6.5 ps at FF, +24.6 ps at SS (after the hold ECO; -3.0 ps before it) | `xtc_tile_signoff_4`, `xtc_tile_signoff_3` |
+| `xtc_tile` clock slew | at most 60 ps at TT | 43.8 ps (76.8 ps before the ECO moved one flop's clock pin) | `xtc_tile_signoff_4` |
+| `xtc_tile` LVS, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_4` |
+| `xtc_tile` DRC, gate simulation, mutants | clean, 26 of 30 | pass on the flow's routed tile; not reached on the ECO's database | `xtc_tile_signoff_3`, `xtc_tile_signoff_4` |
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_3` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_3` |
 | `xtc_top` setup after the clock tree | 0 ps | -136.0 ps at SS, 633 endpoints (placement estimate) | `xtc_top_cts_2` |
@@ -79,10 +84,9 @@ scripts' self-tests.
 
 Open:
 
-- The tile's sign-off misses (`signoff/pending`): hold at FF on two
-  root-register paths, the clock slew of one result flop, and the record.
-  The hold ECO (`make tile-eco`) cleared the hold misses once but wrote its
-  database after extraction, and is being run again with both fixes.
+- The tile's sign-off: a whole `signoff run` on the ECO's database, with
+  its corrected `[frozen]` exception and pending rows, and then its record
+  (`xtc_tile:record` in `signoff/pending`).
 - The top's routing, GDS and whole `signoff run` in both modes. The first
   global route of the clock-tree database of `xtc_top_cts_2` overflowed
   where only M6 and M7 cross the tiles (10,155 gcells short after ten
