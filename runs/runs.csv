@@ -24,6 +24,6 @@ xtc_top_cts_1,xtc_top,190bb73,cts,,,,,,,tree trials on the placed top without re
 xtc_top_cts_2,xtc_top,86159e2,cts,-136.0,-43702.6,10.0,,,,14382 hold buffers; setup misses on core_rst_n to the output buffers' control, the one read select to m_st_tdata and s_st_tvalid to the issue's gates led to d36d72a
 xtc_top_cts_3,xtc_top,d36d72a,cts,-185.2,-4123.0,10.0,,,,frozen-RTL candidate through the tree in its own folder; 15985 hold buffers; RTL misses left: ready port to the read selects' gates and the last slice's select to tlast, changed in 305086b
 xtc_top_cts_4,xtc_top,305086b,cts,-189.7,,-3.3,,,,selects on the ungated clock moved the ready-port miss from their gates to their D inputs (-173.0 ps); tlast and tuser clear
-xtc_top_grt_1,xtc_top,1492773,grt,,,,37,,,M6 and M7 at full capacity; 37 gcells short after 25 rounds, from 10155 with the stock derating; not routed in detail
+xtc_top_grt_1,xtc_top,1492773,grt,,,,19,,,M6 and M7 at full capacity; 19 overflows after 30 rounds (GRT-0116), from 10155 after ten rounds with the stock derating; not routed in detail
 xtc_tile_eco_2,xtc_tile,e055d72,eco,6.7,0.0,6.5,0,0,6900,59 hold buffers; result_residual[2] moved to the nearest leaf of its gate (86.5 to 5.7 um); database written before extraction; all signal nets routed again from their guides in 8 passes (56 min); a partial route over the old wires reached 483997 markers and was stopped
 xtc_tile_signoff_4,xtc_tile,2fe6a60,signoff,6.7,0.0,6.5,0,0,6900,on the ECO database: hold at FF +6.5 ps and clock slew at TT 43.8 ps pass; frozen fails on the one moved clock sink (now excepted) and slack and clocks on their cleared pending rows (now removed); stopped at 1008 s before gatesim drc and mutants

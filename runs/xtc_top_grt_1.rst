@@ -23,12 +23,20 @@ Rounds                First run (gcells short)   Second run (gcells short)
 15                                               184
 20                                               31
 25                                               37
+30 (final)                                       19 (15 on M6)
 ====================  =========================  =========================
+
+The second run ended after its 30 rounds with GRT-0116 and 19 overflows
+(15 on M6, 2 on M7, 1 each on M2 and M4), using 17.9% of the resources and
+2,260,582 um of wire:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
 
 The last shortfalls lie in the row channels under tile rows 1 and 3 near
 the two middle columns (y = 162 and 478 um, x = 235 to 307 um), where the
-tiles' clock branches and the row registers' buses meet. The run had not
-finished its 30 rounds when the session ended, so no detailed route was
-started; the database also carries tile views older than the rebuilt tile
+tiles' clock branches and the row registers' buses meet. No detailed
+route was started; the database also carries tile views older than the rebuilt tile
 (the tile's obstructions lie 36 nm lower now), so the next pass builds the
 top again from the current views.

@@ -48,7 +48,7 @@ specification's uncertainty.
 | `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 14,382 hold buffers | `xtc_top_cts_2` |
 | `xtc_top` setup after the clock tree, latest RTL | 0 ps | -189.7 ps at SS, 127 endpoints (placement estimate) | `xtc_top_cts_4` |
 | Tiles' registers against the top's | balanced | 905.3 to 912.9 ps against a mean of 900.7 ps at SS | `xtc_top_cts_2` |
-| `xtc_top` global route | no overflow | 37 gcells short after 25 rounds | `xtc_top_grt_1` |
+| `xtc_top` global route | no overflow | 19 overflows after 30 rounds (GRT-0116) | `xtc_top_grt_1` |
 | `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
@@ -91,8 +91,8 @@ Open:
   global route of the clock-tree database of `xtc_top_cts_2` overflowed
   where only M6 and M7 cross the tiles (10,155 gcells short after ten
   rounds). `flow/xtc_top/grt_layers.tcl` keeps their full capacity, and the
-  second route came down to 37 gcells short after 25 rounds (`xtc_top_grt_1`),
-  all in the row channels under tile rows 1 and 3 near the middle columns.
+  second route ended with 19 overflows after its 30 rounds (`xtc_top_grt_1`),
+  in the row channels under tile rows 1 and 3 near the middle columns.
 - The top's setup misses after the clock tree. With the latest RTL
   (`runs/xtc_top_cts_4.rst`) 127 endpoints are short at SS, worst -189.7 ps:
   the output streams' ready ports to their buffers' control along the east
