@@ -16,15 +16,14 @@ and collection, and the AXI4-Lite registers.
 The picture is the placed top of the first full pass (commit 86159e2, run
 `xtc_top_cts_2`). The routed tile is in `doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. The first full pass took the tile to GDS,
-through a hold and clock-slew ECO on its routed database (`make tile-eco`)
-and through four `signoff run`s. The last whole one before the ECO ended in
-SIGNOFF FAIL with 24 checks passed (`xtc_tile_signoff_3`); the run on the
-ECO's database cleared its hold and slew misses and every timing check, but
-was stopped before `gatesim`, `drc` and `mutants` ended and failed only on
-configuration rows since fixed (`xtc_tile_signoff_4`). It took the top through its clock tree and into
-routing, where it stands (`runs/xtc_top_cts_2.rst`); the top has no routed
-database, GDS or whole sign-off run yet. The RTL changes that pass found
+The block is **not signed off**. The first full pass took the tile to GDS
+and through a hold and clock-slew ECO on its routed database
+(`make tile-eco`). Its whole `signoff run` on the ECO's database passed all
+27 checks and ended SIGNOFF OPEN on the record alone (`xtc_tile_signoff_5`),
+since the run with `--record` has not been made. The pass took the top
+through its clock tree and global routing, which ended with 19 overflows
+(`runs/xtc_top_grt_1.rst`); the top has no detailed route, GDS or whole
+sign-off run yet. The RTL changes that pass found
 are in, but the RTL is not yet frozen (see Freeze below).
 
 ## Targets and results
@@ -41,7 +40,7 @@ specification's uncertainty.
 | `xtc_tile` hold, routed, sign-off | 0 ps | +6.5 ps at FF, +24.6 ps at SS (after the hold ECO; -3.0 ps before it) | `xtc_tile_signoff_4`, `xtc_tile_signoff_3` |
 | `xtc_tile` clock slew | at most 60 ps at TT | 43.8 ps (76.8 ps before the ECO moved one flop's clock pin) | `xtc_tile_signoff_4` |
 | `xtc_tile` LVS, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_4` |
-| `xtc_tile` DRC, gate simulation, mutants | clean, 26 of 30 | pass on the flow's routed tile; not reached on the ECO's database | `xtc_tile_signoff_3`, `xtc_tile_signoff_4` |
+| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | 27 of 27 checks pass, record open | `xtc_tile_signoff_5` |
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_3` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_3` |
 | `xtc_top` setup after the clock tree | 0 ps | -136.0 ps at SS, 633 endpoints (placement estimate) | `xtc_top_cts_2` |
@@ -84,9 +83,9 @@ scripts' self-tests.
 
 Open:
 
-- The tile's sign-off: a whole `signoff run` on the ECO's database, with
-  its corrected `[frozen]` exception and pending rows, and then its record
-  (`xtc_tile:record` in `signoff/pending`).
+- The tile's record: the run with `--record` on the ECO's database
+  (`xtc_tile:record` in `signoff/pending`); `xtc_tile_signoff_5` passed every
+  other check.
 - The top's routing, GDS and whole `signoff run` in both modes. The first
   global route of the clock-tree database of `xtc_top_cts_2` overflowed
   where only M6 and M7 cross the tiles (10,155 gcells short after ten
@@ -175,7 +174,7 @@ levels, the tile flow through placement with the placed-design and
 floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
-calls it. It took 21 minutes on 3 threads a job (CI run at 513a9b6).
+calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb).
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
