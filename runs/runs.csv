@@ -28,3 +28,4 @@ xtc_top_grt_1,xtc_top,1492773,grt,,,,19,,,M6 and M7 at full capacity; 19 overflo
 xtc_tile_eco_2,xtc_tile,e055d72,eco,6.7,0.0,6.5,0,0,6900,59 hold buffers; result_residual[2] moved to the nearest leaf of its gate (86.5 to 5.7 um); database written before extraction; all signal nets routed again from their guides in 8 passes (56 min); a partial route over the old wires reached 483997 markers and was stopped
 xtc_tile_signoff_4,xtc_tile,2fe6a60,signoff,6.7,0.0,6.5,0,0,6900,on the ECO database: hold at FF +6.5 ps and clock slew at TT 43.8 ps pass; frozen fails on the one moved clock sink (now excepted) and slack and clocks on their cleared pending rows (now removed); stopped at 1008 s before gatesim drc and mutants
 xtc_tile_signoff_5,xtc_tile,66795eb,signoff,6.7,0.0,6.5,0,0,6851,27 checks pass; only the record is open (run --record not yet made)
+xtc_tile_signoff_6,xtc_tile,0cba0f3,signoff,6.7,0.0,6.5,0,0,6851,SIGNOFF PASS with --record: 27 checks pass; runs/signoff.csv written; the first --record run failed only on the stale pending row
