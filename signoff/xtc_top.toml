@@ -23,7 +23,7 @@ sdc = ["constraints/xtc_top.sdc"]
 [[macro]]
 name = "xtc_tile"
 lef = "$tile_views/xtc_tile.lef"
-gds = "build/xtc_tile/results/6_final.gds"
+gds = "build/xtc_tile/eco/results/6_final.gds"
 lib = { slow = "$tile_views/xtc_tile_slow.lib", typical = "$tile_views/xtc_tile_typical.lib", fast = "$tile_views/xtc_tile_fast.lib" }
 
 [[macro]]

@@ -21,7 +21,7 @@ SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/xtc_tile.lef $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/xtc_tile_slow.lib $(SRAM_LIB)
 # The kit ships no layout for the SRAM, so the merge leaves its cell empty.
-TILE_GDS ?= $(PROJECT_ROOT)/build/xtc_tile/results/6_final.gds
+TILE_GDS ?= $(PROJECT_ROOT)/build/xtc_tile/eco/results/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram_256x128
 

@@ -65,6 +65,158 @@ proc delay_chain {prefix master count net x y} {
   }
 }
 
+# Balance the register trees
+# The tree builder balances gated branches against free ones coarsely: the
+# free registers of the output buffers came 100 to 200 ps before the gated
+# ones, and their ready ports missed by as much. Each clock's tree is walked
+# from its port, one depth at a time, and every branch is delayed at its
+# input by the whole buffers that keep its latest register at or before the
+# target, the clock's latest register arrival. A branch that
+# a higher pad has already brought up takes no more, so that a pad stands as
+# high in the tree as it can, and the last level leaves each leaf within one
+# buffer's delay of the target.
+proc tree_node {inst} {
+  return [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]
+}
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# Fills ::balance_levels (depth -> node input pins) and returns the sinks
+# below the net, registering each node's sinks in ::balance_sinks.
+# A register on a net that also drives branches stands as a branch of its
+# own, so that it can be padded alone.
+proc tree_walk {net depth} {
+  set sinks {}
+  set branching 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [tree_node [$iterm getInst]]} {
+      set branching 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_node $inst]} {
+      set output [tree_output $inst]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend ::balance_levels($depth) $iterm
+      set below [tree_walk [$output getNet] [expr {$depth + 1}]]
+      set ::balance_sinks($iterm) $below
+      lappend sinks {*}$below
+    } elseif {[info exists ::balance_pins($iterm)]} {
+      lappend sinks $iterm
+      if {$branching} {
+        lappend ::balance_levels($depth) $iterm
+        set ::balance_sinks($iterm) [list $iterm]
+      }
+    }
+  }
+  return $sinks
+}
+proc balance_tree {clock port} {
+  global balance_levels balance_sinks balance_pins
+  array unset balance_levels
+  array unset balance_sinks
+  array unset balance_pins
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set balance_pins([sta::sta_to_db_pin $pin]) $pin
+  }
+  set block [ord::get_db_block]
+  set all [tree_walk [[$block findBTerm $port] getNet] 0]
+  if {![llength $all]} {
+    error "cts_post.tcl: no register below $port"
+  }
+  set arrivals {}
+  foreach iterm $all {
+    lappend arrivals [get_property $balance_pins($iterm) arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals end]
+  puts [format "cts_post.tcl: %s %d registers from %.1f to %.1f ps, target %.1f ps" \
+    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+  set step 25.0
+  set added 0
+  set depths [lsort -integer [array names balance_levels]]
+  foreach depth $depths {
+    # Measure every branch of this depth before any pad goes in: an edit
+    # drops the parasitics of the net it touches until the next estimate,
+    # and a sibling measured after it would read its wire as free.
+    set latest_of {}
+    foreach input $balance_levels($depth) {
+      set latest -1e9
+      foreach iterm $balance_sinks($input) {
+        set latest [expr {max($latest, [get_property $balance_pins($iterm) arrival_max_rise])}]
+      }
+      lappend latest_of $latest
+    }
+    set padded 0
+    foreach input $balance_levels($depth) latest $latest_of {
+      set count [expr {int(floor(($target - $latest) / $step))}]
+      if {$count < 1 || $latest < -1e8} {
+        continue
+      }
+      set inst [$input getInst]
+      lassign [$inst getLocation] x y
+      set net [$input getNet]
+      $input disconnect
+      for {set index 0} {$index < $count} {incr index} {
+        set output [clock_net clock_balance_${::balance_count}_$index]
+        clock_buffer clock_balance_${::balance_count}_buffer_$index $::delay_master $x $y $net $output
+        set net $output
+      }
+      $input connect $net
+      incr ::balance_count
+      incr added $count
+      incr padded
+    }
+    if {$padded} {
+      estimate_parasitics -placement
+    }
+  }
+  set arrivals {}
+  foreach iterm $all {
+    lappend arrivals [get_property $balance_pins($iterm) arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "cts_post.tcl: %s balanced with %d buffers, %.1f to %.1f ps" \
+    $clock $added [lindex $arrivals 0] [lindex $arrivals end]]
+}
+# Root buffer at the clock port
+# The tiles' trunk, the SRAMs' runs and the register tree all start at the
+# port, whose BUFx4 driver gave 130 ps of slew into their eight buffers.
+set clock_port_net [[$block findBTerm core_clk] getNet]
+set clock_root_loads {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clock_root_loads $iterm
+  }
+}
+set clock_root_net [clock_net core_clock_root]
+foreach iterm $clock_root_loads {
+  $iterm disconnect
+  $iterm connect $clock_root_net
+}
+set clock_port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+clock_buffer core_clock_root $buffer_master [$clock_port_box xMin] [expr {int(1.5 * $dbu)}] \
+  $clock_port_net $clock_root_net
+
+set ::balance_count 0
+set ::delay_master $delay_master
+estimate_parasitics -placement
+balance_tree core_clk core_clk
+balance_tree axi_clk axi_clk
+detailed_placement
+estimate_parasitics -placement
+
 # Tile columns and rows
 # Trunk and branches run in the channels: the trunk up the channel between
 # the two middle columns, a branch along the channel under each tile row.
@@ -95,7 +247,7 @@ set east_x [expr {([lindex $rights 2] + [lindex $lefts 3]) / 2}]
 set below [expr {int(5.0 * $dbu)}]
 
 # Tile tree trunk from the clock port
-set port_net [[$block findBTerm core_clk] getNet]
+set port_net [$block findNet core_clock_root]
 set register_loads {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal]} {

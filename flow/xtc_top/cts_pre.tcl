@@ -116,8 +116,11 @@ foreach gate $gates {
 }
 puts "cts_pre.tcl: [llength $gates] clock gates, $cloned copies added"
 
-# Buffer the enables that now reach every copy, and legalize
+# Buffer the enables that now reach every copy, and every wire longer than
+# 170 um, below which the resizer finds a run slower: scan, reset and ready
+# ports cross up to 600 um of the top, and placement left them on two or
+# three long runs of about 100 ps each. Legalize.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 170
 detailed_placement
