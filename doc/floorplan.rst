@@ -258,18 +258,31 @@ flops.
 
 Before the tree is built, ``flow/xtc_top/cts_pre.tcl`` splits every clock
 gate whose flops number more than 96 or span more than 60 um into copies
-beside each cluster, so that no gated branch crosses the die. It takes the
-tiles' and SRAMs' clock pins off the clock net. The stock tree builder then
-balances the top's flops and gates.
+beside each cluster, so that no gated branch crosses the die, and buffers
+every signal wire longer than 170 um, the shortest run that the resizer
+finds no slower. It takes the tiles' and SRAMs' clock pins off the clock
+net. The stock tree builder then builds the tree of the top's flops and
+gates.
 
-``flow/xtc_top/cts_post.tcl`` builds the rest by hand, with ``BUFx12``
-repeaters every 100 um. The tiles' trunk runs up the channel between the two
-middle columns, with a branch under each tile row and a buffer at each tile.
-Each SRAM has a run of its own along the south strip and up beside its clock
-pin. The script then pads, with chains of ``BUFx4``, in this order:
+``flow/xtc_top/cts_post.tcl`` first gives the ``core_clk`` port a
+``BUFx12`` root, since every branch below starts at the port. It then
+balances the register trees: the builder balances gated branches against
+free ones coarsely (its free registers came up to 200 ps before the gated
+ones), so the script walks each clock's tree from its port, one depth at a
+time, and delays each branch at its input by the whole ``BUFx4`` delays
+that keep its latest register at or before the clock's latest register.
+Every branch of a depth is measured before any is padded. A pad thus stands
+as high in the tree as it can, and each leaf ends within about one buffer
+delay (25 ps) of the target.
 
-#. the register tree at its root, until the latest tile pin plus the tile's
-   internal latency meets the mean register arrival,
+It then builds the rest by hand, with ``BUFx12`` repeaters every 100 um.
+The tiles' trunk runs up the channel between the two middle columns, with a
+branch under each tile row and a buffer at each tile. Each SRAM has a run
+of its own along the south strip and up beside its clock pin. The script
+then pads, with chains of ``BUFx4``, in this order:
+
+#. the register tree at its root, if the latest tile pin plus the tile's
+   internal latency would come after the mean register arrival,
 #. each tile, up to that mean less the tile's internal latency, which it
    reads from the tile's slow view as the mean of its earliest and latest
    register,
@@ -277,7 +290,10 @@ pin. The script then pads, with chains of ``BUFx4``, in this order:
 #. ``axi_clk``, up to the ``core_clk`` mean, since the register file and the
    core are timed as one clock and its divided clock.
 
-The pads are measured at the slow corner from the placement estimate.
+The pads are measured at the slow corner from the placement estimate, with
+clock wires taken on M5 (19 ohm/um; the platform's clock default is 51).
+Global routing puts clock nets on M4 to M7, whose resistance lies between
+12 and 20 ohm/um.
 
 Top scan chains
 ---------------

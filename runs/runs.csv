@@ -29,4 +29,4 @@ xtc_tile_eco_2,xtc_tile,e055d72,eco,6.7,0.0,6.5,0,0,6900,59 hold buffers; result
 xtc_tile_signoff_4,xtc_tile,2fe6a60,signoff,6.7,0.0,6.5,0,0,6900,on the ECO database: hold at FF +6.5 ps and clock slew at TT 43.8 ps pass; frozen fails on the one moved clock sink (now excepted) and slack and clocks on their cleared pending rows (now removed); stopped at 1008 s before gatesim drc and mutants
 xtc_tile_signoff_5,xtc_tile,66795eb,signoff,6.7,0.0,6.5,0,0,6851,27 checks pass; only the record is open (run --record not yet made)
 xtc_tile_signoff_6,xtc_tile,0cba0f3,signoff,6.7,0.0,6.5,0,0,6851,SIGNOFF PASS with --record: 27 checks pass; runs/signoff.csv written; the first --record run failed only on the stale pending row
-xtc_top_cts_5,xtc_top,305086b,cts,-123.3,-2691.1,6.6,,,,register trees balanced from the port (960.6 to 1010.0 ps against 861 to 1073); ready-port misses from -190 to -25 ps; long south-edge wires and the issue's gate enables left
+xtc_top_cts_5,xtc_top,5cbd48c,cts,-123.3,-2691.1,6.6,,,,register trees balanced from the port (960.6 to 1010.0 ps against 861 to 1073); ready-port misses from -190 to -25 ps; long south-edge wires and the issue's gate enables left

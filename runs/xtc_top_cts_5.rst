@@ -1,7 +1,8 @@
 xtc_top clock tree with the register trees balanced
 ===================================================
 
-The top was built again from synthesis at 305086b with the tile views of
+The top was built again from synthesis (RTL of 305086b, flow scripts as
+committed in 5cbd48c) with the tile views of
 the ECO's database (``make top-place``, then ``make top-cts`` on 8
 threads, 600 s for the step). Figures are from the placement estimate at
 SS on ``4_cts.odb``, with clock wires taken on M5 as in the tree step.

@@ -16,15 +16,14 @@ and collection, and the AXI4-Lite registers.
 The picture is the placed top of the first full pass (commit 86159e2, run
 `xtc_top_cts_2`). The routed tile is in `doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. The first full pass took the tile to GDS
-and through a hold and clock-slew ECO on its routed database
-(`make tile-eco`). Its whole `signoff run` on the ECO's database passed all
-27 checks and ended SIGNOFF OPEN on the record alone (`xtc_tile_signoff_5`),
-since the run with `--record` has not been made. The pass took the top
-through its clock tree and global routing, which ended with 19 overflows
-(`runs/xtc_top_grt_1.rst`); the top has no detailed route, GDS or whole
-sign-off run yet. The RTL changes that pass found
-are in, but the RTL is not yet frozen (see Freeze below).
+The block is **not signed off**. The tile is: its whole `signoff run` with
+`--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
+(`xtc_tile_signoff_6`, files of 0cba0f3), and its figures are in
+`runs/signoff.csv`. The top was built again from synthesis with the
+signed-off tile's views and taken through its clock tree, whose register
+trees are now balanced from the clock port (`xtc_top_cts_5`, 5cbd48c); its
+global route, detailed route, GDS and whole sign-off runs in both modes
+are not done. The RTL is frozen at 305086b (see Freeze below).
 
 ## Targets and results
 
@@ -40,13 +39,16 @@ specification's uncertainty.
 | `xtc_tile` hold, routed, sign-off | 0 ps | +6.5 ps at FF, +24.6 ps at SS (after the hold ECO; -3.0 ps before it) | `xtc_tile_signoff_4`, `xtc_tile_signoff_3` |
 | `xtc_tile` clock slew | at most 60 ps at TT | 43.8 ps (76.8 ps before the ECO moved one flop's clock pin) | `xtc_tile_signoff_4` |
 | `xtc_tile` LVS, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_4` |
-| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | 27 of 27 checks pass, record open | `xtc_tile_signoff_5` |
+| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_6` |
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_3` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_3` |
 | `xtc_top` setup after the clock tree | 0 ps | -136.0 ps at SS, 633 endpoints (placement estimate) | `xtc_top_cts_2` |
 | `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 14,382 hold buffers | `xtc_top_cts_2` |
 | `xtc_top` setup after the clock tree, latest RTL | 0 ps | -189.7 ps at SS, 127 endpoints (placement estimate) | `xtc_top_cts_4` |
-| Tiles' registers against the top's | balanced | 905.3 to 912.9 ps against a mean of 900.7 ps at SS | `xtc_top_cts_2` |
+| `xtc_top` setup after the balanced clock tree | 0 ps | -123.3 ps at SS, 65 endpoints (placement estimate, signal wires at 32 ohm/um) | `xtc_top_cts_5` |
+| `xtc_top` hold after the balanced clock tree | 0 ps | met (+6.6 ps with a 10 ps margin), 15,972 hold buffers | `xtc_top_cts_5` |
+| `xtc_top` register clock arrivals | balanced | 960.6 to 1,010.0 ps at SS (861 to 1,073 before balancing) | `xtc_top_cts_5` |
+| Tiles' registers against the top's | balanced | 1,002 to 1,015 ps against a mean of 996.8 ps at SS | `xtc_top_cts_5` |
 | `xtc_top` global route | no overflow | 19 overflows after 30 rounds (GRT-0116) | `xtc_top_grt_1` |
 | `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
@@ -74,8 +76,9 @@ Closed: the specification, interface, floorplan and design review documents;
 the bit-exact reference model with its format study; the full RTL of both
 levels; the self-checking top-level testbench (ten runs, all
 passing bit-exact); constraints for the flow and the `func` and `shift`
-modes at both levels; the tile's flow to GDS with its views for the top;
-the top's flow through its clock tree; the project's own scripts for the
+modes at both levels; the tile's flow to GDS with its hold and slew ECO,
+its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
+freeze; the top's flow through its clock tree with balanced register trees; the project's own scripts for the
 scan shift, the four-state reset, flat timing and every target the command
 does not measure, each shown to fail on a bad input; and CI, which now
 includes coverage, the reset check, the tile's scan shift and the target
@@ -83,27 +86,21 @@ scripts' self-tests.
 
 Open:
 
-- The tile's record: the run with `--record` on the ECO's database
-  (`xtc_tile:record` in `signoff/pending`); `xtc_tile_signoff_5` passed every
-  other check.
-- The top's routing, GDS and whole `signoff run` in both modes. The first
-  global route of the clock-tree database of `xtc_top_cts_2` overflowed
-  where only M6 and M7 cross the tiles (10,155 gcells short after ten
-  rounds). `flow/xtc_top/grt_layers.tcl` keeps their full capacity, and the
-  second route ended with 19 overflows after its 30 rounds (`xtc_top_grt_1`),
-  in the row channels under tile rows 1 and 3 near the middle columns.
-- The top's setup misses after the clock tree. With the latest RTL
-  (`runs/xtc_top_cts_4.rst`) 127 endpoints are short at SS, worst -189.7 ps:
-  the output streams' ready ports to their buffers' control along the east
-  edge, the scan through-paths of the far tiles, the port reset to the
-  output valids' blocking registers and the tiles' issue valids. The latest
-  RTL has not been routed.
-- The top's database was built with the tile views from before the tile's
-  rebuild; the rebuilt tile's abstract has its obstructions 36 nm lower, so
-  the top must be built again from the current views.
-- Flat timing, the cross-level skew and the top's power at the three load
-  points need the routed top. The flat script has only run on the placed
-  top.
+- The top's routing, GDS and whole `signoff run` in both modes. The global
+  route of `xtc_top_cts_5` overflows horizontally over the tile array,
+  where M6 is the only horizontal layer free over the tiles, and where each
+  row's issue bus runs west to east and its result merge runs east (see
+  `runs/xtc_top_grt_2.rst`).
+- The top's setup misses after the balanced tree (`xtc_top_cts_5`, -123.3 ps
+  at SS from the placement estimate): the scan through-paths of the tiles in
+  rows 2 and 3 to and from the south edge, `u_issue/held_valid` to the
+  issue's clock-gate enables, `core_rst_n` to the output valids' blocking
+  registers and `m_st_tready` to its read selects (-25 ps). All are long
+  wires, which the estimate takes at 32 ohm/um and the global route will
+  put largely on M6 and M7 (12 ohm/um); none calls for an RTL change.
+- Flat timing, the cross-level skew, the top's power at the three load
+  points and the scan shift of the final top netlist need the routed top.
+  The flat script has only run on the placed top.
 - The tile's starting utilization (60.91% against 62%) follows from the
   rebuilt RTL, which registers 32 fewer flops; the outline was not derived
   again.
@@ -124,15 +121,17 @@ Open:
 
 ## Freeze
 
-The RTL freeze is not declared. The first full pass called for RTL changes,
-and each names the run behind it: the tile's multipliers no longer register
-constant carry-save bits (the `rtl` check of `xtc_tile_signoff_2`), and the
-top's output buffers, port registers and port reset were changed after the
-clock-tree runs (`runs/xtc_top_cts_1.rst` to `runs/xtc_top_cts_4.rst`). The
-clock-tree run of the latest RTL (305086b, `xtc_top_cts_4`) still misses
-setup by up to 190 ps from the output streams' ready ports to their buffers'
-control along the east edge, which calls for a change of the buffers'
-structure or of their pin placement before the RTL can freeze.
+The RTL is frozen at 305086b, the last commit that changed `rtl/`. The
+first full pass called for RTL changes, and each names the run behind it:
+the tile's multipliers no longer register constant carry-save bits (the
+`rtl` check of `xtc_tile_signoff_2`), and the top's output buffers, port
+registers and port reset were changed after the clock-tree runs
+(`runs/xtc_top_cts_1.rst` to `runs/xtc_top_cts_4.rst`). The 190 ps miss from
+the ready ports that held the freeze back in `xtc_top_cts_4` came from the
+clock tree, whose free registers arrived up to 200 ps before the gated
+ones; with the register trees balanced (`xtc_top_cts_5`) it is 25 ps, and
+the misses left are long wires and pin placement. From here on, every RTL
+change names its reason from a report, a review or a failing test.
 
 ## Repository
 
