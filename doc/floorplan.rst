@@ -169,10 +169,10 @@ the logic next to it.
 ===========  ====================================  =====  ===========  ==========
 Edge         Ports                                 Pins   Length (um)  Layers
 ===========  ====================================  =====  ===========  ==========
-west         ``s_smp_*``, ``s_st_*``               568    645.8        M4, M6
-east         ``m_st_*``, ``m_cmp_*``               572    645.8        M4, M6
-south        ``s_axil_*``, clocks, resets,         182    420.8        M5, M7
-             ``scan_*``
+west         ``s_smp_*``, ``s_st_*``, scan ports   600    645.8        M4, M6
+east         ``m_st_*``, ``m_cmp_*``, scan ports   604    645.8        M4, M6
+south        ``s_axil_*``, clocks, resets,         118    420.8        M5, M7
+             ``scan_en``, the top chains' ports
 north        none                                  0      420.8
 ===========  ====================================  =====  ===========  ==========
 
@@ -186,7 +186,16 @@ a few spans within them.
 * ``core_rst_n`` clears both output valids directly. The handshake pins
   (``tvalid``, ``tready``, ``tlast``, ``tuser``) of ``m_st`` and ``m_cmp``
   therefore take the 30 um of the east edge just above the south strip,
-  nearer the reset pin.
+  nearer the reset pin, which also reaches the input streams' registers in
+  the west strip and is left free on the south edge (a trial at its east
+  end missed by 145 ps on those).
+* Each tile's scan ports (``scan_in`` and ``scan_out`` of its two chains)
+  sit on the west edge for the two western tile columns and on the east
+  edge for the two eastern ones, within 8 um of the tile's south edge, where
+  its chains enter and leave. From the south edge the ports of tile rows 2
+  and 3 lay 330 to 500 um away and missed the functional mode's budget of
+  half a period by up to 123 ps (``xtc_top_cts_5``). The top's own chains
+  and ``scan_en`` stay on the south edge.
 * ``s_smp_tdata`` faces the SRAM columns, next to the window logic that takes
   the samples.
 * The other pins spread over their side, next to the registers of every tile
@@ -306,7 +315,8 @@ placement and before the pins are placed, so that the pin placer puts each
 scan port on the south edge beside its chain. Each clock's flops are shared
 among its chains in vertical slices, and a chain ends at the bottom of its
 slice. The tiles' 32 chains pass straight through to ``scan_in[31:0]`` and
-``scan_out[31:0]``.
+``scan_out[31:0]``, whose pins sit on the side edge nearest each tile, at
+its row.
 
 Top port budgets
 ----------------

@@ -22,5 +22,37 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" $array_y [expr {$array_y
   -pin_names {m_st_tvalid m_st_tready m_st_tlast m_st_tuser m_cmp_tvalid m_cmp_tready m_cmp_tlast m_cmp_tuser}
 set_io_pin_constraint -region right:* -pin_names {m_st_tdata* m_cmp_tdata*}
 
-# Registers, resets and scan on the rest of the south edge
-set_io_pin_constraint -region bottom:* -pin_names {s_axil_* axi_clk core_rst_n axi_rst_n scan_*}
+# Tiles' scan ports on the side edges, at each tile's row
+# A tile's chains enter and leave on its south edge. From the south edge the
+# ports of rows 2 and 3 lay 330 to 500 um away and missed the functional
+# mode's half-period budget by up to 123 ps; from the nearer side edge the
+# run is at most 170 um, along the channel under the tile's row.
+set tile_scan_pins {}
+for {set tile 0} {$tile < $tile_count} {incr tile} {
+  set lane [expr {$tile % 2}]
+  set pair [expr {$tile / 2}]
+  set upper [expr {$pair >= $first_row_pairs}]
+  set row [expr {2 * $lane + $upper}]
+  set column [expr {$pair - $upper * $first_row_pairs}]
+  set bottom [expr {$array_y + $row * $pitch_y}]
+  set side [expr {$column < 2 ? "left" : "right"}]
+  set pins {}
+  foreach chain [list [expr {2 * $tile}] [expr {2 * $tile + 1}]] {
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -region [format "%s:%.3f-%.3f" $side [expr {$bottom - 8}] [expr {$bottom + 8}]] \
+    -pin_names $pins
+  lappend tile_scan_pins {*}$pins
+}
+
+# The top's own chains, registers, clocks and resets on the south edge
+# core_rst_n stays free on the edge: a trial that put it at the east end,
+# beside the output handshakes, moved its worst placed slack from +10.6 to
+# -144.9 ps, on the input stream's ready register in the west strip.
+set top_scan_pins {scan_en}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind chain] && $chain >= 2 * $tile_count} {
+    lappend top_scan_pins [$bterm getName]
+  }
+}
+set_io_pin_constraint -region bottom:* -pin_names [concat {s_axil_* axi_clk core_rst_n axi_rst_n} $top_scan_pins]
