@@ -30,4 +30,5 @@ xtc_tile_signoff_4,xtc_tile,2fe6a60,signoff,6.7,0.0,6.5,0,0,6900,on the ECO data
 xtc_tile_signoff_5,xtc_tile,66795eb,signoff,6.7,0.0,6.5,0,0,6851,27 checks pass; only the record is open (run --record not yet made)
 xtc_tile_signoff_6,xtc_tile,0cba0f3,signoff,6.7,0.0,6.5,0,0,6851,SIGNOFF PASS with --record: 27 checks pass; runs/signoff.csv written; the first --record run failed only on the stale pending row
 xtc_top_cts_5,xtc_top,5cbd48c,cts,-123.3,-2691.1,6.6,,,,register trees balanced from the port (960.6 to 1010.0 ps against 861 to 1073); ready-port misses from -190 to -25 ps; long south-edge wires and the issue's gate enables left
-xtc_top_place_3,xtc_top,5532885,place,-25.5,,,,,,trial: tiles' scan ports on the side edges; scan through-paths from -43.5/-126.5 to +155.3/+45.3 ps at placement; reset free on the south edge
+xtc_top_place_3,xtc_top,131a13a,place,-25.5,,,,,,trial: tiles' scan ports on the side edges; scan through-paths from -43.5/-126.5 to +155.3/+45.3 ps at placement; reset free on the south edge
+xtc_top_grt_2,xtc_top,5cbd48c,grt,,,,11,,,balanced tree; 11 gcells short after 30 rounds (GRT-0116), horizontal over tile row 3 on the result buses

@@ -49,7 +49,7 @@ specification's uncertainty.
 | `xtc_top` hold after the balanced clock tree | 0 ps | met (+6.6 ps with a 10 ps margin), 15,972 hold buffers | `xtc_top_cts_5` |
 | `xtc_top` register clock arrivals | balanced | 960.6 to 1,010.0 ps at SS (861 to 1,073 before balancing) | `xtc_top_cts_5` |
 | Tiles' registers against the top's | balanced | 1,002 to 1,015 ps against a mean of 996.8 ps at SS | `xtc_top_cts_5` |
-| `xtc_top` global route | no overflow | 19 overflows after 30 rounds (GRT-0116) | `xtc_top_grt_1` |
+| `xtc_top` global route | no overflow | 11 gcells short after 30 rounds (GRT-0116); 19 on the unbalanced tree of 86159e2 | `xtc_top_grt_2`, `xtc_top_grt_1` |
 | `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
@@ -89,8 +89,11 @@ Open:
 - The top's routing, GDS and whole `signoff run` in both modes. The global
   route of `xtc_top_cts_5` overflows horizontally over the tile array,
   where M6 is the only horizontal layer free over the tiles, and where each
-  row's issue bus runs west to east and its result merge runs east (see
-  `runs/xtc_top_grt_2.rst`).
+  row's issue bus runs west to east and its result merge runs east: 11
+  gcells short after 30 rounds, over tile row 3 (`xtc_top_grt_2`, see
+  `runs/xtc_top_grt_2.rst`). The tiles' scan ports have since moved to the
+  side edges (`xtc_top_place_3`, 131a13a), so the top is built again from
+  placement next.
 - The top's setup misses after the balanced tree (`xtc_top_cts_5`, -123.3 ps
   at SS from the placement estimate): the scan through-paths of the tiles in
   rows 2 and 3 to and from the south edge, `u_issue/held_valid` to the
