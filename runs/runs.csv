@@ -32,3 +32,5 @@ xtc_tile_signoff_6,xtc_tile,0cba0f3,signoff,6.7,0.0,6.5,0,0,6851,SIGNOFF PASS wi
 xtc_top_cts_5,xtc_top,5cbd48c,cts,-123.3,-2691.1,6.6,,,,register trees balanced from the port (960.6 to 1010.0 ps against 861 to 1073); ready-port misses from -190 to -25 ps; long south-edge wires and the issue's gate enables left
 xtc_top_place_3,xtc_top,131a13a,place,-25.5,,,,,,trial: tiles' scan ports on the side edges; scan through-paths from -43.5/-126.5 to +155.3/+45.3 ps at placement; reset free on the south edge
 xtc_top_grt_2,xtc_top,5cbd48c,grt,,,,11,,,balanced tree; 11 gcells short after 30 rounds (GRT-0116), horizontal over tile row 3 on the result buses
+xtc_top_cts_6,xtc_top,131a13a,cts,-80.6,-2299.3,-8.3,,,201991,first top with the side-edge scan pins; registers 1018 to 1072 ps after balancing; 18020 hold buffers; misses core_rst_n to the skids' blocking registers and m_st_tready to its read selects; slacks read again with the sign-off SDC on placement parasitics
+xtc_top_grt_3,xtc_top,131a13a,grt,,,,50,,,three trials: M8 signals gave no overflow but break the layer requirement (withdrawn); 10% off M2-M5 gave 23 then 58 gcells short at rounds 15 and 20 (stopped); 15 rounds kept with -allow_congestion left 50 units in 23 gcells but the flow's repair and later incremental routes could not run on it

@@ -1,6 +1,9 @@
 # xtc_top sign-off configuration
 include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top.bumps.toml"]
 design = "designs/xtc_top.json"
+# The top holds sixteen tiles flat in its GDS and netlist: every tool gets
+# four times its usual time-out.
+patience = 4
 
 # The routed tile's views; CI's early run names the placed tile's instead
 # (-D tile_views=build/xtc_top/tile_views)

@@ -78,6 +78,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # The flow keeps the floorplan's layer settings, so the top's own are set
 # again ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+# flow/xtc_top/grt.tcl runs the step in place of the flow's own.
 
 # Reports
 # M8 and M9 have no resistance in the platform, which stops the drop analysis.

@@ -105,9 +105,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/xtc_top/cts_pre.tcl fl
 	$(TOP_FLOW) do-cts
 
 # Global route, then repair against its parasitics
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/xtc_top/grt_layers.tcl flow/xtc_top/grt.tcl
 	@echo "== xtc_top: global route"
-	$(TOP_FLOW) do-5_1_grt
+	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill cells
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
