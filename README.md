@@ -20,10 +20,13 @@ The block is **not signed off**. The tile is: its whole `signoff run` with
 `--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
 (`xtc_tile_signoff_6`, files of 0cba0f3), and its figures are in
 `runs/signoff.csv`. The top was built again from synthesis with the
-signed-off tile's views and taken through its clock tree, whose register
-trees are now balanced from the clock port (`xtc_top_cts_5`, 5cbd48c); its
-global route, detailed route, GDS and whole sign-off runs in both modes
-are not done. The RTL is frozen at 305086b (see Freeze below).
+tiles' scan ports on the side edges and taken through its balanced clock
+tree (`xtc_top_cts_6`) and a global route that keeps 152 overflow units
+for the detailed router (`xtc_top_grt_4`, b599924). At that stage it
+misses setup by 162.4 ps and hold by 75.3 ps, since no repair has yet run
+against routed wires; its detailed route, GDS and whole sign-off runs in
+both modes are not done (see Status). The RTL is frozen at 305086b (see
+Freeze below).
 
 ## Targets and results
 
@@ -49,7 +52,9 @@ specification's uncertainty.
 | `xtc_top` hold after the balanced clock tree | 0 ps | met (+6.6 ps with a 10 ps margin), 15,972 hold buffers | `xtc_top_cts_5` |
 | `xtc_top` register clock arrivals | balanced | 960.6 to 1,010.0 ps at SS (861 to 1,073 before balancing) | `xtc_top_cts_5` |
 | Tiles' registers against the top's | balanced | 1,002 to 1,015 ps against a mean of 996.8 ps at SS | `xtc_top_cts_5` |
-| `xtc_top` global route | no overflow | 11 gcells short after 30 rounds (GRT-0116); 19 on the unbalanced tree of 86159e2 | `xtc_top_grt_2`, `xtc_top_grt_1` |
+| `xtc_top` setup after the clock tree, side-edge scan pins | 0 ps | -80.6 ps at SS (placement estimate, sign-off SDC) | `xtc_top_cts_6` |
+| `xtc_top` global route | no overflow | 152 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks); 11 gcells short after 30 rounds before | `xtc_top_grt_4`, `xtc_top_grt_2` |
+| `xtc_top` setup and hold at global route, no repair | 0 ps | setup -162.4 ps, hold -75.3 ps (85 hold groups) | `xtc_top_grt_4` |
 | `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
@@ -58,7 +63,7 @@ specification's uncertainty.
 | Tile starting utilization | 62% | 60.91% (final 62.54%) | `flow/targets/tile_utilization.tcl` on `xtc_tile_synth_1` |
 | Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on `xtc_top_cts_2` |
 | Bump sources for IR drop | on the straps, 50 um a rail | 195 bumps a rail, each on its strap | `flow/targets/bump_sources.tcl` |
-| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone: idle 2.4%, partial 50.6%; block not run | `flow/targets/power_ratios.tcl` on `xtc_tile_route_2` |
+| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone, on the signed-off ECO tile: full 8.62 mW, partial 4.38 mW (50.8%), idle 0.208 mW (2.4%); the block's ratio waits for the routed top | `signoff run --only power` at three load points, b599924 (`make targets-power`) |
 | Cross-level clock skew | at most 30 ps | not judged on parasitics: the script needs the routed top | |
 | Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains on a placed top at b4cb8fa | `tests/scan/run.sh`, CI run at 513a9b6 for the tile |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
@@ -86,21 +91,30 @@ scripts' self-tests.
 
 Open:
 
-- The top's routing, GDS and whole `signoff run` in both modes. The global
-  route of `xtc_top_cts_5` overflows horizontally over the tile array,
-  where M6 is the only horizontal layer free over the tiles, and where each
-  row's issue bus runs west to east and its result merge runs east: 11
-  gcells short after 30 rounds, over tile row 3 (`xtc_top_grt_2`, see
-  `runs/xtc_top_grt_2.rst`). The tiles' scan ports have since moved to the
-  side edges (`xtc_top_place_3`, 131a13a), so the top is built again from
-  placement next.
-- The top's setup misses after the balanced tree (`xtc_top_cts_5`, -123.3 ps
-  at SS from the placement estimate): the scan through-paths of the tiles in
-  rows 2 and 3 to and from the south edge, `u_issue/held_valid` to the
-  issue's clock-gate enables, `core_rst_n` to the output valids' blocking
-  registers and `m_st_tready` to its read selects (-25 ps). All are long
-  wires, which the estimate takes at 32 ohm/um and the global route will
-  put largely on M6 and M7 (12 ohm/um); none calls for an RTL change.
+- The top's detailed route, GDS and whole `signoff run` in both modes.
+  The global route keeps 152 overflow units, one wire over in each gcell:
+  the global router counts M6 over the tiles at half its tracks, and the
+  flow's own step could neither keep such a route nor repair on it in
+  reasonable time (`runs/xtc_top_grt_3.rst`), so `flow/xtc_top/grt.tcl`
+  routes once and keeps the result. Routing signals on M8 removed the
+  overflow but breaks the layer rule (top M1 to M7, M8 and M9 for power),
+  and was withdrawn.
+- No repair has run on the top against routed wires. At global route it
+  misses setup by 162.4 ps (lane row records and windows into the tiles
+  across a tile row on M6, the output skids to the east pins, the issue's
+  clock-gate enables) and hold by 75.3 ps in 85 groups (`runs/xtc_top_grt_4.rst`). The
+  hold misses come from the clock tree: it was balanced on a placement
+  estimate of its wires, and on the global route's parasitics some long
+  clock nets take 55 to 80 ps where the estimate gave a third of that, so
+  the register trees are no longer balanced. The tree must be balanced
+  again on routed clock wires before the hold repair; that and the setup
+  repair are an ECO on the routed database, not yet written for the top.
+- `core_rst_n` feeds both the inputs' ready registers at the west edge and
+  the output skids' blocking registers in the east strip, and
+  `m_st_tready` feeds 63 read-select copies spread 350 um up the east
+  strip; both miss by 24 ps at global route. Sign-off wants port
+  registers near the mean clock arrival, so useful skew is no cure; the
+  pin positions are a trade between the two.
 - Flat timing, the cross-level skew, the top's power at the three load
   points and the scan shift of the final top netlist need the routed top.
   The flat script has only run on the placed top.
