@@ -35,3 +35,4 @@ xtc_top_grt_2,xtc_top,5cbd48c,grt,,,,11,,,balanced tree; 11 gcells short after 3
 xtc_top_cts_6,xtc_top,131a13a,cts,-80.6,-2299.3,-8.3,,,201991,first top with the side-edge scan pins; registers 1018 to 1072 ps after balancing; 18020 hold buffers; misses core_rst_n to the skids' blocking registers and m_st_tready to its read selects; slacks read again with the sign-off SDC on placement parasitics
 xtc_top_grt_3,xtc_top,131a13a,grt,,,,50,,,three trials: M8 signals gave no overflow but break the layer requirement (withdrawn); 10% off M2-M5 gave 23 then 58 gcells short at rounds 15 and 20 (stopped); 15 rounds kept with -allow_congestion left 50 units in 23 gcells but the flow's repair and later incremental routes could not run on it
 xtc_top_grt_4,xtc_top,b599924,grt,-162.4,-5654.3,-75.3,152,,,own global-route step (10 rounds kept with overflow); no repair on routed wires; hold misses from clock nets slower than the tree's M5 estimate (85 groups)
+xtc_top_route_1,xtc_top,b599924,route,,,,152,3429,,detailed route of xtc_top_grt_4 stopped in iteration 3 (29113 then 5035 then 3429 violations); no database written

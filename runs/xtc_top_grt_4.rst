@@ -64,7 +64,11 @@ launched at 598.3 ps and captured at 765.0 ps, and three nets on the
 capture branch take 55.6, 74.6 and 79.0 ps (nets of 28 to 35 fF out of
 ``clkbuf_1_0_1_core_clk_regs``, ``clkbuf_2_0_1_core_clk_regs`` and into
 ``clock_balance_384_buffer_0``), where the other branch's stages take 13
-to 20 ps. The hold repair after the tree saw none of this. The tree needs
+to 20 ps. The hold repair after the tree saw none of this. Over all 13,704 top
+registers at the slow corner, the arrivals on the placement estimate (clock
+wires at M5) run from 1,026.5 to 1,081.2 ps (mean 1,064.2); on the global
+route's parasitics from 1,066.8 to 1,187.4 ps (mean 1,098.4, 5th to 95th
+percentile 1,076.5 to 1,125.3). The tree needs
 balancing again on routed clock wires (or its long nets routed first and
 measured), before the hold repair. The ports that missed after the tree (``core_rst_n`` and
 ``m_st_tready``) now miss by 24 ps, since their wires went to M6 and M7.

@@ -24,8 +24,10 @@ tiles' scan ports on the side edges and taken through its balanced clock
 tree (`xtc_top_cts_6`) and a global route that keeps 152 overflow units
 for the detailed router (`xtc_top_grt_4`, b599924). At that stage it
 misses setup by 162.4 ps and hold by 75.3 ps, since no repair has yet run
-against routed wires; its detailed route, GDS and whole sign-off runs in
-both modes are not done (see Status). The RTL is frozen at 305086b (see
+against routed wires. A detailed route of that database went from 29,113
+to 3,429 violations in three iterations and was stopped
+(`xtc_top_route_1`); the top's GDS and whole sign-off runs in both modes
+are not done (see Status). The RTL is frozen at 305086b (see
 Freeze below).
 
 ## Targets and results
@@ -55,7 +57,7 @@ specification's uncertainty.
 | `xtc_top` setup after the clock tree, side-edge scan pins | 0 ps | -80.6 ps at SS (placement estimate, sign-off SDC) | `xtc_top_cts_6` |
 | `xtc_top` global route | no overflow | 152 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks); 11 gcells short after 30 rounds before | `xtc_top_grt_4`, `xtc_top_grt_2` |
 | `xtc_top` setup and hold at global route, no repair | 0 ps | setup -162.4 ps, hold -75.3 ps (85 hold groups) | `xtc_top_grt_4` |
-| `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | not run | |
+| `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | detailed route stopped at 3,429 violations after three iterations; DRC, LVS and IR not run | `xtc_top_route_1` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
 | Flops behind clock gates | at least 92% | 99.48% block-wide (tile 99.92%, top 96.85%) | `flow/targets/gated_flops.tcl` on `xtc_tile_route_2` and `xtc_top_cts_2` |
@@ -91,7 +93,9 @@ scripts' self-tests.
 
 Open:
 
-- The top's detailed route, GDS and whole `signoff run` in both modes.
+- The top's detailed route, GDS and whole `signoff run` in both modes. A
+  first detailed route fell from 29,113 to 3,429 violations in three
+  iterations and was stopped, unfinished (`runs/xtc_top_route_1.rst`).
   The global route keeps 152 overflow units, one wire over in each gcell:
   the global router counts M6 over the tiles at half its tracks, and the
   flow's own step could neither keep such a route nor repair on it in
