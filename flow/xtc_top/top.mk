@@ -104,11 +104,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/xtc_top/cts_pre.tcl fl
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) do-cts
 
-# Global route, then repair against its parasitics
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/xtc_top/grt_layers.tcl flow/xtc_top/grt.tcl
+# Global route, kept as a checkpoint, then repair against its parasitics
+$(TOP_RESULTS)/5_1_grt_route.odb: $(TOP_RESULTS)/4_cts.odb flow/xtc_top/grt_layers.tcl flow/xtc_top/grt.tcl
 	@echo "== xtc_top: global route"
+	rm -f $(TOP_RESULTS)/5_1_grt_route.odb $(TOP_RESULTS)/5_1_grt_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt_route
+	test -f $(TOP_RESULTS)/5_1_grt_route.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb flow/xtc_top/grt_repair.tcl constraints/xtc_top.sdc
+	@echo "== xtc_top: repair on the global route"
 	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill cells
