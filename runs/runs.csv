@@ -36,3 +36,6 @@ xtc_top_cts_6,xtc_top,131a13a,cts,-80.6,-2299.3,-8.3,,,201991,first top with the
 xtc_top_grt_3,xtc_top,131a13a,grt,,,,50,,,three trials: M8 signals gave no overflow but break the layer requirement (withdrawn); 10% off M2-M5 gave 23 then 58 gcells short at rounds 15 and 20 (stopped); 15 rounds kept with -allow_congestion left 50 units in 23 gcells but the flow's repair and later incremental routes could not run on it
 xtc_top_grt_4,xtc_top,b599924,grt,-162.4,-5654.3,-75.3,152,,,own global-route step (10 rounds kept with overflow); no repair on routed wires; hold misses from clock nets slower than the tree's M5 estimate (85 groups)
 xtc_top_route_1,xtc_top,b599924,route,,,,152,3429,,detailed route of xtc_top_grt_4 stopped in iteration 3 (29113 then 5035 then 3429 violations); no database written
+xtc_tile_signoff_7,xtc_tile,72e14fc,signoff,6.5,0.0,7.2,0,0,6851,rebuilt from synthesis on 12 threads into an empty build folder; ECO 48 hold buffers; SIGNOFF PASS with --record, 27 checks in 1959 s
+xtc_top_cts_7,xtc_top,72e14fc,cts,-70.8,-7262.5,10.0,,,,rebuilt from synthesis on 12 threads; registers 854.9 to 896.0 ps after balancing, 160 ps below cts_6; 13327 hold buffers; misses m_st_tready to the read selects and core_rst_n to port_blocked
+xtc_top_grt_5,xtc_top,aed2f96,grt,-66.9,-2006.4,-17.7,130,,,own route with 130 overflow units kept; repair on its parasitics with no extra rounds for incremental routes: 928 slew buffers 48 setup buffers 1660 hold buffers in 31 min; misses port paths (ready pins at y=42) and one issue gate enable
