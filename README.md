@@ -16,18 +16,18 @@ and collection, and the AXI4-Lite registers.
 The picture is the placed top of the first full pass (commit 86159e2, run
 `xtc_top_cts_2`). The routed tile is in `doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. The tile is: its whole `signoff run` with
-`--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
-(`xtc_tile_signoff_6`, files of 0cba0f3), and its figures are in
-`runs/signoff.csv`. The top was built again from synthesis with the
-tiles' scan ports on the side edges and taken through its balanced clock
-tree (`xtc_top_cts_6`) and a global route that keeps 152 overflow units
-for the detailed router (`xtc_top_grt_4`, b599924). At that stage it
-misses setup by 162.4 ps and hold by 75.3 ps, since no repair has yet run
-against routed wires. A detailed route of that database went from 29,113
-to 3,429 violations in three iterations and was stopped
-(`xtc_top_route_1`); the top's GDS and whole sign-off runs in both modes
-are not done (see Status). The RTL is frozen at 305086b (see
+The block is **not signed off**. The tile is: the build folder was laid
+anew for this pass, the tile was built again from the committed files,
+and its whole `signoff run` with `--record` on the ECO's database ended
+SIGNOFF PASS with all 27 checks (`xtc_tile_signoff_7`, files of 72e14fc);
+its figures are in `runs/signoff.csv`. The top was built again from
+synthesis and through its balanced clock tree (`xtc_top_cts_7`), then
+globally routed and repaired on the route's parasitics by a new step
+(`xtc_top_grt_5`, aed2f96). There, with the sign-off SDC, it misses setup
+by 66.9 ps on 55 paths (port paths from the two output ready pins and the
+core reset, and one clock-gate enable) and hold by 17.7 ps on one scan
+input. DETAILED_ROUTE_STATUS The top's GDS and whole sign-off runs in
+both modes are not done (see Status). The RTL is frozen at 305086b (see
 Freeze below).
 
 ## Targets and results
@@ -40,36 +40,32 @@ specification's uncertainty.
 | --- | --- | --- | --- |
 | Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 305086b |
 | Latency | at most 48 cycles | 40 | bench `workload` at 305086b |
-| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +6.7 ps at SS (after the hold ECO) | `xtc_tile_signoff_4` |
-| `xtc_tile` hold, routed, sign-off | 0 ps | +6.5 ps at FF, +24.6 ps at SS (after the hold ECO; -3.0 ps before it) | `xtc_tile_signoff_4`, `xtc_tile_signoff_3` |
-| `xtc_tile` clock slew | at most 60 ps at TT | 43.8 ps (76.8 ps before the ECO moved one flop's clock pin) | `xtc_tile_signoff_4` |
-| `xtc_tile` LVS, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_4` |
-| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_6` |
-| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_3` |
-| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_3` |
-| `xtc_top` setup after the clock tree | 0 ps | -136.0 ps at SS, 633 endpoints (placement estimate) | `xtc_top_cts_2` |
-| `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 14,382 hold buffers | `xtc_top_cts_2` |
-| `xtc_top` setup after the clock tree, latest RTL | 0 ps | -189.7 ps at SS, 127 endpoints (placement estimate) | `xtc_top_cts_4` |
-| `xtc_top` setup after the balanced clock tree | 0 ps | -123.3 ps at SS, 65 endpoints (placement estimate, signal wires at 32 ohm/um) | `xtc_top_cts_5` |
-| `xtc_top` hold after the balanced clock tree | 0 ps | met (+6.6 ps with a 10 ps margin), 15,972 hold buffers | `xtc_top_cts_5` |
-| `xtc_top` register clock arrivals | balanced | 960.6 to 1,010.0 ps at SS (861 to 1,073 before balancing) | `xtc_top_cts_5` |
-| Tiles' registers against the top's | balanced | 1,002 to 1,015 ps against a mean of 996.8 ps at SS | `xtc_top_cts_5` |
-| `xtc_top` setup after the clock tree, side-edge scan pins | 0 ps | -80.6 ps at SS (placement estimate, sign-off SDC) | `xtc_top_cts_6` |
-| `xtc_top` global route | no overflow | 152 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks); 11 gcells short after 30 rounds before | `xtc_top_grt_4`, `xtc_top_grt_2` |
-| `xtc_top` setup and hold at global route, no repair | 0 ps | setup -162.4 ps, hold -75.3 ps (85 hold groups) | `xtc_top_grt_4` |
+| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +6.5 ps at SS (after the hold ECO) | `xtc_tile_signoff_7` |
+| `xtc_tile` hold, routed, sign-off | 0 ps | +7.2 ps at FF (after the hold ECO, 48 buffers; -2.8 ps before it) | `xtc_tile_signoff_7` |
+| `xtc_tile` clock slew | at most 60 ps at TT | 42.5 ps | `xtc_tile_signoff_7` |
+| `xtc_tile` LVS, DRC, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_7` |
+| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_7` |
+| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_7` |
+| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
+| `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
+| `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 13,327 hold buffers | `xtc_top_cts_7` |
+| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate; 912.6 to 1,086.8 ps on the global route's parasitics | `xtc_top_cts_7`, `xtc_top_grt_5` |
+| Tiles' registers against the top's | balanced | 899.9 to 921.1 ps against a mean of 914.5 ps at SS (placement estimate) | `xtc_top_cts_7` |
+| `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
+| `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC; -162.4 and -75.3 ps before the repair step existed) | `xtc_top_grt_5`, `xtc_top_grt_4` |
 | `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | detailed route stopped at 3,429 violations after three iterations; DRC, LVS and IR not run | `xtc_top_route_1` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
-| Flops behind clock gates | at least 92% | 99.48% block-wide (tile 99.92%, top 96.85%) | `flow/targets/gated_flops.tcl` on `xtc_tile_route_2` and `xtc_top_cts_2` |
-| SLVT share | at most 28% block-wide | 1.24% (11,003 of 884,130 cells) | `flow/targets/slvt_share.tcl`, same databases |
+| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_grt_5` |
+| SLVT share | at most 28% block-wide | 1.22% (10,891 of 890,729 cells) | `flow/targets/slvt_share.tcl`, same databases |
 | Tile starting utilization | 62% | 60.91% (final 62.54%) | `flow/targets/tile_utilization.tcl` on `xtc_tile_synth_1` |
-| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on `xtc_top_cts_2` |
+| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_grt_5` |
 | Bump sources for IR drop | on the straps, 50 um a rail | 195 bumps a rail, each on its strap | `flow/targets/bump_sources.tcl` |
-| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone, on the signed-off ECO tile: full 8.62 mW, partial 4.38 mW (50.8%), idle 0.208 mW (2.4%); the block's ratio waits for the routed top | `signoff run --only power` at three load points, b599924 (`make targets-power`) |
+| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone, on the rebuilt ECO tile: full 8.62 mW, partial 4.38 mW (50.8%), idle 0.208 mW (2.4%); the block's ratio waits for the routed top | `signoff run --only power` at three load points on the database of `xtc_tile_signoff_7` (`make targets-power`) |
 | Cross-level clock skew | at most 30 ps | not judged on parasitics: the script needs the routed top | |
 | Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains on a placed top at b4cb8fa | `tests/scan/run.sh`, CI run at 513a9b6 for the tile |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
-| Block cells | about 430,000 | 884,130 with 16 tiles | `flow/targets/slvt_share.tcl` |
+| Block cells | about 430,000 | 890,729 with 16 tiles | `flow/targets/slvt_share.tcl`, same databases |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
@@ -85,7 +81,8 @@ levels; the self-checking top-level testbench (ten runs, all
 passing bit-exact); constraints for the flow and the `func` and `shift`
 modes at both levels; the tile's flow to GDS with its hold and slew ECO,
 its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
-freeze; the top's flow through its clock tree with balanced register trees; the project's own scripts for the
+freeze; the top's flow through its clock tree with balanced register trees
+and through global route with repair on the route's parasitics; the project's own scripts for the
 scan shift, the four-state reset, flat timing and every target the command
 does not measure, each shown to fail on a bad input; and CI, which now
 includes coverage, the reset check, the tile's scan shift and the target
@@ -93,32 +90,39 @@ scripts' self-tests.
 
 Open:
 
-- The top's detailed route, GDS and whole `signoff run` in both modes. A
-  first detailed route fell from 29,113 to 3,429 violations in three
-  iterations and was stopped, unfinished (`runs/xtc_top_route_1.rst`).
-  The global route keeps 152 overflow units, one wire over in each gcell:
-  the global router counts M6 over the tiles at half its tracks, and the
-  flow's own step could neither keep such a route nor repair on it in
-  reasonable time (`runs/xtc_top_grt_3.rst`), so `flow/xtc_top/grt.tcl`
-  routes once and keeps the result. Routing signals on M8 removed the
-  overflow but breaks the layer rule (top M1 to M7, M8 and M9 for power),
-  and was withdrawn.
-- No repair has run on the top against routed wires. At global route it
-  misses setup by 162.4 ps (lane row records and windows into the tiles
-  across a tile row on M6, the output skids to the east pins, the issue's
-  clock-gate enables) and hold by 75.3 ps in 85 groups (`runs/xtc_top_grt_4.rst`). The
-  hold misses come from the clock tree: it was balanced on a placement
-  estimate of its wires, and on the global route's parasitics some long
-  clock nets take 55 to 80 ps where the estimate gave a third of that, so
-  the register trees are no longer balanced. The tree must be balanced
-  again on routed clock wires before the hold repair; that and the setup
-  repair are an ECO on the routed database, not yet written for the top.
-- `core_rst_n` feeds both the inputs' ready registers at the west edge and
-  the output skids' blocking registers in the east strip, and
-  `m_st_tready` feeds 63 read-select copies spread 350 um up the east
-  strip; both miss by 24 ps at global route. Sign-off wants port
-  registers near the mean clock arrival, so useful skew is no cure; the
-  pin positions are a trade between the two.
+- The top's detailed route, GDS and whole `signoff run` in both modes.
+  DETAILED_ROUTE_OPEN The global route keeps 130 overflow units, one wire
+  over in each gcell: the global router counts M6 over the tiles at half
+  its tracks, and the flow's own step could neither keep such a route nor
+  repair on it in reasonable time (`runs/xtc_top_grt_3.rst`), so
+  `flow/xtc_top/grt.tcl` routes once and keeps the result. Routing signals
+  on M8 removed the overflow but breaks the layer rule (top M1 to M7, M8
+  and M9 for power), and was withdrawn.
+- `flow/xtc_top/grt_repair.tcl` now repairs slew, setup and hold on the
+  global route's parasitics (`runs/xtc_top_grt_5.rst`). What it leaves is
+  port paths: `m_st_tready` enters at the foot of the east edge and feeds
+  63 read-select copies from 142 to 496 um up the east strip (-66.9 ps),
+  `m_cmp_tready` feeds its skid 270 um up (-32.6 ps), `core_rst_n` crosses
+  the die from the south-west to the skids' blocking registers (-34.9 ps),
+  plus the issue's clock-gate enable from `port_user` (-39.0 ps), three
+  sample data bits (-10.2 ps) and one scan input's hold at FF (-17.7 ps).
+  Moving the two ready pins to the middle of their data pins gained only
+  12 ps on `m_st_tready`, since its path fans out to 63 copies spread over
+  356 um, and drew the reset-blocking registers after it, which cost the
+  reset 76 ps; pinning those registers beside the reset pin broke other
+  paths (`runs/xtc_top_place_4.rst`). The pins stay; the ready fan-out is
+  a matter of the skid's structure, an RTL change that would need its
+  reason from these reports.
+- The register tree's last-level nets are long: the tree builder stopped
+  its H-tree over the 425 sinks of the register root at two levels, so
+  each last-level net serves a region of 142 by 180 um that holds tiles,
+  and routed around and over them such a net came out about twice its
+  Steiner length. On the global route's parasitics the register arrivals
+  spread from 912.6 to 1,086.8 ps at SS, against 854.9 to 896.0 ps on the
+  placement estimate on which the tree was balanced. The hold repair at
+  global route covered it with 1,660 buffers, but the skew costs setup too.
+  A smaller sink clustering did not deepen the tree (`runs/xtc_top_place_4.rst`).
+  No ECO for the routed top exists yet.
 - Flat timing, the cross-level skew, the top's power at the three load
   points and the scan shift of the final top netlist need the routed top.
   The flat script has only run on the placed top.
@@ -201,5 +205,9 @@ Stage targets rebuild every result from committed files into `build/`:
 for the tile, `make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff`
 for the top, `make targets`, `make flat-timing` and `make signoff`, which
 builds both levels to GDS and runs the command and the project's own checks
-at each. Make `build` a link to a folder outside the checkout if you want
+at each. From an empty build folder on 12 threads, the tile took 73 minutes
+to its views (23 of them in detailed route and 29 in the hold ECO), and
+the top 24 minutes from synthesis to its tree, 17 to its global route and
+31 to the repair on it (`xtc_tile_signoff_7`, `xtc_top_cts_7`,
+`xtc_top_grt_5`). Make `build` a link to a folder outside the checkout if you want
 results to survive a new checkout.
