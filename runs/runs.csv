@@ -40,3 +40,4 @@ xtc_tile_signoff_7,xtc_tile,72e14fc,signoff,6.5,0.0,7.2,0,0,6851,rebuilt from sy
 xtc_top_cts_7,xtc_top,72e14fc,cts,-70.8,-7262.5,10.0,,,,rebuilt from synthesis on 12 threads; registers 854.9 to 896.0 ps after balancing, 160 ps below cts_6; 13327 hold buffers; misses m_st_tready to the read selects and core_rst_n to port_blocked
 xtc_top_grt_5,xtc_top,aed2f96,grt,-66.9,-2006.4,-17.7,130,,,own route with 130 overflow units kept; repair on its parasitics with no extra rounds for incremental routes: 928 slew buffers 48 setup buffers 1660 hold buffers in 31 min; misses port paths (ready pins at y=42) and one issue gate enable
 xtc_top_place_4,xtc_top,aed2f96,cts,-59.9,,,,,,trials: ready pins to mid-east edge gave m_st_tready -72.0 to -59.9 but core_rst_n -42.7 to -118.8 (port_blocked followed the ready); port_blocked fixed beside the reset pin gave -552.5 on the reset (not traced); neither kept
+xtc_top_route_2,xtc_top,aed2f96,route,,,,130,9,,detailed route of xtc_top_grt_5 on 12 threads: 52554 then 12544 9295 973 ... 67 after iteration 7 and 9 after iteration 21; stopped for landing; no database

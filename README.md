@@ -26,7 +26,9 @@ globally routed and repaired on the route's parasitics by a new step
 (`xtc_top_grt_5`, aed2f96). There, with the sign-off SDC, it misses setup
 by 66.9 ps on 55 paths (port paths from the two output ready pins and the
 core reset, and one clock-gate enable) and hold by 17.7 ps on one scan
-input. DETAILED_ROUTE_STATUS The top's GDS and whole sign-off runs in
+input. A detailed route of that database on 12 threads fell from 52,554
+violations after its first iteration to 9 after its twenty-second and was
+stopped, without a database, when this pass's time ran out (`xtc_top_route_2`). The top's GDS and whole sign-off runs in
 both modes are not done (see Status). The RTL is frozen at 305086b (see
 Freeze below).
 
@@ -53,7 +55,7 @@ specification's uncertainty.
 | Tiles' registers against the top's | balanced | 899.9 to 921.1 ps against a mean of 914.5 ps at SS (placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
 | `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC; -162.4 and -75.3 ps before the repair step existed) | `xtc_top_grt_5`, `xtc_top_grt_4` |
-| `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | detailed route stopped at 3,429 violations after three iterations; DRC, LVS and IR not run | `xtc_top_route_1` |
+| `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | detailed route stopped at 9 violations after 22 iterations, no database (3,429 after three before the repair step); DRC, LVS and IR not run | `xtc_top_route_2`, `xtc_top_route_1` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
 | Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_grt_5` |
@@ -91,7 +93,10 @@ scripts' self-tests.
 Open:
 
 - The top's detailed route, GDS and whole `signoff run` in both modes.
-  DETAILED_ROUTE_OPEN The global route keeps 130 overflow units, one wire
+  The detailed route of `xtc_top_grt_5` fell from 52,554 violations to 9
+  in 22 iterations (under 70 after eight, then slowly) and was stopped
+  without a database; the markers were mostly M3 spacing beside the west
+  strip's edge at tile column 0 (`runs/xtc_top_route_2.rst`). The global route keeps 130 overflow units, one wire
   over in each gcell: the global router counts M6 over the tiles at half
   its tracks, and the flow's own step could neither keep such a route nor
   repair on it in reasonable time (`runs/xtc_top_grt_3.rst`), so
