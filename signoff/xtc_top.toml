@@ -7,13 +7,16 @@ patience = 4
 
 # The routed tile's views; CI's early run names the placed tile's instead
 # (-D tile_views=build/xtc_top/tile_views)
+# The routed top after its ECO; the flow's own routed top, before the ECO, is
+# judged with -D top_final=build/xtc_top/results
 [vars]
 tile_views = "build/xtc_tile/views"
+top_final = "build/xtc_top/eco/results"
 
 [files]
 synth = "build/xtc_top/results/1_2_yosys.v"
-odb = "build/xtc_top/results/6_final.odb"
-gds = "build/xtc_top/results/6_final.gds"
+odb = "$top_final/6_final.odb"
+gds = "$top_final/6_final.gds"
 
 [[mode]]
 name = "func"

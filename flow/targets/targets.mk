@@ -7,7 +7,9 @@ TARGETS_DATABASE_SCRIPTS := gated_flops slvt_share tile_utilization channel_widt
 
 # Final databases, as the sign-off configurations name them
 TARGETS_TILE_ODB := $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/xtc_tile.toml)
-TARGETS_TOP_ODB := $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/xtc_top.toml)
+# The top's comes from its [vars] top_final, which TARGETS_TOP_FINAL may name instead, as -D does there.
+TARGETS_TOP_FINAL ?= $(shell sed -n 's/^top_final = "\(.*\)"$$/\1/p' signoff/xtc_top.toml)
+TARGETS_TOP_ODB := $(TARGETS_TOP_FINAL)/6_final.odb
 
 # The gated-flop count may take the placed top until the routed one exists.
 # The self-tests build their bad inputs from the newest databases there are,
@@ -42,7 +44,8 @@ $(TARGETS_BUILD)/power/xtc_tile/%/report.json: $(wildcard $(TARGETS_TILE_ODB)) f
 
 $(TARGETS_BUILD)/power/xtc_top/%/report.json: $(wildcard $(TARGETS_TOP_ODB)) flow/targets/xtc_top_power.toml
 	@echo "== targets: xtc_top power, $* load ($(TARGETS_RUN_$*))"
-	-signoff run flow/targets/xtc_top_power.toml --only power -D load=$(TARGETS_RUN_$*) -j $(TARGETS_CORES) \
+	-signoff run flow/targets/xtc_top_power.toml --only power -D load=$(TARGETS_RUN_$*) -D top_final=$(TARGETS_TOP_FINAL) \
+		-j $(TARGETS_CORES) \
 		--out $(TARGETS_BUILD)/power/xtc_top/$*
 
 # Every target script, each with its log; the run fails if any script fails

@@ -34,7 +34,7 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl flow/xtc_top/scan_insert.tcl \
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-report \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-bumps top-report \
 	top-signoff-early top-signoff top-clean
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -43,7 +43,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_BUILD)/eco/results/6_final.gds
 
 # Tile views by content
 # The stamp changes only when a view's content does, so that a rewritten but
@@ -118,18 +118,62 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb flow/xtc_top/grt_re
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill cells
+# The route stops after 22 iterations: the last run (runs/xtc_top_route_2.rst) stood at 9 markers after 21
+# and then spent rounds of several minutes on them. The ECO stage routes the markers' nets again with its
+# timing repair, in one more detailed route of the whole die. The kit has no antenna rules (signoff's antenna
+# check has nothing to judge), so the flow's antenna round after the route is skipped.
+TOP_DRT_ITERATIONS := 22
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	@echo "== xtc_top: detailed route"
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final report and GDS with the tiles' layout merged in
+# The flow's own final report and GDS of the routed top, before the ECO
+# signoff judges it with -D top_final=build/xtc_top/results.
+top-final-flow: $(TOP_RESULTS)/6_final.gds
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
-	@echo "== xtc_top: final report and GDS"
+	@echo "== xtc_top: final report and GDS of the flow's route"
 	$(TOP_FLOW) do-finish
+	python3 flow/xtc_tile/def_split_ends.py $(TOP_RESULTS)/6_final.def
 	$(TOP_FLOW) do-gds
 
+# Timing and marker ECO on the routed top, then the final report and GDS with the tiles merged in
+# The ECO extracts the routed top in a session of its own, repairs slew, setup and hold on those
+# parasitics, and routes again only the changed nets and the nets at the flow's last markers. It writes its database as the fill stage of its own results folder, where the flow's final
+# report and GDS then run.
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_RESULTS := $(TOP_ECO)/results
+TOP_ECO_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_BUILD) \
+	RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	LOG_DIR=$(TOP_ECO)/logs \
+	REPORTS_DIR=$(TOP_ECO)/reports \
+	OBJECTS_DIR=$(TOP_ECO)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	TILE_VIEWS=$(TILE_VIEWS)
+TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef \
+	ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=10 ECO_DRT_ITERATIONS=30
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl \
+	constraints/xtc_top.sdc
+	@echo "== xtc_top: ECO on the routed top"
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	@echo "== xtc_top: final report and GDS"
+	$(TOP_ECO_FLOW) do-6_report do-6_final.sdc
+	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO_RESULTS)/6_final.def
+	$(TOP_ECO_FLOW) do-gds
+
 # Whole sign-off run on the routed top
-top-signoff: $(TOP_RESULTS)/6_final.gds
+top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
 	signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(NUM_CORES)
 
 # Bump feed points for sign-off, from the grid on the floorplan

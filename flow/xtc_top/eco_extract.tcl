@@ -1,0 +1,10 @@
+# xtc_top parasitics of the routed database
+
+# Extract in a session of its own: extraction drops the router's patches from the database in memory, and the
+# ECO must route over the wires as they stand (runs/xtc_tile_eco_1.rst).
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(ECO_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+puts "eco_extract.tcl: wrote $::env(ECO_SPEF)"
