@@ -45,3 +45,10 @@ reason = "scan flops are swapped in after floorplan and the top's chains are sti
 # tile's power at full load in its own sign-off run (runs/xtc_tile_signoff_1.rst)
 [power.macro_mw]
 xtc_tile = 8.7
+
+# The registers are 32-bit words at byte addresses, and the interface
+# document's register map ignores address bits [1:0]
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte offsets within a 32-bit register word, which the register map ignores (interface document, Registers)"

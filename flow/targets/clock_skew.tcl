@@ -52,12 +52,13 @@ judge [expr {$tile_mean >= [dict get $tile_insertion min] && $tile_mean <= [dict
   "the run's mean arrival lies within the view's insertion range"
 
 # Time the top with the tile's view and its own parasitics
-# TOP_SPEF=estimate takes placement parasitics instead, for a database before routing.
+# The SPEF lies beside the database; TOP_SPEF=estimate takes placement parasitics instead, for a database
+# before routing.
 puts "xtc_top"
 set top_odb [input_file TOP_ODB build/xtc_top/eco/results/6_final.odb]
 set top_spef estimate
 if {[setting TOP_SPEF ""] ne "estimate"} {
-  set top_spef [input_file TOP_SPEF build/xtc_top/eco/results/6_final.spef]
+  set top_spef [input_file TOP_SPEF [file rootname $top_odb].spef]
 }
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach lib [lsort [glob $nldm/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*]] {

@@ -4,6 +4,12 @@
 # ECO must route over the wires as they stand (runs/xtc_tile_eco_1.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_ODB)
+
+# Take the stray escapes out of the pad chains' names, and keep the database that the SPEF names
+source [file join [file dirname [file normalize [info script]]] names.tcl]
+fix_escaped_names
+write_db $::env(ECO_NAMED_ODB)
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)

@@ -133,7 +133,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # signoff judges it with -D top_final=build/xtc_top/results.
 top-final-flow: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/names.tcl flow/xtc_top/layer_rc.tcl
 	@echo "== xtc_top: final report and GDS of the flow's route"
 	$(TOP_FLOW) do-finish
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_RESULTS)/6_final.def
@@ -155,17 +155,19 @@ TOP_ECO_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TILE_VIEWS=$(TILE_VIEWS)
-TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef \
+TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
+	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef \
 	ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=10 ECO_DRT_ITERATIONS=30
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl \
-	constraints/xtc_top.sdc
+	flow/xtc_top/names.tcl flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 	@echo "== xtc_top: ECO on the routed top"
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(TOP_ECO_ENV) ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
+		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	@echo "== xtc_top: final report and GDS"
 	$(TOP_ECO_FLOW) do-6_report do-6_final.sdc
