@@ -41,3 +41,6 @@ xtc_top_cts_7,xtc_top,72e14fc,cts,-70.8,-7262.5,10.0,,,,rebuilt from synthesis o
 xtc_top_grt_5,xtc_top,aed2f96,grt,-66.9,-2006.4,-17.7,130,,,own route with 130 overflow units kept; repair on its parasitics with no extra rounds for incremental routes: 928 slew buffers 48 setup buffers 1660 hold buffers in 31 min; misses port paths (ready pins at y=42) and one issue gate enable
 xtc_top_place_4,xtc_top,aed2f96,cts,-59.9,,,,,,trials: ready pins to mid-east edge gave m_st_tready -72.0 to -59.9 but core_rst_n -42.7 to -118.8 (port_blocked followed the ready); port_blocked fixed beside the reset pin gave -552.5 on the reset (not traced); neither kept
 xtc_top_route_2,xtc_top,aed2f96,route,,,,130,9,,detailed route of xtc_top_grt_5 on 12 threads: 52554 then 12544 9295 973 ... 67 after iteration 7 and 9 after iteration 21; stopped for landing; no database
+xtc_top_route_3,xtc_top,ff4d1f3,route,,,,130,9,,detailed route of xtc_top_grt_5 capped at 22 iterations on 12 threads: same counts as route_2 (52554 ... 9); 3 h 08 min at 33.7 GB; database kept with 9 M2 spacing markers at tile east edges; final report stopped on SPEF names (STA-1670) until names.tcl
+xtc_top_eco_1,xtc_top,b879d21,eco,-80.4,-3021.5,-95.5,,,,ECO on the routed top in the flow's mode: 143 slew buffers for 514 nets; 96 cells resized for setup; 2224 hold buffers (stopped at -84.7 ps on u_status/frames[23]/SI); 9920 nets unrouted; route ended by the kernel for memory at 20% of its first pass; no database
+xtc_top_signoff_1,xtc_top,b879d21,signoff,-74.1,,-66.6,130,9,10134,first whole signoff run of the top (flow's routed top without ECO) in func and shift at -j 10 in 52 min: SIGNOFF FAIL with 25 passed; DRC LVS IR (1.17%) equiv rtl gatesim pass; routing (9 markers) slack clocks (port skew 129.5 ps) electrical (796 slew pins) record fail; flat timing worse into tiles by 90 ps setup and 39 ps hold

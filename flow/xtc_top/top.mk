@@ -34,7 +34,7 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl flow/xtc_top/scan_insert.tcl \
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-bumps top-report \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-picture top-bumps top-report \
 	top-signoff-early top-signoff top-clean
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -185,6 +185,18 @@ top-bumps:
 	test -f $(TOP_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/xtc_top.bumps.toml \
 		openroad -no_init -exit flow/xtc_top/bumps.tcl
+
+# Picture of the routed top; TOP_PICTURE_ODB may name the flow's own routed top
+TOP_PICTURE_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+
+top-picture:
+	@echo "== xtc_top: routed picture of $(TOP_PICTURE_ODB)"
+	test -f $(TOP_PICTURE_ODB)
+	$(TOP_FLOW) vars
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_VARS=$(TOP_BUILD)/objects/vars.tcl \
+		PICTURE_ODB=$(abspath $(TOP_PICTURE_ODB)) PICTURE_FILE=$(TOP_BUILD)/reports/routed.png \
+		openroad -no_init -threads 2 -exit $(CURDIR)/flow/xtc_top/picture_routed.tcl
+	convert $(TOP_BUILD)/reports/routed.png -colors 64 doc/images/xtc_top_routed.png
 
 # Placed timing at the slow corner and a picture of the placement
 top-report:

@@ -11,26 +11,26 @@ per frame. The block is hardened on ASAP7 at 1.06 GHz in two levels:
 the tiles, six `fakeram_256x128` row-buffer SRAMs, the window builder, issue
 and collection, and the AXI4-Lite registers.
 
-![Placed xtc_top: SRAMs in the west strip, the 4 x 4 tile array, output logic in the east strip](doc/images/xtc_top_placed.png)
+![Routed xtc_top: SRAMs in the west strip, the 4 x 4 tile array with the result buses on M6 and M7 over it, output logic in the east strip](doc/images/xtc_top_routed.png)
 
-The picture is the placed top of the first full pass (commit 86159e2, run
-`xtc_top_cts_2`). The routed tile is in `doc/images/xtc_tile_routed.png`.
+The picture is the routed top that the first whole sign-off run of the top
+judged (`make top-picture` on the flow's routed top of `xtc_top_route_3`,
+files of b879d21; signal wires only, the M8 and M9 supply mesh left out).
+The placed top is in `doc/images/xtc_top_placed.png` and the routed tile in
+`doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. The tile is: the build folder was laid
-anew for this pass, the tile was built again from the committed files,
-and its whole `signoff run` with `--record` on the ECO's database ended
-SIGNOFF PASS with all 27 checks (`xtc_tile_signoff_7`, files of 72e14fc);
-its figures are in `runs/signoff.csv`. The top was built again from
-synthesis and through its balanced clock tree (`xtc_top_cts_7`), then
-globally routed and repaired on the route's parasitics by a new step
-(`xtc_top_grt_5`, aed2f96). There, with the sign-off SDC, it misses setup
-by 66.9 ps on 55 paths (port paths from the two output ready pins and the
-core reset, and one clock-gate enable) and hold by 17.7 ps on one scan
-input. A detailed route of that database on 12 threads fell from 52,554
-violations after its first iteration to 9 after its twenty-second and was
-stopped, without a database, when this pass's time ran out (`xtc_top_route_2`). The top's GDS and whole sign-off runs in
-both modes are not done (see Status). The RTL is frozen at 305086b (see
-Freeze below).
+The block is **not signed off**. The tile is: its whole `signoff run` with
+`--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
+(`xtc_tile_signoff_7`, files of 72e14fc); its figures are in
+`runs/signoff.csv`. The top is now routed to GDS (`xtc_top_route_3`, 9
+router markers kept) and its first whole `signoff run` in both modes
+(`xtc_top_signoff_1`, files of b879d21) ended SIGNOFF FAIL: 25 checks pass, among them DRC, LVS, IR drop, equivalence, the RTL match and gate simulation, and routing, slack, clocks, electrical and the record fail. It judged the flow's own
+routed top: the ECO stage for the routed top (`flow/xtc_top/eco.tcl`) exists
+and its first run repaired slew, setup and hold, but ended for memory
+before its route (`xtc_top_eco_1`). The misses come mostly from the top's
+register clock tree, whose routed arrivals spread from 769.6 to 1,063.9 ps
+at SS (see Status). Every miss is listed in `signoff/pending`. The RTL is
+frozen at 305086b (see Freeze below).
 
 ## Targets and results
 
@@ -50,24 +50,31 @@ specification's uncertainty.
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_7` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
 | `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
-| `xtc_top` hold after the clock tree | 0 ps | met with a 10 ps margin, 13,327 hold buffers | `xtc_top_cts_7` |
-| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate; 912.6 to 1,086.8 ps on the global route's parasitics | `xtc_top_cts_7`, `xtc_top_grt_5` |
-| Tiles' registers against the top's | balanced | 899.9 to 921.1 ps against a mean of 914.5 ps at SS (placement estimate) | `xtc_top_cts_7` |
+| `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
+| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -74.1 ps at SS in `func`, 119 of 35,135 endpoints (skid entries from `u_collect/row_valid[2]`, issue clock-gate enables); output ports -40.5 ps on 3 | `xtc_top_signoff_1` |
+| `xtc_top` hold, routed, sign-off | 0 ps | -66.6 ps at FF on 844 endpoints (708 of them tile result bits into `u_collect`), -32.9 ps at SS on 5; no hold repair after global route | `xtc_top_signoff_1` |
+| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 912.6 to 1,086.8 ps on the global route, 769.6 to 1,063.9 ps routed (mean 874.3) | `xtc_top_cts_7`, `xtc_top_grt_5`, `xtc_top_signoff_1` |
+| `xtc_top` clock port skew | at most 47.2 ps | 129.5 ps at SS (`u_status/frames[23]` at 1.004 ns, mean 0.874) | `xtc_top_signoff_1` |
 | `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
-| `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC; -162.4 and -75.3 ps before the repair step existed) | `xtc_top_grt_5`, `xtc_top_grt_4` |
-| `xtc_top` detailed routing, DRC, LVS, IR drop | clean, 2.5% | detailed route stopped at 9 violations after 22 iterations, no database (3,429 after three before the repair step); DRC, LVS and IR not run | `xtc_top_route_2`, `xtc_top_route_1` |
+| `xtc_top` detailed route | no marker | 9 M2 spacing markers after 22 iterations, each a wire end 13 nm from a tile's edge | `xtc_top_route_3` |
+| `xtc_top` routing, DRC, LVS | clean | routing: 9 M2 spacing markers (fails); DRC passes on 559 of 2,795 windows; LVS passes | `xtc_top_signoff_1` |
+| `xtc_top` static IR drop | at most 2.5% | 1.17% on VSS, 1.15% on VDD | `xtc_top_signoff_1` |
+| `xtc_top` power at full load | | 231.6 mW at TT, 187.2 mW of it the tiles at their 8.7 mW budget and the SRAMs | `xtc_top_signoff_1` |
+| `xtc_top` slew | at most 320 ps | 796 pins over at SS, worst 462 ps | `xtc_top_signoff_1` |
+| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; routing, slack, clocks, electrical and record fail, each listed in `signoff/pending` | `xtc_top_signoff_1` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
-| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_grt_5` |
+| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
 | SLVT share | at most 28% block-wide | 1.22% (10,891 of 890,729 cells) | `flow/targets/slvt_share.tcl`, same databases |
 | Tile starting utilization | 62% | 60.91% (final 62.54%) | `flow/targets/tile_utilization.tcl` on `xtc_tile_synth_1` |
-| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_grt_5` |
+| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_signoff_1` |
 | Bump sources for IR drop | on the straps, 50 um a rail | 195 bumps a rail, each on its strap | `flow/targets/bump_sources.tcl` |
-| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | tile alone, on the rebuilt ECO tile: full 8.62 mW, partial 4.38 mW (50.8%), idle 0.208 mW (2.4%); the block's ratio waits for the routed top | `signoff run --only power` at three load points on the database of `xtc_tile_signoff_7` (`make targets-power`) |
-| Cross-level clock skew | at most 30 ps | not judged on parasitics: the script needs the routed top | |
-| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains on a placed top at b4cb8fa | `tests/scan/run.sh`, CI run at 513a9b6 for the tile |
+| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 182.4 mW, partial 100.0 mW (54.8%), idle 11.6 mW (6.4%); the top alone 44.4, 29.9 and 8.3 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` (`make targets-power`), `flow/targets/power_ratios.tcl` |
+| Cross-level clock skew | at most 30 ps | 41.2 ps: the tiles' registers 4.2 to 41.2 ps after the top's mean at SS, five tiles over (fails) | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_1` |
+| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh`, CI run at 513a9b6 for the tile, the netlists of `xtc_top_signoff_1` for the top |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
-| Block cells | about 430,000 | 890,729 with 16 tiles | `flow/targets/slvt_share.tcl`, same databases |
+| Block cells | about 430,000 | 890,729 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
+| Flat timing, both levels | as hierarchical | fails as the hierarchical run does; flat minus hierarchical at SS in `func`: setup -37.6 ps overall and -90.1 ps into a tile (-111.6 ps into `g_tile[6]`), hold at FF -27.5 ps overall, -39.2 ps into a tile | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
@@ -83,59 +90,64 @@ levels; the self-checking top-level testbench (ten runs, all
 passing bit-exact); constraints for the flow and the `func` and `shift`
 modes at both levels; the tile's flow to GDS with its hold and slew ECO,
 its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
-freeze; the top's flow through its clock tree with balanced register trees
-and through global route with repair on the route's parasitics; the project's own scripts for the
-scan shift, the four-state reset, flat timing and every target the command
-does not measure, each shown to fail on a bad input; and CI, which now
-includes coverage, the reset check, the tile's scan shift and the target
-scripts' self-tests.
+freeze; the top's flow to GDS (synthesis, balanced clock tree, global route
+with repair on its parasitics, detailed route, fill, final report, GDS with
+the tiles merged in) and its first whole sign-off run in both modes; the
+scan shift of the final netlists of both levels; the block's power at three
+load points and its power ratios; flat timing of the final netlists; the
+project's own scripts for every target the command does not measure, each
+shown to fail on a bad input; and CI, which includes coverage, the reset
+check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
-- The top's detailed route, GDS and whole `signoff run` in both modes.
-  The detailed route of `xtc_top_grt_5` fell from 52,554 violations to 9
-  in 22 iterations (under 70 after eight, then slowly) and was stopped
-  without a database; the markers were mostly M3 spacing beside the west
-  strip's edge at tile column 0 (`runs/xtc_top_route_2.rst`). The global route keeps 130 overflow units, one wire
-  over in each gcell: the global router counts M6 over the tiles at half
-  its tracks, and the flow's own step could neither keep such a route nor
-  repair on it in reasonable time (`runs/xtc_top_grt_3.rst`), so
-  `flow/xtc_top/grt.tcl` routes once and keeps the result. Routing signals
-  on M8 removed the overflow but breaks the layer rule (top M1 to M7, M8
-  and M9 for power), and was withdrawn.
-- `flow/xtc_top/grt_repair.tcl` now repairs slew, setup and hold on the
-  global route's parasitics (`runs/xtc_top_grt_5.rst`). What it leaves is
-  port paths: `m_st_tready` enters at the foot of the east edge and feeds
-  63 read-select copies from 142 to 496 um up the east strip (-66.9 ps),
-  `m_cmp_tready` feeds its skid 270 um up (-32.6 ps), `core_rst_n` crosses
-  the die from the south-west to the skids' blocking registers (-34.9 ps),
-  plus the issue's clock-gate enable from `port_user` (-39.0 ps), three
-  sample data bits (-10.2 ps) and one scan input's hold at FF (-17.7 ps).
-  Moving the two ready pins to the middle of their data pins gained only
-  12 ps on `m_st_tready`, since its path fans out to 63 copies spread over
-  356 um, and drew the reset-blocking registers after it, which cost the
-  reset 76 ps; pinning those registers beside the reset pin broke other
-  paths (`runs/xtc_top_place_4.rst`). The pins stay; the ready fan-out is
-  a matter of the skid's structure, an RTL change that would need its
-  reason from these reports.
-- The register tree's last-level nets are long: the tree builder stopped
-  its H-tree over the 425 sinks of the register root at two levels, so
-  each last-level net serves a region of 142 by 180 um that holds tiles,
-  and routed around and over them such a net came out about twice its
-  Steiner length. On the global route's parasitics the register arrivals
-  spread from 912.6 to 1,086.8 ps at SS, against 854.9 to 896.0 ps on the
-  placement estimate on which the tree was balanced. The hold repair at
-  global route covered it with 1,660 buffers, but the skew costs setup too.
-  A smaller sink clustering did not deepen the tree (`runs/xtc_top_place_4.rst`).
-  No ECO for the routed top exists yet.
-- Flat timing, the cross-level skew, the top's power at the three load
-  points and the scan shift of the final top netlist need the routed top.
-  The flat script has only run on the placed top.
+- The top is not signed off (`xtc_top_signoff_1`, every miss in
+  `signoff/pending`). Most of what misses comes from the register clock
+  tree: the tree builder stopped the register root's H-tree at two levels,
+  so each last-level net serves a region of 142 by 180 um that holds tiles,
+  and routed around and over them such a net comes out about twice its
+  Steiner length. Balanced on the placement estimate at 854.9 to 896.0 ps,
+  the registers arrive at 769.6 to 1,063.9 ps on the routed wires. That
+  gives the hold misses at FF (844 endpoints, 708 of them tile result bits
+  into `u_collect`, worst -66.6 ps), the port-skew miss (129.5 ps on
+  `u_status/frames[23]`), much of the setup miss (-74.1 ps) and the
+  cross-level skew (41.2 ps against 30). A smaller sink clustering did not
+  deepen the tree (`runs/xtc_top_place_4.rst`); the next step is a deeper
+  root tree, or balancing the registers again on routed clock wires.
+- The ECO stage for the routed top (`make top-final`,
+  `flow/xtc_top/eco_extract.tcl` and `eco.tcl`) ran once: it buffered 514
+  slew nets, resized 96 cells for setup and added 2,224 hold buffers, then
+  unrouted 9,920 nets; its detailed route passes over the whole die again,
+  at about 27 GB, and the kernel ended it when the sign-off run needed the
+  memory (`runs/xtc_top_eco_1.rst`). Hold repair stopped at -84.7 ps on
+  `u_status/frames[23]`, a clock-tree miss. It needs an hour of route with
+  the machine to itself.
+- Slew: 796 pins over 320 ps at SS on the routed top, long nets that the
+  repair at global route did not see as over; the ECO's repair covers them
+  once it routes.
+- The ready fan-out and the reset paths at the east ports: the setup misses
+  at global route were port paths (`m_st_tready` to 63 read-select copies,
+  `core_rst_n` to the skids' blocking registers); pin trials did not help
+  (`runs/xtc_top_place_4.rst`), and the ready fan-out is a matter of the
+  skid's structure, an RTL change that would need its reason from these
+  reports. On the routed top the worst setup paths are the state skid's
+  entries from `u_collect/row_valid[2]` and the issue's clock-gate enables.
+- The flow's detailed route stops after 22 iterations with 9 M2 spacing
+  markers, each a wire end in a column channel 13 nm from a tile's edge,
+  whose abstract blocks M2 over its whole width (`runs/xtc_top_route_3.rst`).
+  The ECO stage unroutes those nets and routes them again.
+- `flow/xtc_top/cts_post.tcl` names clock nets after the buffers that drive
+  them and keeps escapes in the pad chains' names, which SPEF cannot carry;
+  `flow/xtc_top/names.tcl` renames them before any SPEF is written. The
+  names change in `cts_post.tcl` waits for the next build of the tree.
+- Flat timing reads setup worse than the hierarchical run into a tile
+  by 90 ps at SS, -111.6 ps on `g_lane[0]`'s row window into `g_tile[6]`) and hold into a tile worse by 39 ps at FF, so the tile's Liberty view is optimistic on those inputs.
 - The tile's starting utilization (60.91% against 62%) follows from the
   rebuilt RTL, which registers 32 fewer flops; the outline was not derived
   again.
 - The specification gives no limit for the cross-level clock insertion, so
-  its script reports the figure without a verdict.
+  its script reports the figure without a verdict (1,063.9 ps to the latest
+  top register at SS).
 - A surplus record beat after a frame's end, followed by the next start of
   frame, leaves the two input streams a frame apart until the next framing
   error or core reset.
@@ -203,16 +215,21 @@ levels, the tile flow through placement with the placed-design and
 floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
-calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb).
+calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb), and
+passed on a clean clone at b879d21 with `CI_CORES=2` beside the top's sign-off run.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
 for the tile, `make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff`
-for the top, `make targets`, `make flat-timing` and `make signoff`, which
+for the top (`top-final` runs the ECO stage, `top-final-flow` the flow's own final report and GDS
+without it, and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
 builds both levels to GDS and runs the command and the project's own checks
 at each. From an empty build folder on 12 threads, the tile took 73 minutes
 to its views (23 of them in detailed route and 29 in the hold ECO), and
 the top 24 minutes from synthesis to its tree, 17 to its global route and
 31 to the repair on it (`xtc_tile_signoff_7`, `xtc_top_cts_7`,
-`xtc_top_grt_5`). Make `build` a link to a folder outside the checkout if you want
+`xtc_top_grt_5`); the top's detailed route took 3 h 8 min at a peak of
+34 GB (`xtc_top_route_3`) and its final report and GDS 26 minutes. The
+top's whole sign-off run is mostly its drc check, 559 windows of about 90 s
+each (`xtc_top_signoff_1`). Make `build` a link to a folder outside the checkout if you want
 results to survive a new checkout.
