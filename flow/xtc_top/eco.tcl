@@ -35,11 +35,18 @@ proc report_stage {label} {
 
 report_stage "routed"
 
-# Note every cell and its master, to find what the repair adds or resizes
+# Note every cell, its master and place, to find what the stages below add, resize or move
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Re-balance the clock trees on the extracted wires, then read the constraints again, since the
+# port budgets follow the tree
+source $eco_dir/clock_eco.tcl
+clock_eco $::env(TILE_VIEWS)/xtc_tile_slow.lib
+read_sdc $::env(CONSTRAINTS_SDC)
+report_stage "clock re-balanced"
 
 # Start the incremental route ahead of the timing edits
 # Each global_route call resets the rounds to 50 and drops -allow_congestion unless given, and the kept
@@ -50,6 +57,44 @@ grt::set_congestion_iterations 0
 grt::set_allow_congestion 1
 global_route -start_incremental -congestion_iterations 0 -allow_congestion
 
+# Buffer the tiles' slow outputs at the tile's edge
+# A tile's result port drives its run to u_collect from the tile's own output buffer; on the
+# routed wires 490 of them reached a load at over 300 ps at SS (limit 320), which repair_design
+# does not mend from a macro's pin (RSZ-0075). A buffer at the port drives the run instead.
+set tile_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xtc_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set slow ""
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $::env(ECO_TILE_SLEW)} {
+        set slow $pin
+        break
+      }
+    }
+    if {$slow eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $slow] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name tile_port_buffer_$tile_buffers -net_name tile_port_net_$tile_buffers
+    incr tile_buffers
+  }
+}
+puts "eco.tcl: $tile_buffers tile outputs buffered at the tile's edge"
+
 # Repair slew and capacitance, then setup, then hold, against the extracted wires
 set start [clock seconds]
 repair_design -slew_margin 0 -cap_margin 0
@@ -58,16 +103,34 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_bu
 puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
 
 # Find the added and resized cells
+# A cell that only changed threshold voltage keeps its footprint and pins, so its wires stay.
+proc footprint {master_name} {
+  regsub {_(L|R|SL)$} $master_name "" base
+  return $base
+}
 set changed {}
 set changed_names [dict create]
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
     dict set changed_names $name 1
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location
+  if {$old_master eq $master} {
+    continue
+  }
+  dict set changed_names $name 1
+  if {[footprint $old_master] eq [footprint $master]} {
+    incr vt_swaps
+  } else {
+    lappend changed $inst
   }
 }
-puts "eco.tcl: [llength $changed] cells added or resized"
+puts "eco.tcl: [llength $changed] cells added or resized, $vt_swaps threshold swaps"
 
 # Legalize the changed cells alone
 # Every other cell is locked, so that no routed cell moves. Buffers on long wires stand over the tiles, and
@@ -79,14 +142,28 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# New cells keep a site clear on each side, so that no routed cell gets a new abutting neighbour
+# whose pins change its pin access (runs/xtc_top_eco_2.rst: DRT-1231 on a scan flop's SE pin).
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement -max_displacement {1500 600}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# A threshold swap that the legalizer moved needs its wires again after all
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed_names $name] && [dict exists $before $name]
+      && [lindex [dict get $before $name] 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_iterations 0 -allow_congestion \
@@ -101,6 +178,11 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set unroute [$net getName] $net
     }
+  }
+}
+dict for {name net} $::clock_eco_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set unroute $name $net
   }
 }
 set changed_nets [dict size $unroute]
@@ -148,7 +230,39 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbos
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 lappend route_args -droute_end_iter $::env(ECO_DRT_ITERATIONS)
-detailed_route {*}$route_args
+# The router stops (DRT-1231) on a pin that it counts into a worker although none of the pin's access
+# points lies in the worker's box, as on scan pins beside the ECO's buffers: the wires of every net on the named pins' cells then go, and the route starts again, up to
+# ECO_DRT_ATTEMPTS times (runs/xtc_top_eco_3.rst: three attempts each stopped on a scan pin).
+for {set attempt 1} {1} {incr attempt} {
+  set attempt_log $::env(REPORTS_DIR)/eco_route_$attempt.log
+  utl::teeFileBegin $attempt_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set text [read [set handle [open $attempt_log]]]
+  close $handle
+  # Several threads can stop at once, each on its own pin: take every pin named.
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
+  if {$attempt >= $::env(ECO_DRT_ATTEMPTS) || ![llength $pins]} {
+    error "eco.tcl: detailed route failed: $message"
+  }
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: detailed route failed on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco.tcl: attempt $attempt stopped at $pin, unrouted [$net getName]"
+      }
+    }
+  }
+}
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

@@ -157,9 +157,9 @@ TOP_ECO_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TILE_VIEWS=$(TILE_VIEWS)
 TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef \
-	ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=10 ECO_DRT_ITERATIONS=30
+	ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=10 ECO_DRT_ITERATIONS=30 ECO_DRT_ATTEMPTS=3 ECO_TILE_SLEW=250
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl \
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/clock_eco.tcl \
 	flow/xtc_top/names.tcl flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 	@echo "== xtc_top: ECO on the routed top"
 	rm -rf $(TOP_ECO)
