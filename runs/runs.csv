@@ -44,3 +44,5 @@ xtc_top_route_2,xtc_top,aed2f96,route,,,,130,9,,detailed route of xtc_top_grt_5 
 xtc_top_route_3,xtc_top,ff4d1f3,route,,,,130,9,,detailed route of xtc_top_grt_5 capped at 22 iterations on 12 threads: same counts as route_2 (52554 ... 9); 3 h 08 min at 33.7 GB; database kept with 9 M2 spacing markers at tile east edges; final report stopped on SPEF names (STA-1670) until names.tcl
 xtc_top_eco_1,xtc_top,b879d21,eco,-80.4,-3021.5,-95.5,,,,ECO on the routed top in the flow's mode: 143 slew buffers for 514 nets; 96 cells resized for setup; 2224 hold buffers (stopped at -84.7 ps on u_status/frames[23]/SI); 9920 nets unrouted; route ended by the kernel for memory at 20% of its first pass; no database
 xtc_top_signoff_1,xtc_top,b879d21,signoff,-74.1,,-66.6,130,9,10134,first whole signoff run of the top (flow's routed top without ECO) in func and shift at -j 10 in 52 min: SIGNOFF FAIL with 25 passed; DRC LVS IR (1.17%) equiv rtl gatesim pass; routing (9 markers) slack clocks (port skew 129.5 ps) electrical (796 slew pins) record fail; flat timing worse into tiles by 90 ps setup and 39 ps hold
+xtc_top_eco_2,xtc_top,17f270c,eco,-80.4,-3021.5,-95.5,,,,ECO repeat of eco_1 with the machine to itself: same repairs (2224 hold buffers); detailed route stopped by DRT-1231 on u_window_fifo/entries[0][122]/SE at 50% of its first pass; no database
+xtc_top_eco_3,xtc_top,49a4df8,eco,-26.9,-372.8,-11.9,,,,ECO with the clock re-balance on extracted wires (registers 873-1064 to 951-991 ps at SS; 1013 pads); figures before route on estimates for new nets; 1207 hold buffers; 416 slew pins left (352 tile outputs into u_collect); route stopped three times by DRT-1231 on scan pins (11352-15629 violations after two passes); no database; tile-output buffering added after this run

@@ -25,9 +25,11 @@ The block is **not signed off**. The tile is: its whole `signoff run` with
 `runs/signoff.csv`. The top is now routed to GDS (`xtc_top_route_3`, 9
 router markers kept) and its first whole `signoff run` in both modes
 (`xtc_top_signoff_1`, files of b879d21) ended SIGNOFF FAIL: 25 checks pass, among them DRC, LVS, IR drop, equivalence, the RTL match and gate simulation, and routing, slack, clocks, electrical and the record fail. It judged the flow's own
-routed top: the ECO stage for the routed top (`flow/xtc_top/eco.tcl`) exists
-and its first run repaired slew, setup and hold, but ended for memory
-before its route (`xtc_top_eco_1`). The misses come mostly from the top's
+routed top: the ECO stage for the routed top (`flow/xtc_top/eco.tcl`) has
+no routed database yet. Its third run (`xtc_top_eco_3`, files of 49a4df8)
+re-balanced the clock trees on the extracted wires and repaired to -26.9 ps
+setup and -11.9 ps hold before its route, and the router then stopped three
+times on DRT-1231 (see Status). The misses come mostly from the top's
 register clock tree, whose routed arrivals spread from 769.6 to 1,063.9 ps
 at SS (see Status). Every miss is listed in `signoff/pending`. The RTL is
 frozen at 305086b (see Freeze below).
@@ -112,19 +114,28 @@ Open:
   into `u_collect`, worst -66.6 ps), the port-skew miss (129.5 ps on
   `u_status/frames[23]`), much of the setup miss (-74.1 ps) and the
   cross-level skew (41.2 ps against 30). A smaller sink clustering did not
-  deepen the tree (`runs/xtc_top_place_4.rst`); the next step is a deeper
-  root tree, or balancing the registers again on routed clock wires.
+  deepen the tree (`runs/xtc_top_place_4.rst`). The ECO stage now balances
+  the registers again on the extracted wires (`flow/xtc_top/clock_eco.tcl`):
+  in `xtc_top_eco_3` the top's 13,704 `core_clk` registers went from 873.0
+  to 1,063.9 ps to 951.0 to 991.1 ps at SS with 1,013 pads, and the tiles'
+  clock pins to within 11 ps of their target. A deeper root tree at the
+  tree step remains the cleaner cure; it rebuilds from the tree.
 - The ECO stage for the routed top (`make top-final`,
-  `flow/xtc_top/eco_extract.tcl` and `eco.tcl`) ran once: it buffered 514
-  slew nets, resized 96 cells for setup and added 2,224 hold buffers, then
-  unrouted 9,920 nets; its detailed route passes over the whole die again,
-  at about 27 GB, and the kernel ended it when the sign-off run needed the
-  memory (`runs/xtc_top_eco_1.rst`). Hold repair stopped at -84.7 ps on
-  `u_status/frames[23]`, a clock-tree miss. It needs an hour of route with
-  the machine to itself.
-- Slew: 796 pins over 320 ps at SS on the routed top, long nets that the
-  repair at global route did not see as over; the ECO's repair covers them
-  once it routes.
+  `flow/xtc_top/eco_extract.tcl`, `clock_eco.tcl` and `eco.tcl`) has no routed
+  database. `xtc_top_eco_1` ended for memory; `xtc_top_eco_2` (the same
+  script) and `xtc_top_eco_3` (with the clock re-balance) were stopped by the
+  router's DRT-1231 on scan pins of flops beside the ECO's new buffers, the
+  latter three times in 2 h 40 min, with 11,352 to 15,629 violations left
+  after two passes (`runs/xtc_top_eco_2.rst`, `runs/xtc_top_eco_3.rst`).
+  Before its route, `xtc_top_eco_3` read -26.9 ps setup and -11.9 ps hold
+  (1,207 hold buffers against 2,224 without the re-balance), on the
+  resizer's estimate for the nets it changed.
+- Slew: 796 pins over 320 ps at SS on the routed top. After the ECO's
+  repair 416 stay, 352 of them tile result outputs into `u_collect`: the
+  tile's port driver gives 233 ps into 47 fF of routed wire, and
+  `repair_design` does not buffer from a macro's pin (RSZ-0075). `eco.tcl`
+  now puts a BUFx4 at the tile's edge on each such output (490 of 4,560
+  reach a load over 300 ps); this has not yet run through a route.
 - The ready fan-out and the reset paths at the east ports: the setup misses
   at global route were port paths (`m_st_tready` to 63 read-select copies,
   `core_rst_n` to the skids' blocking registers); pin trials did not help
