@@ -68,8 +68,23 @@ wire to ``u_collect/_5012_`` at 232.7 ps from the tile's view, 431 ps at
 the load; 490 of the 4,560 tile outputs reach a load over 300 ps, and
 ``repair_design`` reports RSZ-0075 on such nets. ``eco.tcl`` now buffers
 each tile output whose loads see over ``ECO_TILE_SLEW`` (250 ps) with a
-BUFx4 at the tile's edge; this was written during the run and has only
-been started in a study session, not through a route.
+BUFx4 at the tile's edge; this was written during the run. A study session
+of 49a4df8's ``eco.tcl`` stopped before the route (so no route, no
+database) gave:
+
+.. code-block:: text
+
+   eco.tcl: 983 tile outputs buffered at the tile's edge
+   [INFO RSZ-0038] Inserted 143 buffers in 206 nets.
+   [INFO RSZ-0032] Inserted 1379 hold buffers.
+   eco.tcl: 3908 cells added or resized, 50 threshold swaps
+   eco.tcl: unrouted 6977 nets of changed cells and 6 nets at markers
+
+Setup and hold before the route read as above (-26.9 ps, -11.9 ps); the
+pins over the slew limit fell from 416 to 108 (43 in ``u_collect``, 21 in
+``u_state_skid``, 11 in ``g_lane[0]``). The worst left, ``u_collect/_5277_/C``
+at 458 ps, is driven by a BUFx3 83 um away, where ``repair_design`` again
+reports RSZ-0075.
 
 Route, and why the run stopped
 ------------------------------
@@ -106,6 +121,7 @@ Open
   to try: keep new buffers further from the flops whose scan pins they
   drive, or unroute and route again the whole of each stopped cell's
   neighbourhood; judge each at the first pass.
-- The tile-output buffering, not yet through a route.
+- The tile-output buffering, not yet through a route; 108 slew pins left
+  before the route in the study session.
 - No sign-off run of an ECO database exists; the top's sign-off figures
   stay those of ``xtc_top_signoff_1``.

@@ -135,7 +135,7 @@ Open:
   tile's port driver gives 233 ps into 47 fF of routed wire, and
   `repair_design` does not buffer from a macro's pin (RSZ-0075). `eco.tcl`
   now puts a BUFx4 at the tile's edge on each such output (490 of 4,560
-  reach a load over 300 ps); this has not yet run through a route.
+  reach a load over 300 ps); in a study session stopped before the route it left 108 pins over the limit, and it has not yet run through a route.
 - The ready fan-out and the reset paths at the east ports: the setup misses
   at global route were port paths (`m_st_tready` to 63 read-select copies,
   `core_rst_n` to the skids' blocking registers); pin trials did not help
