@@ -1,6 +1,7 @@
 # Barisal-XTC build
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 4
 BUILD_DIR := $(CURDIR)/build
 
