@@ -169,25 +169,36 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Unroute every net of a changed cell, and every net at a marker that the flow's route left
-# The detailed router keeps the other wires and routes only the unrouted nets and the markers' regions.
+# Unroute the nets that the detailed route takes again
+# ECO_REROUTE = all takes every signal net: each cell's access points then come from one pin-access
+# pass, with no old via beside a new one (runs/xtc_top_eco_4.rst). ECO_REROUTE = changed takes only
+# the nets of changed cells, of the re-balanced clock trees and at the flow's last markers; its routes
+# stopped on DRT-1231 (runs/xtc_top_eco_3.rst).
 set unroute [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+set marker_nets 0
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       dict set unroute [$net getName] $net
     }
   }
-}
-dict for {name net} $::clock_eco_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    dict set unroute $name $net
+} elseif {$::env(ECO_REROUTE) eq "changed"} {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set unroute [$net getName] $net
+      }
+    }
   }
-}
-set changed_nets [dict size $unroute]
-set marker_nets 0
-if {[file exists $::env(ECO_DRC)]} {
+  dict for {name net} $::clock_eco_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set unroute $name $net
+    }
+  }
+  if {![file exists $::env(ECO_DRC)]} {
+    error "eco.tcl: the flow's marker report $::env(ECO_DRC) is missing"
+  }
   set report [open $::env(ECO_DRC)]
   while {[gets $report line] >= 0} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
@@ -214,61 +225,17 @@ if {[file exists $::env(ECO_DRC)]} {
   }
   close $report
 } else {
-  error "eco.tcl: the flow's marker report $::env(ECO_DRC) is missing"
+  error "eco.tcl: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or changed"
 }
+set wires 0
 dict for {name net} $unroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wires
   }
 }
-puts "eco.tcl: unrouted $changed_nets nets of changed cells and $marker_nets nets at markers"
+puts "eco.tcl: ECO_REROUTE $::env(ECO_REROUTE): unrouted $wires nets ([dict size $unroute] taken, $marker_nets at markers)"
 
-# Route in detail
-# Each detailed route of the top passes over the whole die again, so one serves the timing repair and the
-# markers. The kit has no antenna rules, so no antenna round follows.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-lappend route_args -droute_end_iter $::env(ECO_DRT_ITERATIONS)
-# The router stops (DRT-1231) on a pin that it counts into a worker although none of the pin's access
-# points lies in the worker's box, as on scan pins beside the ECO's buffers: the wires of every net on the named pins' cells then go, and the route starts again, up to
-# ECO_DRT_ATTEMPTS times (runs/xtc_top_eco_3.rst: three attempts each stopped on a scan pin).
-for {set attempt 1} {1} {incr attempt} {
-  set attempt_log $::env(REPORTS_DIR)/eco_route_$attempt.log
-  utl::teeFileBegin $attempt_log
-  set failed [catch {detailed_route {*}$route_args} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set text [read [set handle [open $attempt_log]]]
-  close $handle
-  # Several threads can stop at once, each on its own pin: take every pin named.
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
-  if {$attempt >= $::env(ECO_DRT_ATTEMPTS) || ![llength $pins]} {
-    error "eco.tcl: detailed route failed: $message"
-  }
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco.tcl: detailed route failed on $pin, whose cell is not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco.tcl: attempt $attempt stopped at $pin, unrouted [$net getName]"
-      }
-    }
-  }
-}
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Write the database, which the flow's final report extracts again
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco.tcl: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+# Write the placed and globally routed database, from which eco_route.tcl routes in detail
+write_db $::env(RESULTS_DIR)/5_5_eco.odb
+puts "eco.tcl: wrote $::env(RESULTS_DIR)/5_5_eco.odb"
