@@ -46,3 +46,5 @@ xtc_top_eco_1,xtc_top,b879d21,eco,-80.4,-3021.5,-95.5,,,,ECO on the routed top i
 xtc_top_signoff_1,xtc_top,b879d21,signoff,-74.1,,-66.6,130,9,10134,first whole signoff run of the top (flow's routed top without ECO) in func and shift at -j 10 in 52 min: SIGNOFF FAIL with 25 passed; DRC LVS IR (1.17%) equiv rtl gatesim pass; routing (9 markers) slack clocks (port skew 129.5 ps) electrical (796 slew pins) record fail; flat timing worse into tiles by 90 ps setup and 39 ps hold
 xtc_top_eco_2,xtc_top,17f270c,eco,-80.4,-3021.5,-95.5,,,,ECO repeat of eco_1 with the machine to itself: same repairs (2224 hold buffers); detailed route stopped by DRT-1231 on u_window_fifo/entries[0][122]/SE at 50% of its first pass; no database
 xtc_top_eco_3,xtc_top,49a4df8,eco,-26.9,-372.8,-11.9,,,,ECO with the clock re-balance on extracted wires (registers 873-1064 to 951-991 ps at SS; 1013 pads); figures before route on estimates for new nets; 1207 hold buffers; 416 slew pins left (352 tile outputs into u_collect); route stopped three times by DRT-1231 on scan pins (11352-15629 violations after two passes); no database; tile-output buffering added after this run
+xtc_top_eco_4,xtc_top,4d55a3c,eco,-52.9,-2328.5,,,4,,ECO with every signal net routed again from its global routes (ECO_REROUTE=all) at 14 threads: 65153 to 4 violations in 2 h 26 min (flow's route 52554 to 9 in 3 h 4 min); 983 tile outputs buffered; 1379 hold buffers; setup and tns from the flow's final report; 129 clock pad nets of the re-balance left open (no guide); final report's sdc copy failed until top.mk copies 5_route.sdc
+xtc_top_signoff_2,xtc_top,4d55a3c,signoff,-51.8,,-65.1,,4,10476,second whole signoff run of the top (ECO database of xtc_top_eco_4) in func and shift at -j 14 in 51 min: SIGNOFF FAIL with 23 passed; DRC IR (1.15%) equiv rtl gatesim pass; routing (4 markers and 129 opens) lvs (129 opens) parasitics slack clocks (port skew 61.3 ps) electrical (80 slew pins) record fail; output setup passes

@@ -142,8 +142,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/names.tcl fl
 # Timing and marker ECO on the routed top, then the final report and GDS with the tiles merged in
 # The ECO extracts the routed top in a session of its own, re-balances the clock trees and repairs slew,
 # setup and hold on those parasitics, and writes its placed database (5_5_eco.odb) with every signal
-# net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail and writes the
-# fill stage of the ECO's own results folder, where the flow's final report and GDS run.
+# net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail
+# (5_6_eco_route.odb), and eco_patch.tcl routes any net left open and writes the fill stage of the
+# ECO's own results folder, where the flow's final report and GDS run.
 TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -161,17 +162,21 @@ TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULT
 	ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_REROUTE=all \
 	ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/clock_eco.tcl \
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
+	flow/xtc_top/eco_patch.tcl flow/xtc_top/clock_eco.tcl \
 	flow/xtc_top/names.tcl flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 	@echo "== xtc_top: ECO on the routed top"
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_ECO_ENV) ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO_RESULTS)/5_5_eco.odb
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	test -f $(TOP_ECO_RESULTS)/5_6_eco_route.odb
+	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_patch.tcl RUN_LOG_NAME_STEM=5_7_eco_patch
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	@echo "== xtc_top: final report and GDS"
 	$(TOP_ECO_FLOW) do-6_report do-6_final.sdc

@@ -13,25 +13,30 @@ and collection, and the AXI4-Lite registers.
 
 ![Routed xtc_top: SRAMs in the west strip, the 4 x 4 tile array with the result buses on M6 and M7 over it, output logic in the east strip](doc/images/xtc_top_routed.png)
 
-The picture is the routed top that the first whole sign-off run of the top
-judged (`make top-picture` on the flow's routed top of `xtc_top_route_3`,
-files of b879d21; signal wires only, the M8 and M9 supply mesh left out).
+The picture is the ECO's routed top that the second whole sign-off run of
+the top judged (`make top-picture` on the routed top of `xtc_top_eco_4`,
+files of 4d55a3c; signal wires only, the M8 and M9 supply mesh left out).
 The placed top is in `doc/images/xtc_top_placed.png` and the routed tile in
 `doc/images/xtc_tile_routed.png`.
 
 The block is **not signed off**. The tile is: its whole `signoff run` with
 `--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
 (`xtc_tile_signoff_7`, files of 72e14fc); its figures are in
-`runs/signoff.csv`. The top is now routed to GDS (`xtc_top_route_3`, 9
-router markers kept) and its first whole `signoff run` in both modes
-(`xtc_top_signoff_1`, files of b879d21) ended SIGNOFF FAIL: 25 checks pass, among them DRC, LVS, IR drop, equivalence, the RTL match and gate simulation, and routing, slack, clocks, electrical and the record fail. It judged the flow's own
-routed top: the ECO stage for the routed top (`flow/xtc_top/eco.tcl`) has
-no routed database yet. Its third run (`xtc_top_eco_3`, files of 49a4df8)
-re-balanced the clock trees on the extracted wires and repaired to -26.9 ps
-setup and -11.9 ps hold before its route, and the router then stopped three
-times on DRT-1231 (see Status). The misses come mostly from the top's
-register clock tree, whose routed arrivals spread from 769.6 to 1,063.9 ps
-at SS (see Status). Every miss is listed in `signoff/pending`. The RTL is
+`runs/signoff.csv`. The top is routed to GDS through its ECO stage
+(`xtc_top_eco_4`: clock re-balance on the extracted wires, slew, setup and
+hold repair, and a full detailed route of the result, 4 router markers
+kept), and its second whole `signoff run` in both modes
+(`xtc_top_signoff_2`, files of 4d55a3c) ended SIGNOFF FAIL: 23 checks pass,
+among them DRC, IR drop, equivalence, the RTL match and gate simulation;
+routing, LVS, parasitics, slack, clocks, electrical and the record fail.
+129 clock pad nets of the re-balance were left open by the route (they had
+no global route); the new patch stage that routes them
+(`flow/xtc_top/eco_patch.tcl`) has not yet run to its end, so routing, LVS
+and parasitics fail on those nets and the timing of the registers behind
+them reads without their wires. Against the flow's own routed top
+(`xtc_top_signoff_1`), setup went from -74.1 to -51.8 ps, port skew from
+129.5 to 61.3 ps and slew pins at SS from 796 to 80; hold at FF is -65.1 ps,
+now mostly SRAM write data. Every miss is listed in `signoff/pending`. The RTL is
 frozen at 305086b (see Freeze below).
 
 ## Targets and results
@@ -53,17 +58,17 @@ specification's uncertainty.
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
 | `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
-| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -74.1 ps at SS in `func`, 119 of 35,135 endpoints (skid entries from `u_collect/row_valid[2]`, issue clock-gate enables); output ports -40.5 ps on 3 | `xtc_top_signoff_1` |
-| `xtc_top` hold, routed, sign-off | 0 ps | -66.6 ps at FF on 844 endpoints (708 of them tile result bits into `u_collect`), -32.9 ps at SS on 5; no hold repair after global route | `xtc_top_signoff_1` |
-| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 912.6 to 1,086.8 ps on the global route, 769.6 to 1,063.9 ps routed (mean 874.3) | `xtc_top_cts_7`, `xtc_top_grt_5`, `xtc_top_signoff_1` |
-| `xtc_top` clock port skew | at most 47.2 ps | 129.5 ps at SS (`u_status/frames[23]` at 1.004 ns, mean 0.874) | `xtc_top_signoff_1` |
+| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -51.8 ps at SS in `func`, 69 of 35,135 endpoints (clock-gate enables, worst `u_collect/push_processed` to a skid gate); output ports pass (-40.5 ps on 3 in `xtc_top_signoff_1`) | `xtc_top_signoff_2` |
+| `xtc_top` hold, routed, sign-off | 0 ps | -65.1 ps at FF on 511 endpoints, -46.4 ps at TT on 385, -34.5 ps at SS on 140 (SRAM write data, lane bits into the tiles); with 129 clock pad nets open | `xtc_top_signoff_2` |
+| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the ECO's re-balance on the extracted wires 951.0 to 991.1 ps (`core_clk`, 13,704 registers, before the ECO's route) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_4` |
+| `xtc_top` clock port skew | at most 47.2 ps | 61.3 ps at SS (8 of 4,639 port registers over), 62.1 ps at FF; 129.5 ps before the ECO | `xtc_top_signoff_2`, `xtc_top_signoff_1` |
 | `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
-| `xtc_top` detailed route | no marker | 9 M2 spacing markers after 22 iterations, each a wire end 13 nm from a tile's edge | `xtc_top_route_3` |
-| `xtc_top` routing, DRC, LVS | clean | routing: 9 M2 spacing markers (fails); DRC passes on 559 of 2,795 windows; LVS passes | `xtc_top_signoff_1` |
-| `xtc_top` static IR drop | at most 2.5% | 1.17% on VSS, 1.15% on VDD | `xtc_top_signoff_1` |
-| `xtc_top` power at full load | | 231.6 mW at TT, 187.2 mW of it the tiles at their 8.7 mW budget and the SRAMs | `xtc_top_signoff_1` |
-| `xtc_top` slew | at most 320 ps | 796 pins over at SS, worst 462 ps | `xtc_top_signoff_1` |
-| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; routing, slack, clocks, electrical and record fail, each listed in `signoff/pending` | `xtc_top_signoff_1` |
+| `xtc_top` detailed route | no marker | 4 M2 spacing markers after the ECO's full route (65,153 to 4 in 2 h 26 min), each a wire end 13 nm from a tile's east edge; 129 clock pad nets left open | `xtc_top_eco_4` |
+| `xtc_top` routing, DRC, LVS | clean | routing: 4 M2 markers and 129 open nets (fails); DRC passes on 559 of 2,795 windows; LVS fails on the same 129 opens | `xtc_top_signoff_2` |
+| `xtc_top` static IR drop | at most 2.5% | 1.15% on the worst rail | `xtc_top_signoff_2` |
+| `xtc_top` power at full load | | 233.65 mW at TT (231.6 mW before the ECO) | `xtc_top_signoff_2` |
+| `xtc_top` slew | at most 320 ps | 80 pins over at SS (worst 406.7 ps), 12 at TT, 5 at FF; 796 at SS before the ECO | `xtc_top_signoff_2` |
+| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing, LVS, parasitics, slack, clocks, electrical and record fail, each listed in `signoff/pending` | `xtc_top_signoff_2` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
 | Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
@@ -94,7 +99,8 @@ modes at both levels; the tile's flow to GDS with its hold and slew ECO,
 its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
 freeze; the top's flow to GDS (synthesis, balanced clock tree, global route
 with repair on its parasitics, detailed route, fill, final report, GDS with
-the tiles merged in) and its first whole sign-off run in both modes; the
+the tiles merged in), its ECO stage with a full detailed route, and two
+whole sign-off runs in both modes; the
 scan shift of the final netlists of both levels; the block's power at three
 load points and its power ratios; flat timing of the final netlists; the
 project's own scripts for every target the command does not measure, each
@@ -103,39 +109,37 @@ check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
-- The top is not signed off (`xtc_top_signoff_1`, every miss in
-  `signoff/pending`). Most of what misses comes from the register clock
-  tree: the tree builder stopped the register root's H-tree at two levels,
-  so each last-level net serves a region of 142 by 180 um that holds tiles,
-  and routed around and over them such a net comes out about twice its
-  Steiner length. Balanced on the placement estimate at 854.9 to 896.0 ps,
-  the registers arrive at 769.6 to 1,063.9 ps on the routed wires. That
-  gives the hold misses at FF (844 endpoints, 708 of them tile result bits
-  into `u_collect`, worst -66.6 ps), the port-skew miss (129.5 ps on
-  `u_status/frames[23]`), much of the setup miss (-74.1 ps) and the
-  cross-level skew (41.2 ps against 30). A smaller sink clustering did not
-  deepen the tree (`runs/xtc_top_place_4.rst`). The ECO stage now balances
-  the registers again on the extracted wires (`flow/xtc_top/clock_eco.tcl`):
-  in `xtc_top_eco_3` the top's 13,704 `core_clk` registers went from 873.0
-  to 1,063.9 ps to 951.0 to 991.1 ps at SS with 1,013 pads, and the tiles'
-  clock pins to within 11 ps of their target. A deeper root tree at the
-  tree step remains the cleaner cure; it rebuilds from the tree.
-- The ECO stage for the routed top (`make top-final`,
-  `flow/xtc_top/eco_extract.tcl`, `clock_eco.tcl` and `eco.tcl`) has no routed
-  database. `xtc_top_eco_1` ended for memory; `xtc_top_eco_2` (the same
-  script) and `xtc_top_eco_3` (with the clock re-balance) were stopped by the
-  router's DRT-1231 on scan pins of flops beside the ECO's new buffers, the
-  latter three times in 2 h 40 min, with 11,352 to 15,629 violations left
-  after two passes (`runs/xtc_top_eco_2.rst`, `runs/xtc_top_eco_3.rst`).
-  Before its route, `xtc_top_eco_3` read -26.9 ps setup and -11.9 ps hold
-  (1,207 hold buffers against 2,224 without the re-balance), on the
-  resizer's estimate for the nets it changed.
-- Slew: 796 pins over 320 ps at SS on the routed top. After the ECO's
-  repair 416 stay, 352 of them tile result outputs into `u_collect`: the
-  tile's port driver gives 233 ps into 47 fF of routed wire, and
-  `repair_design` does not buffer from a macro's pin (RSZ-0075). `eco.tcl`
-  now puts a BUFx4 at the tile's edge on each such output (490 of 4,560
-  reach a load over 300 ps); in a study session stopped before the route it left 108 pins over the limit, and it has not yet run through a route.
+- The top is not signed off (`xtc_top_signoff_2`, every miss in
+  `signoff/pending`). The tree builder stopped the register root's H-tree
+  at two levels, so each last-level net serves a region of 142 by 180 um
+  that holds tiles; balanced on the placement estimate at 854.9 to 896.0
+  ps, the registers arrived at 769.6 to 1,063.9 ps on the flow's routed
+  wires (`xtc_top_signoff_1`). The ECO stage balances them again on the
+  extracted wires (`flow/xtc_top/clock_eco.tcl`: 951.0 to 991.1 ps with
+  1,013 pads, the tiles' clock pins within 11 ps of their target), and
+  port skew fell from 129.5 to 61.3 ps. A deeper root tree at the tree step
+  remains the cleaner cure; it rebuilds from the tree.
+- The ECO's route (`xtc_top_eco_4`, `runs/xtc_top_eco_4.rst`) takes every
+  signal net's wires off and routes the whole die again from the global
+  routes, since the incremental routes of `xtc_top_eco_3` kept about 2,400
+  M1 spacing violations through every pass and stopped on DRT-1231. It
+  ended with 4 markers, but left open the 129 pad nets that `clock_eco.tcl`
+  makes before the incremental global route starts: they have no guide.
+  `flow/xtc_top/eco_patch.tcl` makes each such net again, routes it
+  globally and in detail among the kept wires, and fails if any net stays
+  open; it has not yet run to its end (see `runs/xtc_top_eco_4.rst`).
+- Hold on the ECO's routed top: -65.1 ps at FF on 511 endpoints, mostly the
+  row buffer's SRAM write data, since the re-balance clocks the SRAMs later
+  and the ECO's hold repair saw the nets it changed only on the resizer's
+  estimate. It needs an ECO round on the routed database with sign-off's
+  parasitics. Setup misses by 51.8 ps at clock-gate enables.
+- The target scripts, flat timing, the top's scan shift and the power
+  ratios ran on the databases and netlists of `xtc_top_signoff_1`, not
+  yet on the ECO's routed top.
+- Slew: 80 pins over 320 ps at SS on the ECO's routed top (796 on the
+  flow's). The ECO buffers 983 tile result outputs at the tile's edge; the
+  pins left are long runs from repair buffers, where `repair_design`
+  reports RSZ-0075.
 - The ready fan-out and the reset paths at the east ports: the setup misses
   at global route were port paths (`m_st_tready` to 63 read-select copies,
   `core_rst_n` to the skids' blocking registers); pin trials did not help
@@ -143,10 +147,10 @@ Open:
   skid's structure, an RTL change that would need its reason from these
   reports. On the routed top the worst setup paths are the state skid's
   entries from `u_collect/row_valid[2]` and the issue's clock-gate enables.
-- The flow's detailed route stops after 22 iterations with 9 M2 spacing
-  markers, each a wire end in a column channel 13 nm from a tile's edge,
-  whose abstract blocks M2 over its whole width (`runs/xtc_top_route_3.rst`).
-  The ECO stage unroutes those nets and routes them again.
+- The detailed routes stop with M2 spacing markers (9 after the flow's,
+  4 after the ECO's), each a wire end in a column channel 13 nm from a
+  tile's east edge, whose abstract blocks M2 over its whole width
+  (`runs/xtc_top_route_3.rst`).
 - `flow/xtc_top/cts_post.tcl` names clock nets after the buffers that drive
   them and keeps escapes in the pad chains' names, which SPEF cannot carry;
   `flow/xtc_top/names.tcl` renames them before any SPEF is written. The
@@ -227,7 +231,8 @@ floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
 calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb), and
-passed on a clean clone at b879d21 with `CI_CORES=2` beside the top's sign-off run.
+passed on a clean clone at 4d55a3c with `CI_CORES=6` and an empty HOME in
+about 22 minutes, beside the tail of the ECO's detailed route.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
@@ -241,6 +246,12 @@ the top 24 minutes from synthesis to its tree, 17 to its global route and
 31 to the repair on it (`xtc_tile_signoff_7`, `xtc_top_cts_7`,
 `xtc_top_grt_5`); the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`) and its final report and GDS 26 minutes. The
-top's whole sign-off run is mostly its drc check, 559 windows of about 90 s
-each (`xtc_top_signoff_1`). Make `build` a link to a folder outside the checkout if you want
-results to survive a new checkout.
+ECO stage took 10 minutes to its placed database and 2 h 26 min to route
+it in full at 14 threads (`xtc_top_eco_4`). The top's whole sign-off run
+took 51 minutes at `-j 14`, 15 of them its drc check on 559 windows
+(`xtc_top_signoff_2`). Make `build` a link to a folder outside the checkout if you want
+results to survive a new checkout. Make decides by file dates, so in a new
+checkout of an old build folder every stage looks stale: where a stage's
+inputs are unchanged in content, name its result as old
+(`make -o build/xtc_top/results/5_route.odb top-final`, as for
+`xtc_top_eco_4`).
