@@ -131,29 +131,52 @@ a net without a guide only where its pins share a gcell. In
 ``xtc_top_eco_3`` the same nets were left open in the same way, which the
 route's stops hid.
 
-The new stage ``flow/xtc_top/eco_patch.tcl`` finds every such net, makes it
-again (a new net takes its pins, type and rule, then its name), routes it
-by the incremental global route and an incremental detailed route among
-the kept wires, places fill again and fails if any net is still open. Its
-first form, which took one pin off each net and put it back, left all 129
-without a guide. ``eco_route.tcl`` now writes ``5_6_eco_route.odb``, which
-the patch stage reads; for this run the route's ``6_1_fill.odb`` was copied
-to that name.
+A patch stage was tried on the routed database: it found the 129 nets,
+made each again (a new net takes its pins, type and rule, then its name;
+taking one pin off each net and putting it back had left all 129 without a
+guide), routed them by the incremental global route, and started an
+incremental detailed route among the kept wires, with fill removed, so on
+the same placement as the route. Its first trial, started while the
+sign-off run's drc check was going, was ended by the kernel for memory
+(23.9 GB resident). The second, alone at 14 threads, ended its first pass
+after 32 min with:
 
-The patch stage's first full trial, started while the sign-off run's drc
-check was going, was ended by the kernel for memory (23.9 GB resident) in
-its first pass. Its second trial, alone on the machine at 14 threads, was
-in its first pass over the whole die at the time of this record, with
-1,895 violations at 70% of it (PATCH_STATE).
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2388.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      972   1378      0      3      0      1      0      0
+
+and the second pass began at 2,390, so it was stopped. These are the same
+pin-access spacing violations that the incremental routes of
+``xtc_top_eco_3`` kept, now with no cell moved: the session's router does
+not reproduce the access points under the kept wires. An incremental
+detailed route of this top is therefore not a way to mend it; the patch
+stage was dropped.
+
+The cure is in the ECO's own global route: ``eco.tcl`` now starts the
+incremental global route ahead of ``clock_eco.tcl``, so that the pads'
+nets are routed with the rest. A study session of that ``eco.tcl`` up to
+its placed database (``5_5_eco.odb``, in a scratch folder, 14 threads)
+gave the same re-balance and repairs as this run (1,013 pads; 143 slew
+buffers in 206 nets; 1,379 hold buffers; 3,908 cells changed) and:
+
+.. code-block:: text
+
+   guides.tcl: 0 multi-pin signal nets without a guide, 0 of them clock_eco nets
+
+It has not been routed in detail. ``flow/xtc_top/eco_open.tcl`` now
+follows the ECO's route in ``make top-final`` and fails when a signal net
+of two pins or more has no wire: it failed on this run's ``6_1_fill.odb``
+(129 nets, exit 1) and passed on the flow's own ``6_final.odb`` of
+``xtc_top_route_3``.
 
 Open
 ----
 
-- The patch stage to its end, then the checks it touches (routing, lvs,
-  parasitics, slack, clocks, electrical) and a whole sign-off run again.
-- The clock re-balance's pad nets: starting the incremental global route
-  ahead of ``clock_eco.tcl`` would give them guides in the ECO's own global
-  route; this changes the ECO's result, so it waits for a run that can go
-  through to sign-off.
+- The ECO with the reordered global route, through its full route (about
+  2.5 h at 14 threads), then a whole sign-off run of it.
 - Hold (-65.1 ps at FF in ``xtc_top_signoff_2``) and setup (-51.8 ps): an
-  ECO round on the routed database with sign-off's parasitics.
+  ECO round on the routed database with sign-off's parasitics, which needs
+  a route that does not conflict with the kept access points, or a full
+  route again.

@@ -5,15 +5,15 @@ What was judged
 ---------------
 
 The ECO's routed top of ``xtc_top_eco_4`` (files of 4d55a3c; its final
-report, ``6_final.sdc`` and GDS as described in that record), before the
-patch stage existed: 129 clock pad nets of the re-balance are open in it.
+report, ``6_final.sdc`` and GDS as described in that record), in which
+129 clock pad nets of the re-balance are open in it.
 The tile is the signed-off ECO tile of ``xtc_tile_signoff_7``.
 
 ``signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j 14``,
 both modes and the slow, typical and fast corners, in 51 minutes (drc the
 last 15 of them, on 559 of the die's 2,795 windows). Started at 18:43 and
-alone on the machine except for the first 25 minutes of the patch stage's
-trial, which the kernel then ended for memory.
+alone on the machine except for the first 25 minutes of a patch stage's
+trial, which the kernel then ended for memory (``runs/xtc_top_eco_4.rst``).
 
 Results
 -------
@@ -135,7 +135,9 @@ Diagnosis
   global route, so they have no guide and the detailed router did not route
   them (``runs/xtc_top_eco_4.rst``). Paths through them are timed without
   their wires, so the clock figures of the registers behind them read
-  early. ``flow/xtc_top/eco_patch.tcl`` routes them.
+  early. ``eco.tcl`` now starts the incremental global route ahead of
+  the re-balance, which gave every such net a guide in a study session;
+  it has not yet been routed.
 - Hold moved from the tile result bits into ``u_collect`` (708 of 844 at FF
   before) to the row buffer's SRAM write data and the lanes' bits into the
   tiles. The re-balance brought the SRAMs' clock pins to the registers'
@@ -150,8 +152,8 @@ Diagnosis
 Open
 ----
 
-- Run the patch stage to its end, then the sign-off checks it touches and
-  a whole run again.
+- Route the ECO with the reordered global route and run the whole
+  sign-off again.
 - Hold on the routed ECO database: an ECO round after routing, on
   sign-off's parasitics.
 - The record row, once the top signs off.

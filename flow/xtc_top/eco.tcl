@@ -41,21 +41,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Start the incremental route ahead of the clock and timing edits
+# Each global_route call resets the rounds to 50 and drops -allow_congestion unless given, and the kept
+# overflow of the first global route would then stop it (runs/xtc_top_grt_5.rst).
+# Started after the clock re-balance, it gave the re-balance's pad nets no guide, and the detailed route
+# left 129 of them open (runs/xtc_top_eco_4.rst).
+source $eco_dir/grt_layers.tcl
+remove_fillers
+grt::set_congestion_iterations 0
+grt::set_allow_congestion 1
+global_route -start_incremental -congestion_iterations 0 -allow_congestion
+
 # Re-balance the clock trees on the extracted wires, then read the constraints again, since the
 # port budgets follow the tree
 source $eco_dir/clock_eco.tcl
 clock_eco $::env(TILE_VIEWS)/xtc_tile_slow.lib
 read_sdc $::env(CONSTRAINTS_SDC)
 report_stage "clock re-balanced"
-
-# Start the incremental route ahead of the timing edits
-# Each global_route call resets the rounds to 50 and drops -allow_congestion unless given, and the kept
-# overflow of the first global route would then stop it (runs/xtc_top_grt_5.rst).
-source $eco_dir/grt_layers.tcl
-remove_fillers
-grt::set_congestion_iterations 0
-grt::set_allow_congestion 1
-global_route -start_incremental -congestion_iterations 0 -allow_congestion
 
 # Buffer the tiles' slow outputs at the tile's edge
 # A tile's result port drives its run to u_collect from the tile's own output buffer; on the

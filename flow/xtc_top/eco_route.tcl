@@ -12,6 +12,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Write the routed database, which eco_patch.tcl completes
-write_db $::env(RESULTS_DIR)/5_6_eco_route.odb
-puts "eco_route.tcl: wrote $::env(RESULTS_DIR)/5_6_eco_route.odb"
+# Write the database, which the flow's final report extracts again
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco_route.tcl: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

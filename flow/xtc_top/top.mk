@@ -142,9 +142,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/names.tcl fl
 # Timing and marker ECO on the routed top, then the final report and GDS with the tiles merged in
 # The ECO extracts the routed top in a session of its own, re-balances the clock trees and repairs slew,
 # setup and hold on those parasitics, and writes its placed database (5_5_eco.odb) with every signal
-# net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail
-# (5_6_eco_route.odb), and eco_patch.tcl routes any net left open and writes the fill stage of the
-# ECO's own results folder, where the flow's final report and GDS run.
+# net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail and writes
+# the fill stage of the ECO's own results folder, eco_open.tcl checks that no signal net is left open,
+# and the flow's final report and GDS run there.
 TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -163,7 +163,7 @@ TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULT
 	ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
-	flow/xtc_top/eco_patch.tcl flow/xtc_top/clock_eco.tcl \
+	flow/xtc_top/eco_open.tcl flow/xtc_top/clock_eco.tcl \
 	flow/xtc_top/names.tcl flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 	@echo "== xtc_top: ECO on the routed top"
 	rm -rf $(TOP_ECO)
@@ -175,9 +175,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extr
 		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO_RESULTS)/5_5_eco.odb
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
-	test -f $(TOP_ECO_RESULTS)/5_6_eco_route.odb
-	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_patch.tcl RUN_LOG_NAME_STEM=5_7_eco_patch
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	OPEN_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
 	@echo "== xtc_top: final report and GDS"
 	$(TOP_ECO_FLOW) do-6_report do-6_final.sdc
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO_RESULTS)/6_final.def

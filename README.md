@@ -30,9 +30,9 @@ kept), and its second whole `signoff run` in both modes
 among them DRC, IR drop, equivalence, the RTL match and gate simulation;
 routing, LVS, parasitics, slack, clocks, electrical and the record fail.
 129 clock pad nets of the re-balance were left open by the route (they had
-no global route); the new patch stage that routes them
-(`flow/xtc_top/eco_patch.tcl`) has not yet run to its end, so routing, LVS
-and parasitics fail on those nets and the timing of the registers behind
+no global route); `eco.tcl` now starts its global route ahead of the
+re-balance, which gives them one, but has not yet been routed, so routing,
+LVS and parasitics fail on those nets and the timing of the registers behind
 them reads without their wires. Against the flow's own routed top
 (`xtc_top_signoff_1`), setup went from -74.1 to -51.8 ps, port skew from
 129.5 to 61.3 ps and slew pins at SS from 796 to 80; hold at FF is -65.1 ps,
@@ -125,9 +125,13 @@ Open:
   M1 spacing violations through every pass and stopped on DRT-1231. It
   ended with 4 markers, but left open the 129 pad nets that `clock_eco.tcl`
   makes before the incremental global route starts: they have no guide.
-  `flow/xtc_top/eco_patch.tcl` makes each such net again, routes it
-  globally and in detail among the kept wires, and fails if any net stays
-  open; it has not yet run to its end (see `runs/xtc_top_eco_4.rst`).
+  `eco.tcl` now starts the incremental global route ahead of the
+  re-balance; in a study session every net then had a guide, but that
+  `eco.tcl` has not been routed. `flow/xtc_top/eco_open.tcl` fails the
+  stage when a net is left open. An incremental detailed route of the
+  routed top, tried to mend the 129 nets, kept 972 M1 and 1,378 M2 spacing
+  violations at pin-access vias after its first pass, as the incremental
+  routes of `xtc_top_eco_3` did, and was stopped.
 - Hold on the ECO's routed top: -65.1 ps at FF on 511 endpoints, mostly the
   row buffer's SRAM write data, since the re-balance clocks the SRAMs later
   and the ECO's hold repair saw the nets it changed only on the resizer's
