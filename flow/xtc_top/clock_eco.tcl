@@ -107,11 +107,16 @@ proc clock_remove_pads {chain count} {
   return $removed
 }
 
-# Put n pads in front of an input pin, at its cell
+# Put n pads in front of an input pin, at the pin
+# The pads' nets are not in the extracted parasitics that the re-balance times, so they must be short. A
+# macro's origin is its lower-left corner: pads put there drove 41 um runs to the tiles' clock pins and
+# 86 to 101 um runs to two SRAMs' (runs/xtc_top_eco_5.rst).
 proc clock_add_pads {input count master} {
   set block [ord::get_db_block]
-  set inst [$input getInst]
-  lassign [$inst getLocation] x y
+  lassign [$input getAvgXY] found x y
+  if {!$found} {
+    error "clock_eco.tcl: clock pin [[$input getInst] getName]/[[$input getMTerm] getName] has no shape"
+  }
   set net [$input getNet]
   clock_touch $net
   $input disconnect

@@ -163,7 +163,7 @@ TOP_ECO_ENV := ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULT
 	ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
-	flow/xtc_top/eco_open.tcl flow/xtc_top/clock_eco.tcl \
+	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/clock_eco.tcl \
 	flow/xtc_top/names.tcl flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 	@echo "== xtc_top: ECO on the routed top"
 	rm -rf $(TOP_ECO)
@@ -174,6 +174,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/eco_extr
 	$(TOP_ECO_ENV) ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO_RESULTS)/5_5_eco.odb
+	PADS_ODB=$(TOP_ECO_RESULTS)/5_5_eco.odb ECO_PAD_REACH=20 openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	OPEN_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
