@@ -48,3 +48,5 @@ xtc_top_eco_2,xtc_top,17f270c,eco,-80.4,-3021.5,-95.5,,,,ECO repeat of eco_1 wit
 xtc_top_eco_3,xtc_top,49a4df8,eco,-26.9,-372.8,-11.9,,,,ECO with the clock re-balance on extracted wires (registers 873-1064 to 951-991 ps at SS; 1013 pads); figures before route on estimates for new nets; 1207 hold buffers; 416 slew pins left (352 tile outputs into u_collect); route stopped three times by DRT-1231 on scan pins (11352-15629 violations after two passes); no database; tile-output buffering added after this run
 xtc_top_eco_4,xtc_top,4d55a3c,eco,-52.9,-2328.5,,,4,,ECO with every signal net routed again from its global routes (ECO_REROUTE=all) at 14 threads: 65153 to 4 violations in 2 h 26 min (flow's route 52554 to 9 in 3 h 4 min); 983 tile outputs buffered; 1379 hold buffers; setup and tns from the flow's final report; 129 clock pad nets of the re-balance left open (no guide); final report's sdc copy failed until top.mk copies 5_route.sdc
 xtc_top_signoff_2,xtc_top,4d55a3c,signoff,-51.8,,-65.1,,4,10476,second whole signoff run of the top (ECO database of xtc_top_eco_4) in func and shift at -j 14 in 51 min: SIGNOFF FAIL with 23 passed; DRC IR (1.15%) equiv rtl gatesim pass; routing (4 markers and 129 opens) lvs (129 opens) parasitics slack clocks (port skew 61.3 ps) electrical (80 slew pins) record fail; output setup passes
+xtc_top_eco_5,xtc_top,cd8a159,eco,-42.6,-1280.9,-27.5,,6,,ECO with the incremental global route ahead of the clock re-balance and the re-balance's pads at their pins (eco_4 put them at the cell origin: 41 um runs to the tiles' clock pins and 86 to 101 um to two SRAMs'); full route 65567 to 6 violations in 2 h 37 min at 14 threads; no open net; figures from the flow's final report
+xtc_top_signoff_3,xtc_top,cd8a159,signoff,-35.4,,-27.5,,6,10476,third whole signoff run of the top (ECO database of xtc_top_eco_5) in func and shift at -j 11 in 52 min: SIGNOFF FAIL with 23 passed; no open net (lvs and parasitics failed only on their stale pending rows); hold at FF -65.1 to -25.3 ps; setup -35.4 ps; output setup -0.063 ps on 1 port; port skew 68.2 ps; 81 slew pins; 6 M2 markers
