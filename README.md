@@ -13,9 +13,9 @@ and collection, and the AXI4-Lite registers.
 
 ![Routed xtc_top: SRAMs in the west strip, the 4 x 4 tile array with the result buses on M6 and M7 over it, output logic in the east strip](doc/images/xtc_top_routed.png)
 
-The picture is the ECO's routed top that the second whole sign-off run of
-the top judged (`make top-picture` on the routed top of `xtc_top_eco_4`,
-files of 4d55a3c; signal wires only, the M8 and M9 supply mesh left out).
+The picture is the ECO's routed top that the third whole sign-off run of
+the top judged (`make top-picture` on the routed top of `xtc_top_eco_5`,
+files of cd8a159; signal wires only, the M8 and M9 supply mesh left out).
 The placed top is in `doc/images/xtc_top_placed.png` and the routed tile in
 `doc/images/xtc_tile_routed.png`.
 
@@ -23,20 +23,18 @@ The block is **not signed off**. The tile is: its whole `signoff run` with
 `--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
 (`xtc_tile_signoff_7`, files of 72e14fc); its figures are in
 `runs/signoff.csv`. The top is routed to GDS through its ECO stage
-(`xtc_top_eco_4`: clock re-balance on the extracted wires, slew, setup and
-hold repair, and a full detailed route of the result, 4 router markers
-kept), and its second whole `signoff run` in both modes
-(`xtc_top_signoff_2`, files of 4d55a3c) ended SIGNOFF FAIL: 23 checks pass,
-among them DRC, IR drop, equivalence, the RTL match and gate simulation;
-routing, LVS, parasitics, slack, clocks, electrical and the record fail.
-129 clock pad nets of the re-balance were left open by the route (they had
-no global route); `eco.tcl` now starts its global route ahead of the
-re-balance, which gives them one, but has not yet been routed, so routing,
-LVS and parasitics fail on those nets and the timing of the registers behind
-them reads without their wires. Against the flow's own routed top
-(`xtc_top_signoff_1`), setup went from -74.1 to -51.8 ps, port skew from
-129.5 to 61.3 ps and slew pins at SS from 796 to 80; hold at FF is -65.1 ps,
-now mostly SRAM write data. Every miss is listed in `signoff/pending`. The RTL is
+(`xtc_top_eco_5`: clock re-balance on the extracted wires, slew, setup and
+hold repair, and a full detailed route of the result, 6 router markers
+kept, no net open), and its third whole `signoff run` in both modes
+(`xtc_top_signoff_3`, files of cd8a159) ended SIGNOFF FAIL: DRC, LVS,
+parasitics, IR drop, equivalence, the RTL match and gate simulation pass
+(LVS and parasitics failed in that run only on the pending rows of the
+opens, which had nothing left to cover and are removed); routing (6 M2
+markers), slack, clocks, electrical and the record fail. Against the
+second run (`xtc_top_signoff_2`, files of 4d55a3c, 129 clock pad nets open),
+hold at FF went from -65.1 to -25.3 ps once the re-balance's pads stood at
+the pins they drive, setup from -51.8 to -35.4 ps; port skew is 68.2 ps and
+81 slew pins at SS are over. Every miss is listed in `signoff/pending`. The RTL is
 frozen at 305086b (see Freeze below).
 
 ## Targets and results
@@ -58,30 +56,30 @@ specification's uncertainty.
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
 | `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
-| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -51.8 ps at SS in `func`, 69 of 35,135 endpoints (clock-gate enables, worst `u_collect/push_processed` to a skid gate); output ports pass (-40.5 ps on 3 in `xtc_top_signoff_1`) | `xtc_top_signoff_2` |
-| `xtc_top` hold, routed, sign-off | 0 ps | -65.1 ps at FF on 511 endpoints, -46.4 ps at TT on 385, -34.5 ps at SS on 140 (SRAM write data, lane bits into the tiles); with 129 clock pad nets open | `xtc_top_signoff_2` |
-| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the ECO's re-balance on the extracted wires 951.0 to 991.1 ps (`core_clk`, 13,704 registers, before the ECO's route) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_4` |
-| `xtc_top` clock port skew | at most 47.2 ps | 61.3 ps at SS (8 of 4,639 port registers over), 62.1 ps at FF; 129.5 ps before the ECO | `xtc_top_signoff_2`, `xtc_top_signoff_1` |
+| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -35.4 ps at SS in `func`, 64 of 35,135 endpoints (worst `core_rst_n` into the state skid, then clock-gate enables behind `u_collect/push_processed`); output ports -0.063 ps on one (-40.5 ps on 3 in `xtc_top_signoff_1`); -51.8 ps in `xtc_top_signoff_2` | `xtc_top_signoff_3` |
+| `xtc_top` hold, routed, sign-off | 0 ps | -25.3 ps at FF on 289 endpoints, -25.6 ps at TT on 89, -27.5 ps at SS on 102 (scan shift paths, tile results into `u_collect`); -65.1 ps at FF in `xtc_top_signoff_2` | `xtc_top_signoff_3` |
+| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the ECO's re-balance on the flow's extracted wires 951.0 to 991.1 ps (`core_clk`, 13,704 registers, before the ECO's route); 786.6 to 1,046.7 ps on the ECO's routed wires (mean 910.6, by `flow/targets/clock_skew.tcl`, not the re-balance's own measure) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_5`, `xtc_top_signoff_3` |
+| `xtc_top` clock port skew | at most 47.2 ps | 68.2 ps at SS (6 of 4,639 port registers over), 61.6 ps at FF; 129.5 ps before the ECO | `xtc_top_signoff_3`, `xtc_top_signoff_1` |
 | `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
-| `xtc_top` detailed route | no marker | 4 M2 spacing markers after the ECO's full route (65,153 to 4 in 2 h 26 min), each a wire end 13 nm from a tile's east edge; 129 clock pad nets left open | `xtc_top_eco_4` |
-| `xtc_top` routing, DRC, LVS | clean | routing: 4 M2 markers and 129 open nets (fails); DRC passes on 559 of 2,795 windows; LVS fails on the same 129 opens | `xtc_top_signoff_2` |
-| `xtc_top` static IR drop | at most 2.5% | 1.15% on the worst rail | `xtc_top_signoff_2` |
-| `xtc_top` power at full load | | 233.65 mW at TT (231.6 mW before the ECO) | `xtc_top_signoff_2` |
-| `xtc_top` slew | at most 320 ps | 80 pins over at SS (worst 406.7 ps), 12 at TT, 5 at FF; 796 at SS before the ECO | `xtc_top_signoff_2` |
-| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing, LVS, parasitics, slack, clocks, electrical and record fail, each listed in `signoff/pending` | `xtc_top_signoff_2` |
+| `xtc_top` detailed route | no marker | 6 M2 spacing markers after the ECO's full route (65,567 to 6 in 2 h 37 min), each a wire end 10 nm east of a tile's east edge; no net open | `xtc_top_eco_5` |
+| `xtc_top` routing, DRC, LVS | clean | routing: 6 M2 markers (fails); DRC passes on 559 of 2,795 windows; LVS passes (no open) | `xtc_top_signoff_3` |
+| `xtc_top` static IR drop | at most 2.5% | 1.15% on VDD, 1.18% on VSS | `xtc_top_signoff_3` |
+| `xtc_top` power at full load | | 233.54 mW at TT (231.6 mW before the ECO) | `xtc_top_signoff_3` |
+| `xtc_top` slew | at most 320 ps | 81 pins over at SS (worst 406.3 ps), 14 at TT, 6 at FF; 796 at SS before the ECO | `xtc_top_signoff_3` |
+| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL; routing, slack, clocks, electrical and record fail, each listed in `signoff/pending` | `xtc_top_signoff_3` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
-| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
-| SLVT share | at most 28% block-wide | 1.22% (10,891 of 890,729 cells) | `flow/targets/slvt_share.tcl`, same databases |
+| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_3` |
+| SLVT share | at most 28% block-wide | 1.23% (10,965 of 894,610 cells) | `flow/targets/slvt_share.tcl`, same databases |
 | Tile starting utilization | 62% | 60.91% (final 62.54%) | `flow/targets/tile_utilization.tcl` on `xtc_tile_synth_1` |
-| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_signoff_1` |
-| Bump sources for IR drop | on the straps, 50 um a rail | 195 bumps a rail, each on its strap | `flow/targets/bump_sources.tcl` |
-| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 182.4 mW, partial 100.0 mW (54.8%), idle 11.6 mW (6.4%); the top alone 44.4, 29.9 and 8.3 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` (`make targets-power`), `flow/targets/power_ratios.tcl` |
-| Cross-level clock skew | at most 30 ps | 41.2 ps: the tiles' registers 4.2 to 41.2 ps after the top's mean at SS, five tiles over (fails) | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_1` |
-| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh`, CI run at 513a9b6 for the tile, the netlists of `xtc_top_signoff_1` for the top |
+| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_signoff_3` |
+| Bump sources for IR drop | on the straps, 50 um a rail | each on its strap; farthest place 41.9 um from a VDD bump, 47.5 um from a VSS bump | `flow/targets/bump_sources.tcl` |
+| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 184.3 mW, partial 101.6 mW (55.1%), idle 12.8 mW (6.9%); the top alone 46.4, 31.5 and 9.4 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_3` (`make targets-power`), `flow/targets/power_ratios.tcl` |
+| Cross-level clock skew | at most 30 ps | 57.0 ps between the tiles' mean register arrival and the top's registers at SS on the routed SPEF (fails; 41.2 ps on the flow's routed top); the top's own registers 786.6 to 1,046.7 ps | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_3` |
+| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_7` and `xtc_top_signoff_3` |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
-| Block cells | about 430,000 | 890,729 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
-| Flat timing, both levels | as hierarchical | fails as the hierarchical run does; flat minus hierarchical at SS in `func`: setup -37.6 ps overall and -90.1 ps into a tile (-111.6 ps into `g_tile[6]`), hold at FF -27.5 ps overall, -39.2 ps into a tile | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_1` |
+| Block cells | about 430,000 | 894,610 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_3` |
+| Flat timing, both levels | as hierarchical | fails as the hierarchical run does: setup -79.4 ps at SS in `func`, hold -42.3 ps at SS and -35.0 ps at FF (785 endpoints); flat minus hierarchical: setup -44.0 ps overall and -59.0 ps into a tile, hold -14.7 ps at SS and -9.7 ps at FF overall, -31.6 ps into a tile at FF (on `xtc_top_signoff_1`: -90.1 ps setup and -39.2 ps hold into a tile) | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_3` |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
@@ -99,7 +97,7 @@ modes at both levels; the tile's flow to GDS with its hold and slew ECO,
 its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
 freeze; the top's flow to GDS (synthesis, balanced clock tree, global route
 with repair on its parasitics, detailed route, fill, final report, GDS with
-the tiles merged in), its ECO stage with a full detailed route, and two
+the tiles merged in), its ECO stage with a full detailed route, and three
 whole sign-off runs in both modes; the
 scan shift of the final netlists of both levels; the block's power at three
 load points and its power ratios; flat timing of the final netlists; the
@@ -109,7 +107,7 @@ check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
-- The top is not signed off (`xtc_top_signoff_2`, every miss in
+- The top is not signed off (`xtc_top_signoff_3`, every miss in
   `signoff/pending`). The tree builder stopped the register root's H-tree
   at two levels, so each last-level net serves a region of 142 by 180 um
   that holds tiles; balanced on the placement estimate at 854.9 to 896.0
@@ -117,30 +115,39 @@ Open:
   wires (`xtc_top_signoff_1`). The ECO stage balances them again on the
   extracted wires (`flow/xtc_top/clock_eco.tcl`: 951.0 to 991.1 ps with
   1,013 pads, the tiles' clock pins within 11 ps of their target), and
-  port skew fell from 129.5 to 61.3 ps. A deeper root tree at the tree step
+  port skew fell from 129.5 to 68.2 ps. A deeper root tree at the tree step
   remains the cleaner cure; it rebuilds from the tree.
-- The ECO's route (`xtc_top_eco_4`, `runs/xtc_top_eco_4.rst`) takes every
-  signal net's wires off and routes the whole die again from the global
-  routes, since the incremental routes of `xtc_top_eco_3` kept about 2,400
-  M1 spacing violations through every pass and stopped on DRT-1231. It
-  ended with 4 markers, but left open the 129 pad nets that `clock_eco.tcl`
-  makes before the incremental global route starts: they have no guide.
-  `eco.tcl` now starts the incremental global route ahead of the
-  re-balance; in a study session every net then had a guide, but that
-  `eco.tcl` has not been routed. `flow/xtc_top/eco_open.tcl` fails the
-  stage when a net is left open. An incremental detailed route of the
-  routed top, tried to mend the 129 nets, kept 972 M1 and 1,378 M2 spacing
-  violations at pin-access vias after its first pass, as the incremental
-  routes of `xtc_top_eco_3` did, and was stopped.
-- Hold on the ECO's routed top: -65.1 ps at FF on 511 endpoints, mostly the
-  row buffer's SRAM write data, since the re-balance clocks the SRAMs later
-  and the ECO's hold repair saw the nets it changed only on the resizer's
-  estimate. It needs an ECO round on the routed database with sign-off's
-  parasitics. Setup misses by 51.8 ps at clock-gate enables.
-- The target scripts, flat timing, the top's scan shift and the power
-  ratios ran on the databases and netlists of `xtc_top_signoff_1`, not
-  yet on the ECO's routed top.
-- Slew: 80 pins over 320 ps at SS on the ECO's routed top (796 on the
+- The ECO's route (`runs/xtc_top_eco_4.rst`, `runs/xtc_top_eco_5.rst`)
+  takes every signal net's wires off and routes the whole die again from
+  the global routes, since the incremental routes of `xtc_top_eco_3` kept
+  about 2,400 M1 spacing violations through every pass and stopped on
+  DRT-1231, and an incremental route that tried to mend 129 open nets of
+  `xtc_top_eco_4` kept 972 M1 and 1,378 M2 spacing violations after its
+  first pass. `xtc_top_eco_5` starts the incremental global route ahead of
+  the re-balance and left no net open (`flow/xtc_top/eco_open.tcl` checks
+  it). Its re-balance puts each pad at the pin it drives:
+  `xtc_top_eco_4` had put them at the sink cell's origin, the corner of a
+  macro, which sent the tiles' clocks 41 um and two SRAMs' 86 and 101 um
+  to a pad and back, unseen by the re-balance, whose pads' nets have no
+  wires in its timing. `flow/xtc_top/eco_pads.tcl` fails the stage when a
+  pad's load is over 20 um away.
+- Hold on the ECO's routed top: -25 to -28 ps at every corner (289
+  endpoints at FF), scan shift paths and tile results into `u_collect`.
+  The ECO repairs hold on the flow's extracted wires and then routes every
+  net again, so no repair has seen these wires; a repair round on them
+  moves cells, and this top then needs a full route again. Setup misses by
+  35.4 ps (the reset port into the state skid, then clock-gate enables
+  behind `u_collect/push_processed`, a path of about 364 um across three
+  column channels), and one output port path by 0.063 ps.
+- The cross-level clock skew is 57.0 ps on the ECO's routed top (limit
+  30 ps, 41.2 ps on the flow's routed top), and the top's registers arrive
+  from 786.6 to 1,046.7 ps there, where the re-balance left 951.0 to 991.1
+  ps on the flow's wires. `ECO_REROUTE=all` takes the clock nets' wires off
+  with the rest, so the re-balance is judged on wires that the ECO's route
+  then replaces. The two figures come from different scripts, and the
+  reason for the gap has not been traced; the next ECO round should
+  re-balance on the ECO's own routed wires, or keep the clock nets' wires.
+- Slew: 81 pins over 320 ps at SS on the ECO's routed top (796 on the
   flow's). The ECO buffers 983 tile result outputs at the tile's edge; the
   pins left are long runs from repair buffers, where `repair_design`
   reports RSZ-0075.
@@ -152,15 +159,17 @@ Open:
   reports. On the routed top the worst setup paths are the state skid's
   entries from `u_collect/row_valid[2]` and the issue's clock-gate enables.
 - The detailed routes stop with M2 spacing markers (9 after the flow's,
-  4 after the ECO's), each a wire end in a column channel 13 nm from a
-  tile's east edge, whose abstract blocks M2 over its whole width
+  4 and 6 after the ECO's), each a wire end in a column channel 10 to 13 nm
+  from a tile's east edge, whose abstract blocks M2 over its whole width
   (`runs/xtc_top_route_3.rst`).
 - `flow/xtc_top/cts_post.tcl` names clock nets after the buffers that drive
   them and keeps escapes in the pad chains' names, which SPEF cannot carry;
   `flow/xtc_top/names.tcl` renames them before any SPEF is written. The
   names change in `cts_post.tcl` waits for the next build of the tree.
 - Flat timing reads setup worse than the hierarchical run into a tile
-  by 90 ps at SS, -111.6 ps on `g_lane[0]`'s row window into `g_tile[6]`) and hold into a tile worse by 39 ps at FF, so the tile's Liberty view is optimistic on those inputs.
+  by 59 ps at SS and hold into a tile worse by 32 ps at FF
+  (`xtc_top_signoff_3`'s netlist; 90 and 39 ps on `xtc_top_signoff_1`'s), so
+  the tile's Liberty view is optimistic on those inputs.
 - The tile's starting utilization (60.91% against 62%) follows from the
   rebuilt RTL, which registers 32 fewer flops; the outline was not derived
   again.
@@ -235,8 +244,8 @@ floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
 calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb), and
-passed on clean clones at 4d55a3c and 63335a6 with `CI_CORES=6` and an empty HOME,
-in about 22 minutes (beside the tail of the ECO's detailed route) and 20 minutes.
+passed on clean clones at 4d55a3c, 63335a6 and e9962f7 with `CI_CORES=6` and an empty
+HOME, in about 22, 20 and 18 minutes (the last beside a flat-timing session).
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
@@ -250,12 +259,12 @@ the top 24 minutes from synthesis to its tree, 17 to its global route and
 31 to the repair on it (`xtc_tile_signoff_7`, `xtc_top_cts_7`,
 `xtc_top_grt_5`); the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`) and its final report and GDS 26 minutes. The
-ECO stage took 10 minutes to its placed database and 2 h 26 min to route
-it in full at 14 threads (`xtc_top_eco_4`). The top's whole sign-off run
-took 51 minutes at `-j 14`, 15 of them its drc check on 559 windows
-(`xtc_top_signoff_2`). Make `build` a link to a folder outside the checkout if you want
+ECO stage took 10 minutes to its placed database and 2 h 37 min to route
+it in full at 14 threads, 31 GB at its peak (`xtc_top_eco_5`). The top's
+whole sign-off run took 52 minutes at `-j 11`, its drc check on 559
+windows ending last (`xtc_top_signoff_3`). Make `build` a link to a folder outside the checkout if you want
 results to survive a new checkout. Make decides by file dates, so in a new
 checkout of an old build folder every stage looks stale: where a stage's
 inputs are unchanged in content, name its result as old
 (`make -o build/xtc_top/results/5_route.odb top-final`, as for
-`xtc_top_eco_4`).
+`xtc_top_eco_4` and `xtc_top_eco_5`).
