@@ -135,4 +135,5 @@ Diagnosis
   (``wire25082`` fed over 193 um by a BUFx2, ``u_collect/_5277_`` over 83 um
   by a BUFx3; a session on ``xtc_top_eco_4``'s database).
 - Routing: six M2 wire ends 10 nm east of the tiles' east edge at
-  x = 310.112 um; drc on the merged GDS passes.
+  x = 310.112 um. The drc check passed on its 559 sampled windows; whether
+  they cover these places was not checked.
