@@ -54,7 +54,13 @@ it (``ECO_PAD_REACH``). On ``xtc_top_eco_4``'s final database it failed:
 
 (exit 1; at a 15 um reach, which also caught two register pads that the
 legalizer had moved 15.5 and 17.3 um). The two register pads are the
-legalizer's doing and are under the 20 um reach that the make recipe sets.
+legalizer's doing and are under the 20 um reach that the make recipe sets;
+at that reach the same database fails too:
+
+.. code-block:: text
+
+   eco_pads.tcl: 1012 pads, farthest load 100.9 um, reach 20 um
+   ... 18 pad loads beyond 20 um ... (exit 1)
 
 Before the route
 ----------------
