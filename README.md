@@ -244,8 +244,8 @@ floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
 calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb), and
-passed on clean clones at 4d55a3c, 63335a6 and e9962f7 with `CI_CORES=6` and an empty
-HOME, in about 22, 20 and 18 minutes (the last beside a flat-timing session).
+passed on clean clones at 4d55a3c, 63335a6, e9962f7 and 46b82a6 with `CI_CORES=6` and
+an empty HOME, in about 22, 20, 18 and 18 minutes (the third beside a flat-timing session).
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
