@@ -17,6 +17,9 @@
 set ::clock_eco_nets [dict create]
 set ::clock_eco_cells {}
 set ::clock_eco_count 0
+# New pads and nets are named PREFIX_N_buffer_I and PREFIX_N_net_I: clock_eco in the first round, clock_trim
+# in the trim, so that a second round's names do not meet the first's
+set ::clock_eco_prefix clock_eco
 
 # A delay pad: a one-input buffer that the tree step or the tree builder put in to delay a branch
 proc clock_pad {inst} {
@@ -24,7 +27,7 @@ proc clock_pad {inst} {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     return 0
   }
-  return [regexp {^clock_balance_\d+_buffer_\d+$|^delaybuf_\d+_|_pad_\d+_buffer_\d+$|^core_clock_delay_\d+_buffer_\d+$|^clock_eco_\d+_buffer_\d+$} $name]
+  return [regexp {^clock_balance_\d+_buffer_\d+$|^delaybuf_\d+_|_pad_\d+_buffer_\d+$|^core_clock_delay_\d+_buffer_\d+$|^clock_(eco|trim)_\d+_buffer_\d+$} $name]
 }
 
 proc clock_output {inst} {
@@ -121,9 +124,12 @@ proc clock_add_pads {input count master} {
   clock_touch $net
   $input disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set name clock_eco_${::clock_eco_count}_buffer_$index
+    set name ${::clock_eco_prefix}_${::clock_eco_count}_buffer_$index
     set pad [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block clock_eco_${::clock_eco_count}_net_$index]
+    set output [odb::dbNet_create $block ${::clock_eco_prefix}_${::clock_eco_count}_net_$index]
+    if {$pad eq "NULL" || $output eq "NULL"} {
+      error "clock_eco.tcl: pad $name or its net exists already"
+    }
     $output setSigType CLOCK
     [clock_input $pad] connect $net
     [clock_output $pad] connect $output
@@ -138,6 +144,10 @@ proc clock_add_pads {input count master} {
 }
 
 # Arrival at a pin at the slow corner; registers' pins come from the timer's own list, others by name
+# The re-balance takes the late arrival. The trim takes the midpoint of the early and late arrival at the
+# slow corner, as the sign-off helper's mean_clock_arrival does, since the cross-level and port skew
+# are judged on that measure.
+set ::clock_measure late
 proc clock_arrival {iterm} {
   if {[info exists ::clock_sta_pins($iterm)]} {
     set pin $::clock_sta_pins($iterm)
@@ -147,7 +157,18 @@ proc clock_arrival {iterm} {
       error "clock_eco.tcl: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  return [get_property $pin arrival_max_rise]
+  if {$::clock_measure eq "late"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  # The late arrival brings the timer's arrivals up to date after an edit; the paths read below do not
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock [dict keys $times] {
+    if {[dict exists $times $clock $::clock_corner]} {
+      return [sta::time_sta_ui [dict get $times $clock $::clock_corner]]
+    }
+  }
+  error "clock_eco.tcl: no clock arrival at [get_full_name $pin] at $::clock_corner"
 }
 
 # Tree nodes: buffers, inverters and clock gates below the port
@@ -335,5 +356,94 @@ proc clock_eco {tile_view} {
       }
     }
   }
+  puts "clock_eco.tcl: [llength $::clock_eco_cells] pads added, [dict size $::clock_eco_nets] clock nets to route again"
+}
+
+# Trim the routed trees to a window, keeping every other clock wire
+# A second round on the routed database edits only the outliers, so that the detailed route takes
+# few clock nets again: a branch whose registers all arrive over the window before the registers' mean
+# gets pads at its input, and one whose registers all arrive over the window after it loses pads from
+# its own chain, depth by depth from the port. The tiles' clock pins then go to the registers' mean less
+# the tile's own mean register arrival, and the SRAMs' to the mean.
+proc clock_trim_tree {clock port window step master} {
+  global clock_branches clock_below clock_registers
+  array unset clock_branches
+  array unset clock_below
+  array unset clock_registers
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] in {xtc_tile fakeram_256x128}} {
+      continue
+    }
+    set clock_registers($iterm) 1
+    set ::clock_sta_pins($iterm) $pin
+  }
+  set block [ord::get_db_block]
+  set all [clock_walk [[$block findBTerm $port] getNet] 0]
+  if {![llength $all]} {
+    error "clock_eco.tcl: no register below $port"
+  }
+  lassign [clock_spread $all] early late target
+  puts [format "clock_eco.tcl: %s %d registers from %.1f to %.1f ps, mean %.1f ps, before the trim" \
+    $clock [llength $all] $early $late $target]
+  set added 0
+  set removed 0
+  set moved [dict create]
+  foreach depth [lsort -integer [array names clock_branches]] {
+    foreach input $clock_branches($depth) {
+      # A branch lies wholly inside any branch above it, so one register tells whether that one moved
+      if {[dict exists $moved [lindex $clock_below($input) 0]]} {
+        continue
+      }
+      lassign [clock_spread $clock_below($input)] first last
+      set count 0
+      if {$last < $target - $window} {
+        set count [expr {int(round(($target - $last) / $step))}]
+        if {$count > 0} {
+          clock_add_pads $input $count $master
+          incr added $count
+        }
+      } elseif {$first > $target + $window} {
+        set count [clock_remove_pads [clock_chain $input] [expr {int(round(($first - $target) / $step))}]]
+        incr removed $count
+      }
+      if {$count > 0} {
+        # Leave the branch's own sub-branches alone once it has moved
+        foreach iterm $clock_below($input) {
+          dict set moved $iterm 1
+        }
+      }
+    }
+  }
+  lassign [clock_spread $all] early late mean
+  puts [format "clock_eco.tcl: %s trimmed, %d pads out, %d in, registers from %.1f to %.1f ps, mean %.1f ps" \
+    $clock $removed $added $early $late $mean]
+  return $mean
+}
+
+proc clock_trim {tile_mean window step} {
+  set ::clock_measure mid
+  set ::clock_eco_prefix clock_trim
+  set ::clock_corner [lindex $::env(CORNERS) 0]
+  # Time the design first: the arrivals by corner come from the timer's paths
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  puts [format "clock_eco.tcl: trim at the %s corner, window %.1f ps, tile mean register arrival %.1f ps" \
+    $::clock_corner $window $tile_mean]
+  set core_mean [clock_trim_tree core_clk core_clk $window $step $master]
+  clock_trim_tree axi_clk axi_clk $window $step $master
+  foreach inst [$block getInsts] {
+    switch -- [[$inst getMaster] getName] {
+      xtc_tile {
+        clock_pin_to "[$inst getName]/core_clk" [$inst findITerm core_clk] \
+          [expr {$core_mean - $tile_mean}] $step $master
+      }
+      fakeram_256x128 {
+        clock_pin_to "[$inst getName]/clk" [$inst findITerm clk] $core_mean $step $master
+      }
+    }
+  }
+  set ::clock_measure late
   puts "clock_eco.tcl: [llength $::clock_eco_cells] pads added, [dict size $::clock_eco_nets] clock nets to route again"
 }

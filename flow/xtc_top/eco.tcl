@@ -19,6 +19,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# The first free index for new cells named PREFIX_buffer_N and their nets PREFIX_net_N, since a second
+# round's database holds the first round's
+proc eco_free_index {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_buffer_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 proc report_stage {label} {
   puts "eco.tcl: $label"
   foreach corner $::env(CORNERS) {
@@ -36,9 +47,17 @@ proc report_stage {label} {
 report_stage "routed"
 
 # Note every cell, its master and place, to find what the stages below add, resize or move
+# With its nets, so that a net whose buffer the repair takes out is routed again
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
 # Start the incremental route ahead of the clock and timing edits
@@ -54,16 +73,29 @@ global_route -start_incremental -congestion_iterations 0 -allow_congestion
 
 # Re-balance the clock trees on the extracted wires, then read the constraints again, since the
 # port budgets follow the tree
+# ECO_CLOCK = rebalance re-balances the whole register tree (the first round, on the flow's wires);
+# trim edits only the branches outside ECO_CLOCK_WINDOW of the mean and the tiles' and SRAMs' pins
+# (a round on the ECO's own routed wires, whose clock nets keep their wires).
 source $eco_dir/clock_eco.tcl
-clock_eco $::env(TILE_VIEWS)/xtc_tile_slow.lib
+if {$::env(ECO_CLOCK) eq "rebalance"} {
+  clock_eco $::env(TILE_VIEWS)/xtc_tile_slow.lib
+} elseif {$::env(ECO_CLOCK) eq "trim"} {
+  set handle [open $::env(ECO_TILE_MEAN)]
+  set tile_mean [string trim [read $handle]]
+  close $handle
+  clock_trim $tile_mean $::env(ECO_CLOCK_WINDOW) 25.0
+} else {
+  error "eco.tcl: ECO_CLOCK is '$::env(ECO_CLOCK)', not rebalance or trim"
+}
 read_sdc $::env(CONSTRAINTS_SDC)
-report_stage "clock re-balanced"
+report_stage "clock edited ($::env(ECO_CLOCK))"
 
 # Buffer the tiles' slow outputs at the tile's edge
 # A tile's result port drives its run to u_collect from the tile's own output buffer; on the
 # routed wires 490 of them reached a load at over 300 ps at SS (limit 320), which repair_design
 # does not mend from a macro's pin (RSZ-0075). A buffer at the port drives the run instead.
 set tile_buffers 0
+set tile_first [eco_free_index tile_port]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "xtc_tile"} {
     continue
@@ -91,15 +123,86 @@ foreach inst [$block getInsts] {
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $slow] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name tile_port_buffer_$tile_buffers -net_name tile_port_net_$tile_buffers
+      -buffer_name tile_port_buffer_[expr {$tile_first + $tile_buffers}] \
+      -net_name tile_port_net_[expr {$tile_first + $tile_buffers}]
     incr tile_buffers
   }
 }
 puts "eco.tcl: $tile_buffers tile outputs buffered at the tile's edge"
 
+# Mend the slew pins that repair_design leaves
+# repair_design stops on such nets with RSZ-0075 (makeBufferedNet failed), and the pins left are long
+# runs from weak repair buffers (runs/xtc_top_signoff_3.rst: wire25082 fed by a BUFx2 over 193 um). A
+# buffer driver becomes a BUFx12f of its own threshold voltage; a net whose pins span over 60 um gets a
+# BUFx12f between the driver and its loads, at a third of the way, which drives all of them.
+proc eco_slew_drivers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set resized 0
+  set inserted 0
+  set first [eco_free_index slew]
+  dict for {name net} $nets {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $loads] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> size vt] && $master ne "BUFx12f_ASAP7_75t_$vt"} {
+      replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_$vt
+      incr resized
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max $x0 {*}$xs] - [tcl::mathfunc::min $x0 {*}$xs]
+      + [tcl::mathfunc::max $y0 {*}$ys] - [tcl::mathfunc::min $y0 {*}$ys]) / double($dbu)}]
+    if {$span <= 60} {
+      continue
+    }
+    set xc [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set yc [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+    set x [expr {($x0 + ($xc - $x0) / 3.0) / $dbu}]
+    set y [expr {($y0 + ($yc - $y0) / 3.0) / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name slew_buffer_[expr {$first + $inserted}] -net_name slew_net_[expr {$first + $inserted}]
+    incr inserted
+  }
+  puts "eco.tcl: [dict size $nets] nets over the slew limit after repair_design: $resized drivers made BUFx12f, $inserted buffers put in"
+}
+
 # Repair slew and capacitance, then setup, then hold, against the extracted wires
 set start [clock seconds]
 repair_design -slew_margin 0 -cap_margin 0
+if {$::env(ECO_SLEW_DRIVERS)} {
+  eco_slew_drivers
+}
 repair_timing -setup -setup_margin 0 -max_buffer_percent 5 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
 puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
@@ -121,7 +224,7 @@ foreach inst [$block getInsts] {
     dict set changed_names $name 1
     continue
   }
-  lassign [dict get $before $name] old_master old_location
+  lassign [dict get $before $name] old_master old_location old_nets
   if {$old_master eq $master} {
     continue
   }
@@ -193,6 +296,21 @@ if {$::env(ECO_REROUTE) eq "all"} {
       }
     }
   }
+  # A cell that the repair took out leaves its nets joined: route again those that remain
+  set removed_cells 0
+  dict for {name record} $before {
+    if {[$block findInst $name] ne "NULL" || ![llength [lindex $record 2]]} {
+      continue
+    }
+    incr removed_cells
+    foreach net_name [lindex $record 2] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set unroute $net_name $net
+      }
+    }
+  }
+  puts "eco.tcl: $removed_cells cells with signal nets taken out"
   dict for {name net} $::clock_eco_nets {
     if {[$block findNet $name] ne "NULL"} {
       dict set unroute $name $net
@@ -226,6 +344,35 @@ if {$::env(ECO_REROUTE) eq "all"} {
     }
   }
   close $report
+
+  # Keep the routes off the tiles' edges at the last markers
+  # Each route since the flow's has left M2 wire ends 13 nm east of a tile's east edge, against the
+  # abstract's M2 blockage over the tile (runs/xtc_top_eco_5.rst), and the router did not mend them. A
+  # routing blockage on the marker's layer, from the tile's edge 0.1 um outwards and 0.2 um above and
+  # below the marker, holds the new route's wire ends off that edge; eco_route.tcl takes the blockages
+  # out again once the route is done, and they leave nothing in the layout.
+  set report [open $::env(ECO_DRC)]
+  set text [read $report]
+  close $report
+  set blockages [open $::env(RESULTS_DIR)/eco_blockages.txt w]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {![regexp {inst:g_tile} $sources]} {
+      continue
+    }
+    set box [list [expr {round($x1 * $dbu)}] [expr {round(($y1 - 0.2) * $dbu)}] \
+      [expr {round(($x2 + 0.1) * $dbu)}] [expr {round(($y2 + 0.2) * $dbu)}]]
+    if {$x2 - $x1 > 0.05} {
+      error "eco.tcl: marker at ($x1, $y1) on $layer is [expr {$x2 - $x1}] um wide, not a wire end beside an edge"
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    puts $blockages "$layer $box"
+    incr count
+  }
+  close $blockages
+  puts "eco.tcl: $count routing blockages at markers beside the tiles"
 } else {
   error "eco.tcl: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or changed"
 }

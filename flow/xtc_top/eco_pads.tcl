@@ -11,7 +11,7 @@ set pads 0
 set far {}
 set worst 0.0
 foreach inst [$block getInsts] {
-  if {![regexp {^clock_eco_[0-9]+_buffer_[0-9]+$} [$inst getName]]} {
+  if {![regexp {^clock_(eco|trim)_[0-9]+_buffer_[0-9]+$} [$inst getName]]} {
     continue
   }
   incr pads
