@@ -344,13 +344,19 @@ if {$::env(ECO_REROUTE) eq "all"} {
     }
   }
   close $report
-
-  # Keep the routes off the tiles' edges at the last markers
+} else {
+  error "eco.tcl: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or changed"
+}
+if {$::env(ECO_MARKER_BLOCKAGES)} {
+  # Keep the routes off the tiles' edges at the last markers (ECO_MARKER_BLOCKAGES = 1)
   # Each route since the flow's has left M2 wire ends 13 nm east of a tile's east edge, against the
   # abstract's M2 blockage over the tile (runs/xtc_top_eco_5.rst), and the router did not mend them. A
   # routing blockage on the marker's layer, from the tile's edge 0.1 um outwards and 0.2 um above and
   # below the marker, holds the new route's wire ends off that edge; eco_route.tcl takes the blockages
   # out again once the route is done, and they leave nothing in the layout.
+  if {![file exists $::env(ECO_DRC)]} {
+    error "eco.tcl: the last route's marker report $::env(ECO_DRC) is missing"
+  }
   set report [open $::env(ECO_DRC)]
   set text [read $report]
   close $report
@@ -373,9 +379,8 @@ if {$::env(ECO_REROUTE) eq "all"} {
   }
   close $blockages
   puts "eco.tcl: $count routing blockages at markers beside the tiles"
-} else {
-  error "eco.tcl: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or changed"
 }
+
 set wires 0
 dict for {name net} $unroute {
   if {[$net getWire] ne "NULL"} {

@@ -145,9 +145,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/names.tcl fl
 # signal net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail and
 # writes the fill stage, and eco_open.tcl checks that no signal net is left open.
 # Round two (eco) extracts round one's routed top, with the sign-off extraction's cut resistances, trims
-# the clock trees' outliers and the tiles' and SRAMs' clock pins, repairs on those wires, takes only the
-# nets of changed cells and at round one's markers off, and routes them among the kept wires: its repairs
-# see the wires that sign-off reads (runs/xtc_top_eco_6.rst). The flow's final report and GDS run there.
+# the clock trees' outliers and the tiles' and SRAMs' clock pins, repairs on those wires, and routes every
+# signal net again from its global route, as round one does. Routing only the nets of changed cells among
+# the kept wires stopped on DRT-1231 at the first pass, on a scan enable and a data pin of flops beside
+# new hold buffers, as in xtc_top_eco_3 (runs/xtc_top_eco_6.rst). The flow's final report and GDS run there.
 TOP_ECO1 := $(TOP_BUILD)/eco1
 TOP_ECO1_RESULTS := $(TOP_ECO1)/results
 TOP_ECO := $(TOP_BUILD)/eco
@@ -165,13 +166,13 @@ TOP_ECO_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_
 TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
 TOP_ECO1_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO1_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO1_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
-	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_REROUTE=all
+	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
 # The sign-off extraction gives each cut a resistance, where the kit's technology LEF gives none.
 TOP_ECO_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO1_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO1)/reports/5_route_drc_eco.rpt \
 	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 \
-	ECO_TILE_MEAN=$(TOP_ECO_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_REROUTE=changed
+	ECO_TILE_MEAN=$(TOP_ECO_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=1 ECO_REROUTE=all
 TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
 	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
 	constraints/xtc_top.sdc
