@@ -421,7 +421,11 @@ proc clock_trim_tree {clock port window step master} {
   return $mean
 }
 
-proc clock_trim {tile_mean window step} {
+# A tile aims at the registers' mean plus tile_offset: the cross-level skew allows 30 ps, and each pad that
+# comes out of a tile's clock also takes hold margin from the tile's results into u_collect at the fast
+# corner, where the second round needed 3,959 hold buffers with the tiles aimed at the mean
+# (runs/xtc_top_eco_6.rst).
+proc clock_trim {tile_mean window step {tile_offset 0.0}} {
   set ::clock_measure mid
   set ::clock_eco_prefix clock_trim
   set ::clock_corner [lindex $::env(CORNERS) 0]
@@ -429,15 +433,15 @@ proc clock_trim {tile_mean window step} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  puts [format "clock_eco.tcl: trim at the %s corner, window %.1f ps, tile mean register arrival %.1f ps" \
-    $::clock_corner $window $tile_mean]
+  puts [format "clock_eco.tcl: trim at the %s corner, window %.1f ps, tile mean register arrival %.1f ps, tile offset %.1f ps" \
+    $::clock_corner $window $tile_mean $tile_offset]
   set core_mean [clock_trim_tree core_clk core_clk $window $step $master]
   clock_trim_tree axi_clk axi_clk $window $step $master
   foreach inst [$block getInsts] {
     switch -- [[$inst getMaster] getName] {
       xtc_tile {
         clock_pin_to "[$inst getName]/core_clk" [$inst findITerm core_clk] \
-          [expr {$core_mean - $tile_mean}] $step $master
+          [expr {$core_mean - $tile_mean + $tile_offset}] $step $master
       }
       fakeram_256x128 {
         clock_pin_to "[$inst getName]/clk" [$inst findITerm clk] $core_mean $step $master

@@ -83,7 +83,7 @@ if {$::env(ECO_CLOCK) eq "rebalance"} {
   set handle [open $::env(ECO_TILE_MEAN)]
   set tile_mean [string trim [read $handle]]
   close $handle
-  clock_trim $tile_mean $::env(ECO_CLOCK_WINDOW) 25.0
+  clock_trim $tile_mean $::env(ECO_CLOCK_WINDOW) 25.0 $::env(ECO_TILE_OFFSET)
 } else {
   error "eco.tcl: ECO_CLOCK is '$::env(ECO_CLOCK)', not rebalance or trim"
 }

@@ -35,7 +35,7 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-picture top-bumps top-report \
-	top-signoff-early top-signoff top-clean top-eco1
+	top-signoff-early top-signoff top-clean top-eco2
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -139,18 +139,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/names.tcl fl
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_RESULTS)/6_final.def
 	$(TOP_FLOW) do-gds
 
-# Timing and marker ECO on the routed top, in two rounds, then the final report and GDS with the tiles merged in
-# Round one (eco1) extracts the flow's routed top in a session of its own, re-balances the clock trees and
-# repairs slew, setup and hold on those parasitics, and writes its placed database (5_5_eco.odb) with every
+# Timing and marker ECO on the routed top, then the final report and GDS with the tiles merged in
+# The ECO extracts the flow's routed top in a session of its own, re-balances the clock trees and repairs
+# slew, setup and hold on those parasitics, and writes its placed database (5_5_eco.odb) with every
 # signal net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail and
-# writes the fill stage, and eco_open.tcl checks that no signal net is left open.
-# Round two (eco) extracts round one's routed top, with the sign-off extraction's cut resistances, trims
-# the clock trees' outliers and the tiles' and SRAMs' clock pins, repairs on those wires, and routes every
-# signal net again from its global route, as round one does. Routing only the nets of changed cells among
-# the kept wires stopped on DRT-1231 at the first pass, on a scan enable and a data pin of flops beside
-# new hold buffers, as in xtc_top_eco_3 (runs/xtc_top_eco_6.rst). The flow's final report and GDS run there.
-TOP_ECO1 := $(TOP_BUILD)/eco1
-TOP_ECO1_RESULTS := $(TOP_ECO1)/results
+# writes the fill stage of the ECO's own results folder, eco_open.tcl checks that no signal net is left
+# open, and the flow's final report and GDS run there. Sign-off reads this folder.
 TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_FLOW_ARGS := --no-print-directory -C $(FLOW_HOME) \
@@ -159,53 +153,22 @@ TOP_ECO_FLOW_ARGS := --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TILE_VIEWS=$(TILE_VIEWS)
-TOP_ECO1_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO1_RESULTS) LOG_DIR=$(TOP_ECO1)/logs \
-	REPORTS_DIR=$(TOP_ECO1)/reports OBJECTS_DIR=$(TOP_ECO1)/objects
 TOP_ECO_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_DIR=$(TOP_ECO)/logs \
 	REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
-TOP_ECO1_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO1_RESULTS)/5_route.odb \
-	ECO_SPEF=$(TOP_ECO1_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
+TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
+	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
-# The sign-off extraction gives each cut a resistance, where the kit's technology LEF gives none.
-TOP_ECO_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
-TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO1_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
-	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO1)/reports/5_route_drc_eco.rpt \
-	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 \
-	ECO_TILE_MEAN=$(TOP_ECO_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=1 ECO_REROUTE=all
 TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
 	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
-	constraints/xtc_top.sdc
+	flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 
-top-eco1: $(TOP_ECO1_RESULTS)/6_1_fill.odb
-
-$(TOP_ECO1_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
-	@echo "== xtc_top: ECO round one on the flow's routed top"
-	rm -rf $(TOP_ECO1)
-	mkdir -p $(TOP_ECO1_RESULTS)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO1_RESULTS)/5_route.sdc
-	$(TOP_ECO1_ENV) $(TOP_ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(TOP_ECO1_ENV) ECO_ODB=$(TOP_ECO1_RESULTS)/5_route.odb \
-		$(TOP_ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	test -f $(TOP_ECO1_RESULTS)/5_5_eco.odb
-	PADS_ODB=$(TOP_ECO1_RESULTS)/5_5_eco.odb ECO_PAD_REACH=20 openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
-	$(TOP_ECO1_ENV) $(TOP_ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
-	test -f $(TOP_ECO1_RESULTS)/6_1_fill.odb
-	OPEN_ODB=$(TOP_ECO1_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_1_fill.odb $(TOP_ECO_SCRIPTS) flow/xtc_top/tile_clock_mean.tcl \
-	flow/xtc_top/layer_rc.tcl $(TILE_ECO_RESULTS)/6_final.odb
-	@echo "== xtc_top: ECO round two on round one's routed top"
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
+	@echo "== xtc_top: ECO on the routed top"
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl MEAN_ODB=$(TILE_ECO_RESULTS)/6_final.odb \
-		MEAN_SPEF=$(TILE_ECO_RESULTS)/6_final.spef MEAN_SDC=$(CURDIR)/constraints/xtc_tile.sdc \
-		MEAN_FILE=$(TOP_ECO_RESULTS)/tile_clock_mean.txt \
-		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_top/tile_clock_mean.tcl \
-		> $(TOP_ECO_RESULTS)/tile_clock_mean.log 2>&1 || { tail -20 $(TOP_ECO_RESULTS)/tile_clock_mean.log; exit 1; }
-	tail -1 $(TOP_ECO_RESULTS)/tile_clock_mean.log
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_ECO_ENV) ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
@@ -218,6 +181,55 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_1_fill.odb $(TOP_ECO_SCRIP
 	$(TOP_ECO_FLOW) do-6_report do-6_final.sdc
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO_RESULTS)/6_final.def
 	$(TOP_ECO_FLOW) do-gds
+
+# Second ECO round on the first round's routed top (make top-eco2), not yet part of top-final
+# It extracts the first round's database with the sign-off extraction's cut resistances, trims the clock
+# branches more than ECO_CLOCK_WINDOW from the registers' mean and brings the tiles' clock pins to the
+# registers' mean less the tile's own mean register arrival (tile_clock_mean.tcl), mends the slew nets
+# that repair_design leaves, repairs on those wires, puts routing blockages at the first round's markers
+# beside the tiles, and routes every signal net again. Routing only the nets of changed cells among the
+# kept wires stopped on DRT-1231 halfway through the first pass, as in xtc_top_eco_3; the full route of
+# xtc_top_eco_6 did not converge within the session, around hold buffers crowded into a column channel
+# beside u_collect (runs/xtc_top_eco_6.rst). Its results stay in build/xtc_top/eco2, which sign-off
+# does not read.
+TOP_ECO2 := $(TOP_BUILD)/eco2
+TOP_ECO2_RESULTS := $(TOP_ECO2)/results
+TOP_ECO2_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO2_RESULTS) LOG_DIR=$(TOP_ECO2)/logs \
+	REPORTS_DIR=$(TOP_ECO2)/reports OBJECTS_DIR=$(TOP_ECO2)/objects
+# The sign-off extraction gives each cut a resistance, where the kit's technology LEF gives none.
+TOP_ECO_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+TOP_ECO2_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO2_RESULTS)/5_route.odb \
+	ECO_SPEF=$(TOP_ECO2_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO)/reports/5_route_drc_eco.rpt \
+	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 ECO_TILE_OFFSET=0 \
+	ECO_TILE_MEAN=$(TOP_ECO2_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=1 ECO_REROUTE=all
+
+top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) flow/xtc_top/tile_clock_mean.tcl \
+	$(TILE_ECO_RESULTS)/6_final.odb
+	@echo "== xtc_top: second ECO round on the first round's routed top"
+	rm -rf $(TOP_ECO2)
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/5_route.sdc
+	FLOW_VARS=$(TILE_BUILD)/objects/vars.tcl MEAN_ODB=$(TILE_ECO_RESULTS)/6_final.odb \
+		MEAN_SPEF=$(TILE_ECO_RESULTS)/6_final.spef MEAN_SDC=$(CURDIR)/constraints/xtc_tile.sdc \
+		MEAN_FILE=$(TOP_ECO2_RESULTS)/tile_clock_mean.txt \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_top/tile_clock_mean.tcl \
+		> $(TOP_ECO2_RESULTS)/tile_clock_mean.log 2>&1 || { tail -20 $(TOP_ECO2_RESULTS)/tile_clock_mean.log; exit 1; }
+	tail -1 $(TOP_ECO2_RESULTS)/tile_clock_mean.log
+	$(TOP_ECO2_ENV) $(TOP_ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_ECO2_ENV) ECO_ODB=$(TOP_ECO2_RESULTS)/5_route.odb \
+		$(TOP_ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(TOP_ECO2_RESULTS)/5_5_eco.odb
+	PADS_ODB=$(TOP_ECO2_RESULTS)/5_5_eco.odb ECO_PAD_REACH=20 openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
+	$(TOP_ECO2_ENV) $(TOP_ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	test -f $(TOP_ECO2_RESULTS)/6_1_fill.odb
+	OPEN_ODB=$(TOP_ECO2_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
+	@echo "== xtc_top: final report and GDS of the second round"
+	$(TOP_ECO2_FLOW) do-6_report do-6_final.sdc
+	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO2_RESULTS)/6_final.def
+	$(TOP_ECO2_FLOW) do-gds
 
 # Whole sign-off run on the routed top
 top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
