@@ -7,13 +7,13 @@ xtc_tile_synth_0,xtc_tile,e969268,synth,,,,,,6765,first synthesis: 52608 cells w
 xtc_top_synth_1,xtc_top,05778b4,synth,,,,,,120506,35543 cells with the 16 tiles and 6 SRAMs; 33771 logic cells; 13804 flops behind 117 gates; 24% SLVT
 xtc_top_place_1,xtc_top,05778b4,place,23.1,0.0,-16.3,,,,tile views from the placed tile; RTL from the working tree of that time; hold not yet repaired
 xtc_top_place_2,xtc_top,9e90f57,place,-94.6,-678.1,-40.7,,,,tile views from the tile's clock-tree database; 16 failures on scan ports of the row-3 tiles against the top's ideal clock
-xtc_top_cts_1,xtc_top,9e90f57,cts,-660,,,,,,tree balanced to the tiles with 193 delay buffers, latency 624 to 1630 ps; repair stopped with RSZ-0060 after 14014 hold buffers; no database
+xtc_top_cts_1,xtc_top,9e90f57,cts,-660,,,,,,"tree balanced to the tiles with 193 delay buffers, latency 624 to 1630 ps; repair stopped with RSZ-0060 after 14014 hold buffers; no database"
 xtc_tile_place_1,xtc_tile,380c632,place,-7.3,-9.6,,,,6698,flow's detailed-placement report at both corners; select registered in each multiplier; 76 loadless cells removed at floorplan and no flop
 xtc_tile_route_1,xtc_tile,5e0e0a9,final,14.6,0.0,-8.2,0,0,7003,flow's final report from extracted SPEF; detailed route converged in 4 passes (39 min); two root-register hold misses
 xtc_tile_signoff_1,xtc_tile,5e0e0a9,signoff,14.6,0.0,-5.3,0,0,6955,22 checks pass; fail: hold and port skew of the root registers; scan_out without buffers; rtl registers (16); record
 xtc_tile_cts_2,xtc_tile,eeb515b,cts,0.7,0.0,6.0,,,6897,1355 hold buffers (+1.4%) for 514 endpoints; root-register delay chain trimmed by two buffers; scan_out buffered
 xtc_tile_grt_2,xtc_tile,eeb515b,grt,0.8,0.0,6.1,0,,6999,31 hold buffers; not yet routed in detail
-xtc_tile_signoff_2,xtc_tile,eeb515b,signoff,10.5,0.0,-6.6,0,0,6951,22 checks pass; port skew and scan_out buffers now pass; open: 4 root-register hold misses at FF, rtl registers (16), record
+xtc_tile_signoff_2,xtc_tile,eeb515b,signoff,10.5,0.0,-6.6,0,0,6951,"22 checks pass; port skew and scan_out buffers now pass; open: 4 root-register hold misses at FF, rtl registers (16), record"
 xtc_tile_synth_1,xtc_tile,2dac9cb,synth,,,,,,6256,49571 cells; carry-save pair bits above the product's width no longer registered; 5145 flops as before
 xtc_tile_cts_3,xtc_tile,2dac9cb,cts,14.9,0.0,6.0,,,6781,1560 hold buffers (+1.7%) for 581 endpoints; root-register chain trimmed by two buffers
 xtc_tile_grt_3,xtc_tile,2dac9cb,grt,2.2,0.0,6.1,0,,6895,11 hold buffers and one setup buffer
@@ -21,23 +21,23 @@ xtc_tile_route_2,xtc_tile,2dac9cb,final,5.9,0.0,-3.5,0,0,6895,converged in 5 pas
 xtc_tile_eco_1,xtc_tile,6fbc0aa,eco,11.1,0.0,4.2,0,17193,6900,55 hold buffers; all signal nets routed again from their guides (51 min); written after extraction so the router's patches were lost: 17193 sign-off routing markers and 2 GDS wire misses
 xtc_tile_signoff_3,xtc_tile,8be1411,signoff,5.9,0.0,-3.0,0,0,6847,24 checks pass with rtl now among them; fail: clocks (76.8 ps slew at TT on result_residual[2]); open: hold at FF on 2 root-register paths and record; run on the flow's database
 xtc_top_cts_1,xtc_top,190bb73,cts,,,,,,,tree trials on the placed top without repair; stock tree padded the ungated flops by 19 delay buffers behind the clock gates' macro tree; gates split and tiles given their own tree
-xtc_top_cts_2,xtc_top,86159e2,cts,-136.0,-43702.6,10.0,,,,14382 hold buffers; setup misses on core_rst_n to the output buffers' control, the one read select to m_st_tdata and s_st_tvalid to the issue's gates led to d36d72a
-xtc_top_cts_3,xtc_top,d36d72a,cts,-185.2,-4123.0,10.0,,,,frozen-RTL candidate through the tree in its own folder; 15985 hold buffers; RTL misses left: ready port to the read selects' gates and the last slice's select to tlast, changed in 305086b
+xtc_top_cts_2,xtc_top,86159e2,cts,-136.0,-43702.6,10.0,,,,"14382 hold buffers; setup misses on core_rst_n to the output buffers' control, the one read select to m_st_tdata and s_st_tvalid to the issue's gates led to d36d72a"
+xtc_top_cts_3,xtc_top,d36d72a,cts,-185.2,-4123.0,10.0,,,,"frozen-RTL candidate through the tree in its own folder; 15985 hold buffers; RTL misses left: ready port to the read selects' gates and the last slice's select to tlast, changed in 305086b"
 xtc_top_cts_4,xtc_top,305086b,cts,-189.7,,-3.3,,,,selects on the ungated clock moved the ready-port miss from their gates to their D inputs (-173.0 ps); tlast and tuser clear
-xtc_top_grt_1,xtc_top,1492773,grt,,,,19,,,M6 and M7 at full capacity; 19 overflows after 30 rounds (GRT-0116), from 10155 after ten rounds with the stock derating; not routed in detail
+xtc_top_grt_1,xtc_top,1492773,grt,,,,19,,,"M6 and M7 at full capacity; 19 overflows after 30 rounds (GRT-0116), from 10155 after ten rounds with the stock derating; not routed in detail"
 xtc_tile_eco_2,xtc_tile,e055d72,eco,6.7,0.0,6.5,0,0,6900,59 hold buffers; result_residual[2] moved to the nearest leaf of its gate (86.5 to 5.7 um); database written before extraction; all signal nets routed again from their guides in 8 passes (56 min); a partial route over the old wires reached 483997 markers and was stopped
 xtc_tile_signoff_4,xtc_tile,2fe6a60,signoff,6.7,0.0,6.5,0,0,6900,on the ECO database: hold at FF +6.5 ps and clock slew at TT 43.8 ps pass; frozen fails on the one moved clock sink (now excepted) and slack and clocks on their cleared pending rows (now removed); stopped at 1008 s before gatesim drc and mutants
 xtc_tile_signoff_5,xtc_tile,66795eb,signoff,6.7,0.0,6.5,0,0,6851,27 checks pass; only the record is open (run --record not yet made)
 xtc_tile_signoff_6,xtc_tile,0cba0f3,signoff,6.7,0.0,6.5,0,0,6851,SIGNOFF PASS with --record: 27 checks pass; runs/signoff.csv written; the first --record run failed only on the stale pending row
 xtc_top_cts_5,xtc_top,5cbd48c,cts,-123.3,-2691.1,6.6,,,,register trees balanced from the port (960.6 to 1010.0 ps against 861 to 1073); ready-port misses from -190 to -25 ps; long south-edge wires and the issue's gate enables left
 xtc_top_place_3,xtc_top,131a13a,place,-25.5,,,,,,trial: tiles' scan ports on the side edges; scan through-paths from -43.5/-126.5 to +155.3/+45.3 ps at placement; reset free on the south edge
-xtc_top_grt_2,xtc_top,5cbd48c,grt,,,,11,,,balanced tree; 11 gcells short after 30 rounds (GRT-0116), horizontal over tile row 3 on the result buses
+xtc_top_grt_2,xtc_top,5cbd48c,grt,,,,11,,,"balanced tree; 11 gcells short after 30 rounds (GRT-0116), horizontal over tile row 3 on the result buses"
 xtc_top_cts_6,xtc_top,131a13a,cts,-80.6,-2299.3,-8.3,,,201991,first top with the side-edge scan pins; registers 1018 to 1072 ps after balancing; 18020 hold buffers; misses core_rst_n to the skids' blocking registers and m_st_tready to its read selects; slacks read again with the sign-off SDC on placement parasitics
 xtc_top_grt_3,xtc_top,131a13a,grt,,,,50,,,three trials: M8 signals gave no overflow but break the layer requirement (withdrawn); 10% off M2-M5 gave 23 then 58 gcells short at rounds 15 and 20 (stopped); 15 rounds kept with -allow_congestion left 50 units in 23 gcells but the flow's repair and later incremental routes could not run on it
 xtc_top_grt_4,xtc_top,b599924,grt,-162.4,-5654.3,-75.3,152,,,own global-route step (10 rounds kept with overflow); no repair on routed wires; hold misses from clock nets slower than the tree's M5 estimate (85 groups)
 xtc_top_route_1,xtc_top,b599924,route,,,,152,3429,,detailed route of xtc_top_grt_4 stopped in iteration 3 (29113 then 5035 then 3429 violations); no database written
-xtc_tile_signoff_7,xtc_tile,72e14fc,signoff,6.5,0.0,7.2,0,0,6851,rebuilt from synthesis on 12 threads into an empty build folder; ECO 48 hold buffers; SIGNOFF PASS with --record, 27 checks in 1959 s
-xtc_top_cts_7,xtc_top,72e14fc,cts,-70.8,-7262.5,10.0,,,,rebuilt from synthesis on 12 threads; registers 854.9 to 896.0 ps after balancing, 160 ps below cts_6; 13327 hold buffers; misses m_st_tready to the read selects and core_rst_n to port_blocked
+xtc_tile_signoff_7,xtc_tile,72e14fc,signoff,6.5,0.0,7.2,0,0,6851,"rebuilt from synthesis on 12 threads into an empty build folder; ECO 48 hold buffers; SIGNOFF PASS with --record, 27 checks in 1959 s"
+xtc_top_cts_7,xtc_top,72e14fc,cts,-70.8,-7262.5,10.0,,,,"rebuilt from synthesis on 12 threads; registers 854.9 to 896.0 ps after balancing, 160 ps below cts_6; 13327 hold buffers; misses m_st_tready to the read selects and core_rst_n to port_blocked"
 xtc_top_grt_5,xtc_top,aed2f96,grt,-66.9,-2006.4,-17.7,130,,,own route with 130 overflow units kept; repair on its parasitics with no extra rounds for incremental routes: 928 slew buffers 48 setup buffers 1660 hold buffers in 31 min; misses port paths (ready pins at y=42) and one issue gate enable
 xtc_top_place_4,xtc_top,aed2f96,cts,-59.9,,,,,,trials: ready pins to mid-east edge gave m_st_tready -72.0 to -59.9 but core_rst_n -42.7 to -118.8 (port_blocked followed the ready); port_blocked fixed beside the reset pin gave -552.5 on the reset (not traced); neither kept
 xtc_top_route_2,xtc_top,aed2f96,route,,,,130,9,,detailed route of xtc_top_grt_5 on 12 threads: 52554 then 12544 9295 973 ... 67 after iteration 7 and 9 after iteration 21; stopped for landing; no database
@@ -50,3 +50,4 @@ xtc_top_eco_4,xtc_top,4d55a3c,eco,-52.9,-2328.5,,,4,,ECO with every signal net r
 xtc_top_signoff_2,xtc_top,4d55a3c,signoff,-51.8,,-65.1,,4,10476,second whole signoff run of the top (ECO database of xtc_top_eco_4) in func and shift at -j 14 in 51 min: SIGNOFF FAIL with 23 passed; DRC IR (1.15%) equiv rtl gatesim pass; routing (4 markers and 129 opens) lvs (129 opens) parasitics slack clocks (port skew 61.3 ps) electrical (80 slew pins) record fail; output setup passes
 xtc_top_eco_5,xtc_top,cd8a159,eco,-42.6,-1280.9,-27.5,,6,,ECO with the incremental global route ahead of the clock re-balance and the re-balance's pads at their pins (eco_4 put them at the cell origin: 41 um runs to the tiles' clock pins and 86 to 101 um to two SRAMs'); full route 65567 to 6 violations in 2 h 37 min at 14 threads; no open net; figures from the flow's final report
 xtc_top_signoff_3,xtc_top,cd8a159,signoff,-35.4,,-27.5,,6,10476,third whole signoff run of the top (ECO database of xtc_top_eco_5) in func and shift at -j 11 in 52 min: SIGNOFF FAIL with 23 passed; no open net (lvs and parasitics failed only on their stale pending rows); hold at FF -65.1 to -25.3 ps; setup -35.4 ps; output setup -0.063 ps on 1 port; port skew 68.2 ps; 81 slew pins; 6 M2 markers
+xtc_top_eco_6,xtc_top,fbc3abb,eco,-31.6,,,,1115,,"second ECO round on the routed top of xtc_top_eco_5 (make top-eco2): clock trim on the routed wires (registers 841.1-985.3 to 875.1-961.4 ps, tiles' pins 558.1-601.6 to 531.7-556.1 ps, 53 clock nets), 3959 hold buffers, setup -31.6 ps before route (core_rst_n to u_state_skid/port_blocked); incremental route stopped on DRT-1231, full route 78747 to 1115 violations in seven iterations at 14 threads, stopped, no database; 1116 of 1221 violations in the column channel east of g_tile[12] crowded by hold buffers"

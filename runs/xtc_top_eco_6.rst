@@ -25,8 +25,9 @@ reconvergence credit; the capture branch had gained three first-round pads
 (``clock_eco_14``) on top of the flow's. A session on that run's
 parasitics read the late arrivals of the top's 13,704 ``core_clk``
 registers at SS: 889.1 to 1,042.0 ps, mean 959.4 ps, 95 of them (the
-``row_record`` registers of ``g_lane[0]``) 70 to 80 ps early and 538 from
-40 to 83 ps late, the rest within 40 ps of the mean.
+``row_record`` registers of ``g_lane[0]``) 70 to 80 ps early, 21 more 40
+to 50 ps early and 538 from 40 to 83 ps late; the other 13,050 lie within
+40 ps of the mean.
 
 The cross-level skew script also showed that the first round aimed the
 tiles' clock pins at the wrong point: it took the tile's internal latency
@@ -210,6 +211,24 @@ second round is the first repair that sees them on routed wires, and the
 legalizer puts their buffers in the channel next to ``u_collect``. No route
 ran on this study.
 
+A second study added the delay cells to the same run for the hold repair
+(``ECO_HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L"``, added
+to ``eco.tcl`` for it; the platform's ``*xp*`` pattern bars them):
+
+.. code-block:: text
+
+   eco.tcl: delay cells freed for the hold repair: HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
+   [INFO RSZ-0046] Found 1320 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1554 hold buffers.
+   eco.tcl: 1731 cells added or resized, 56 threshold swaps
+
+The channel's box then held 594 cells (93.7 um2) and 231 hold cells: the
+first round's 162 BUFx2 and 69 new HB4xp67, where the run had put 139 new
+buffers there. The ``make top-eco2`` recipe now carries both settings
+(``ECO_TILE_OFFSET=15`` and the delay cells); they have been judged at the
+placed stage only, and no route has run with them.
+
 Open
 ----
 
@@ -220,8 +239,9 @@ Open
   delay each in place of BUFx2 chains, the buffers kept to the tile's side
   of the channel or inside ``u_collect``'s area, or less of the tiles' late
   launch at FF. Aiming the tiles 15 ps after the mean
-  (``ECO_TILE_OFFSET``) halves the hold buffers but leaves the channel as
-  full.
+  (``ECO_TILE_OFFSET``) cut the hold buffers from 3,959 to 2,219 but left
+  the channel as full; the delay cells then took them to 1,554 and the new
+  ones in the channel from 139 to 69. Whether that routes is not known.
 - The reset port path (``core_rst_n`` at (39.2, 0) um to
   ``u_state_skid/port_blocked`` at (391.3, 167.4) um, about 520 um) stays
   short after any repair; a register stage for the reset near its pin is

@@ -204,6 +204,14 @@ if {$::env(ECO_SLEW_DRIVERS)} {
   eco_slew_drivers
 }
 repair_timing -setup -setup_margin 0 -max_buffer_percent 5 -verbose
+# ECO_HOLD_DELAY_CELLS frees delay cells for the hold repair, which the platform's *xp* pattern bars,
+# so that one cell stands where a chain of buffers would
+if {[info exists ::env(ECO_HOLD_DELAY_CELLS)] && $::env(ECO_HOLD_DELAY_CELLS) ne ""} {
+  foreach pattern $::env(ECO_HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells $pattern]
+  }
+  puts "eco.tcl: delay cells freed for the hold repair: $::env(ECO_HOLD_DELAY_CELLS)"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
 puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
 

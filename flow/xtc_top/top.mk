@@ -190,8 +190,10 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 # beside the tiles, and routes every signal net again. Routing only the nets of changed cells among the
 # kept wires stopped on DRT-1231 halfway through the first pass, as in xtc_top_eco_3; the full route of
 # xtc_top_eco_6 did not converge within the session, around hold buffers crowded into a column channel
-# beside u_collect (runs/xtc_top_eco_6.rst). Its results stay in build/xtc_top/eco2, which sign-off
-# does not read.
+# beside u_collect (runs/xtc_top_eco_6.rst). The tiles now aim 15 ps after the mean and the hold repair
+# may use delay cells, which two studies judged at the placed stage only (2,219 and then 1,554 hold
+# buffers for 3,959, and 69 new ones in that channel for 139); no route has run with them. Its results
+# stay in build/xtc_top/eco2, which sign-off does not read.
 TOP_ECO2 := $(TOP_BUILD)/eco2
 TOP_ECO2_RESULTS := $(TOP_ECO2)/results
 TOP_ECO2_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO2_RESULTS) LOG_DIR=$(TOP_ECO2)/logs \
@@ -200,7 +202,8 @@ TOP_ECO2_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO2_RESULTS) LO
 TOP_ECO_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 TOP_ECO2_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO2_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO2_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO)/reports/5_route_drc_eco.rpt \
-	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 ECO_TILE_OFFSET=0 \
+	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 ECO_TILE_OFFSET=15 \
+	ECO_HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L" \
 	ECO_TILE_MEAN=$(TOP_ECO2_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=1 ECO_REROUTE=all
 
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds

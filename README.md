@@ -37,6 +37,17 @@ the pins they drive, setup from -51.8 to -35.4 ps; port skew is 68.2 ps and
 81 slew pins at SS are over. Every miss is listed in `signoff/pending`. The RTL is
 frozen at 305086b (see Freeze below).
 
+The top's figures come from `xtc_top_eco_5` and `xtc_top_signoff_3` (files
+of cd8a159). The ECO scripts have changed since only by options that the
+first round's recipe in `make top-final` leaves off (`ECO_CLOCK=rebalance`,
+`ECO_SLEW_DRIVERS=0`, `ECO_MARKER_BLOCKAGES=0`, no cut resistances and no delay cells); this
+was read in the code and not rebuilt. A second ECO round on that routed top
+(`make top-eco2`, `xtc_top_eco_6`) trimmed the clock trees and the tiles'
+clock pins on the routed wires and repaired there, but its route did not
+converge within the session (1,115 violations after seven iterations, in
+one column channel crowded by its hold buffers) and it left no database;
+nothing of it is signed off or counted in the table below.
+
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
@@ -56,7 +67,7 @@ specification's uncertainty.
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
 | `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
-| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -35.4 ps at SS in `func`, 64 of 35,135 endpoints (worst `core_rst_n` into the state skid, then clock-gate enables behind `u_collect/push_processed`); output ports -0.063 ps on one (-40.5 ps on 3 in `xtc_top_signoff_1`); -51.8 ps in `xtc_top_signoff_2` | `xtc_top_signoff_3` |
+| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -35.4 ps at SS in `func`, 64 of 35,135 endpoints (worst `core_rst_n` into the state skid, about 520 um from the reset pin, then clock-gate enables behind `u_collect/push_processed`); output ports -0.063 ps on one (-40.5 ps on 3 in `xtc_top_signoff_1`); -51.8 ps in `xtc_top_signoff_2` | `xtc_top_signoff_3` |
 | `xtc_top` hold, routed, sign-off | 0 ps | -25.3 ps at FF on 289 endpoints, -25.6 ps at TT on 89, -27.5 ps at SS on 102 (scan shift paths, tile results into `u_collect`); -65.1 ps at FF in `xtc_top_signoff_2` | `xtc_top_signoff_3` |
 | `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the ECO's re-balance on the flow's extracted wires 951.0 to 991.1 ps (`core_clk`, 13,704 registers, before the ECO's route); 786.6 to 1,046.7 ps on the ECO's routed wires (mean 910.6, by `flow/targets/clock_skew.tcl`, not the re-balance's own measure) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_5`, `xtc_top_signoff_3` |
 | `xtc_top` clock port skew | at most 47.2 ps | 68.2 ps at SS (6 of 4,639 port registers over), 61.6 ps at FF; 129.5 ps before the ECO | `xtc_top_signoff_3`, `xtc_top_signoff_1` |
@@ -134,23 +145,48 @@ Open:
 - Hold on the ECO's routed top: -25 to -28 ps at every corner (289
   endpoints at FF), scan shift paths and tile results into `u_collect`.
   The ECO repairs hold on the flow's extracted wires and then routes every
-  net again, so no repair has seen these wires; a repair round on them
-  moves cells, and this top then needs a full route again. Setup misses by
-  35.4 ps (the reset port into the state skid, then clock-gate enables
-  behind `u_collect/push_processed`, a path of about 364 um across three
-  column channels), and one output port path by 0.063 ps.
+  net again, so no repair has seen these wires. The second round
+  (`xtc_top_eco_6`, `make top-eco2`) repairs on them: its incremental
+  route stopped on DRT-1231 halfway through the first pass, and its full
+  route stood at 1,115 violations after seven iterations (the first
+  round's at 55), 1,116 of the 1,221 before that in one column channel east
+  of `g_tile[12]`, which its hold buffers for the tiles' results into
+  `u_collect` had filled (301 hold buffers in a 10 by 20 um box, 162 in the
+  first round's). It was stopped and wrote no database. Two studies at the
+  placed stage (tiles aimed 15 ps after the mean, then delay cells freed
+  for the hold repair) took its 3,959 hold buffers to 2,219 and then 1,554,
+  and the new ones in that box from 139 to 69; `make top-eco2` now carries
+  both settings, and no route has run with them.
+- Setup misses by 35.4 ps. The worst path is the reset port into the state
+  skid: `core_rst_n` enters at (39.2, 0) um and `u_state_skid/port_blocked`
+  stands at (391.3, 167.4) um, about 520 um away, through five buffers in
+  0.33 ns, which no repair on the placed cells shortens; a register stage
+  for the reset near its pin (an RTL change, with this report as its
+  reason) or a moved pin would. Then come clock-gate enables behind
+  `u_collect/push_processed`, a path of about 364 um across three column
+  channels, and one output port path by 0.063 ps.
 - The cross-level clock skew is 57.0 ps on the ECO's routed top (limit
   30 ps, 41.2 ps on the flow's routed top), and the top's registers arrive
   from 786.6 to 1,046.7 ps there, where the re-balance left 951.0 to 991.1
   ps on the flow's wires. `ECO_REROUTE=all` takes the clock nets' wires off
   with the rest, so the re-balance is judged on wires that the ECO's route
-  then replaces. The two figures come from different scripts, and the
-  reason for the gap has not been traced; the next ECO round should
-  re-balance on the ECO's own routed wires, or keep the clock nets' wires.
+  then replaces. The two figures come from different scripts: the
+  re-balance takes the late arrival, and `clock_skew.tcl` the early one for
+  the earliest register and the late one for the latest. On the sign-off
+  parasitics of `xtc_top_signoff_3` the late arrivals span 889.1 to 1,042.0
+  ps (mean 959.4), all but 654 registers within 40 ps of the mean. The
+  first round also aimed the tiles' clock pins at the midpoint of the tile
+  view's clock tree paths (345.1 ps), 21 ps below the tile's mean register
+  arrival (366.0 ps), which `flow/xtc_top/tile_clock_mean.tcl` now
+  measures for the second round. That round's trim brought the registers
+  to 875.1 to 961.4 ps by the midpoint measure and the tiles' pins within
+  13 ps of their target on the routed wires, before its route.
 - Slew: 81 pins over 320 ps at SS on the ECO's routed top (796 on the
   flow's). The ECO buffers 983 tile result outputs at the tile's edge; the
   pins left are long runs from repair buffers, where `repair_design`
-  reports RSZ-0075.
+  reports RSZ-0075. The second round's `eco_slew_drivers` makes such
+  drivers BUFx12f and buffers nets over 60 um a third of the way (38 drivers
+  and 39 buffers on the routed wires); it has not been through a route.
 - The ready fan-out and the reset paths at the east ports: the setup misses
   at global route were port paths (`m_st_tready` to 63 read-select copies,
   `core_rst_n` to the skids' blocking registers); pin trials did not help
@@ -161,7 +197,9 @@ Open:
 - The detailed routes stop with M2 spacing markers (9 after the flow's,
   4 and 6 after the ECO's), each a wire end in a column channel 10 to 13 nm
   from a tile's east edge, whose abstract blocks M2 over its whole width
-  (`runs/xtc_top_route_3.rst`).
+  (`runs/xtc_top_route_3.rst`). The second round puts routing blockages at
+  the last markers for its route and takes them out after; its route did
+  not end, so whether they help is not known.
 - `flow/xtc_top/cts_post.tcl` names clock nets after the buffers that drive
   them and keeps escapes in the pad chains' names, which SPEF cannot carry;
   `flow/xtc_top/names.tcl` renames them before any SPEF is written. The
@@ -251,7 +289,8 @@ Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
 for the tile, `make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff`
 for the top (`top-final` runs the ECO stage, `top-final-flow` the flow's own final report and GDS
-without it, and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
+without it, `top-eco2` a second ECO round on the ECO's routed top, not yet part of `top-final`,
+and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
 builds both levels to GDS and runs the command and the project's own checks
 at each. From an empty build folder on 12 threads, the tile took 73 minutes
 to its views (23 of them in detailed route and 29 in the hold ECO), and
