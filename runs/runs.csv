@@ -51,3 +51,4 @@ xtc_top_signoff_2,xtc_top,4d55a3c,signoff,-51.8,,-65.1,,4,10476,second whole sig
 xtc_top_eco_5,xtc_top,cd8a159,eco,-42.6,-1280.9,-27.5,,6,,ECO with the incremental global route ahead of the clock re-balance and the re-balance's pads at their pins (eco_4 put them at the cell origin: 41 um runs to the tiles' clock pins and 86 to 101 um to two SRAMs'); full route 65567 to 6 violations in 2 h 37 min at 14 threads; no open net; figures from the flow's final report
 xtc_top_signoff_3,xtc_top,cd8a159,signoff,-35.4,,-27.5,,6,10476,third whole signoff run of the top (ECO database of xtc_top_eco_5) in func and shift at -j 11 in 52 min: SIGNOFF FAIL with 23 passed; no open net (lvs and parasitics failed only on their stale pending rows); hold at FF -65.1 to -25.3 ps; setup -35.4 ps; output setup -0.063 ps on 1 port; port skew 68.2 ps; 81 slew pins; 6 M2 markers
 xtc_top_eco_6,xtc_top,fbc3abb,eco,-31.6,,,,1115,,"second ECO round on the routed top of xtc_top_eco_5 (make top-eco2): clock trim on the routed wires (registers 841.1-985.3 to 875.1-961.4 ps, tiles' pins 558.1-601.6 to 531.7-556.1 ps, 53 clock nets), 3959 hold buffers, setup -31.6 ps before route (core_rst_n to u_state_skid/port_blocked); incremental route stopped on DRT-1231, full route 78747 to 1115 violations in seven iterations at 14 threads, stopped, no database; 1116 of 1221 violations in the column channel east of g_tile[12] crowded by hold buffers"
+xtc_top_eco_7,xtc_top,290e676,eco,,,,,12260,,"make top-eco2 with tiles aimed 15 ps after the mean and delay cells for the hold repair: 1554 hold buffers, 1731 changed cells; full route 72459 then 12260 violations in two iterations at 12 threads, stopped for the session end, no database"

@@ -226,8 +226,23 @@ to ``eco.tcl`` for it; the platform's ``*xp*`` pattern bars them):
 The channel's box then held 594 cells (93.7 um2) and 231 hold cells: the
 first round's 162 BUFx2 and 69 new HB4xp67, where the run had put 139 new
 buffers there. The ``make top-eco2`` recipe now carries both settings
-(``ECO_TILE_OFFSET=15`` and the delay cells); they have been judged at the
-placed stage only, and no route has run with them.
+(``ECO_TILE_OFFSET=15`` and the delay cells). (``xtc_top_eco_7``) ``make -o
+/work/main/build/xtc_top/eco/results/6_final.gds top-eco2 NUM_CORES=12``
+with the files of 290e676 then ran the recipe from the first round's
+database: the tile mean (366.0 ps), the extraction, the same trim, 1,554
+hold buffers, 1,731 changed cells, ``eco_pads.tcl`` passing (955 pads,
+farthest load 15.5 um), and the full route's first two iterations at 12
+threads (beside a CI run for the first 30 minutes):
+
+.. code-block:: text
+
+   iteration   violations   time
+   0           72,459       39 min 42 s
+   1           12,260       39 min 07 s
+
+against 78,747 and 16,632 in this run and 65,567 and 12,366 in the first
+round. It was stopped there, for the end of the session, and wrote no
+database; whether it ends clean is not known.
 
 Open
 ----
@@ -241,7 +256,9 @@ Open
   launch at FF. Aiming the tiles 15 ps after the mean
   (``ECO_TILE_OFFSET``) cut the hold buffers from 3,959 to 2,219 but left
   the channel as full; the delay cells then took them to 1,554 and the new
-  ones in the channel from 139 to 69. Whether that routes is not known.
+  ones in the channel from 139 to 69. A route with both stood at 12,260
+  violations after its second iteration, near the first round's 12,366,
+  and was stopped; whether it ends clean is not known.
 - The reset port path (``core_rst_n`` at (39.2, 0) um to
   ``u_state_skid/port_blocked`` at (391.3, 167.4) um, about 520 um) stays
   short after any repair; a register stage for the reset near its pin is

@@ -192,8 +192,9 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 # xtc_top_eco_6 did not converge within the session, around hold buffers crowded into a column channel
 # beside u_collect (runs/xtc_top_eco_6.rst). The tiles now aim 15 ps after the mean and the hold repair
 # may use delay cells, which two studies judged at the placed stage only (2,219 and then 1,554 hold
-# buffers for 3,959, and 69 new ones in that channel for 139); no route has run with them. Its results
-# stay in build/xtc_top/eco2, which sign-off does not read.
+# buffers for 3,959, and 69 new ones in that channel for 139); a route with them (xtc_top_eco_7) stood at
+# 12,260 violations after two iterations and was stopped. Its results stay in build/xtc_top/eco2, which
+# sign-off does not read.
 TOP_ECO2 := $(TOP_BUILD)/eco2
 TOP_ECO2_RESULTS := $(TOP_ECO2)/results
 TOP_ECO2_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO2_RESULTS) LOG_DIR=$(TOP_ECO2)/logs \

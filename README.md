@@ -156,7 +156,9 @@ Open:
   placed stage (tiles aimed 15 ps after the mean, then delay cells freed
   for the hold repair) took its 3,959 hold buffers to 2,219 and then 1,554,
   and the new ones in that box from 139 to 69; `make top-eco2` now carries
-  both settings, and no route has run with them.
+  both settings. Its route with them stood at 12,260 violations after the
+  second iteration (16,632 without them, 12,366 in the first round) and was
+  stopped at the session's end, with no database.
 - Setup misses by 35.4 ps. The worst path is the reset port into the state
   skid: `core_rst_n` enters at (39.2, 0) um and `u_state_skid/port_blocked`
   stands at (391.3, 167.4) um, about 520 um away, through five buffers in
@@ -282,8 +284,9 @@ floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
 calls it. It took about 20 minutes on 4 threads a job (CI run at 66795eb), and
-passed on clean clones at 4d55a3c, 63335a6, e9962f7 and 46b82a6 with `CI_CORES=6` and
-an empty HOME, in about 22, 20, 18 and 18 minutes (the third beside a flat-timing session).
+passed on clean clones at 4d55a3c, 63335a6, e9962f7, 46b82a6 and 290e676 with `CI_CORES=6` and
+an empty HOME, in about 22, 20, 18, 18 and 31 minutes (the third beside a flat-timing session, the
+last beside a detailed route), and at fbc3abb with `CI_CORES=2` at low priority beside a route.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
