@@ -226,9 +226,9 @@ to ``eco.tcl`` for it; the platform's ``*xp*`` pattern bars them):
 The channel's box then held 594 cells (93.7 um2) and 231 hold cells: the
 first round's 162 BUFx2 and 69 new HB4xp67, where the run had put 139 new
 buffers there. The ``make top-eco2`` recipe now carries both settings
-(``ECO_TILE_OFFSET=15`` and the delay cells). (``xtc_top_eco_7``) ``make -o
+(``ECO_TILE_OFFSET=15`` and the delay cells). Run ``xtc_top_eco_7``, ``make -o
 /work/main/build/xtc_top/eco/results/6_final.gds top-eco2 NUM_CORES=12``
-with the files of 290e676 then ran the recipe from the first round's
+with the files of 290e676, ran the recipe from the first round's
 database: the tile mean (366.0 ps), the extraction, the same trim, 1,554
 hold buffers, 1,731 changed cells, ``eco_pads.tcl`` passing (955 pads,
 farthest load 15.5 um), and the full route's first two iterations at 12
