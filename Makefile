@@ -33,7 +33,7 @@ signoff:
 .PHONY: signoff-scan signoff-reset
 signoff-scan:
 	OUT=$(BUILD_DIR)/sim/scan_tile bash tests/scan/run.sh tile $(TILE_ECO_RESULTS)/6_final.v
-	OUT=$(BUILD_DIR)/sim/scan_top bash tests/scan/run.sh top $(TOP_ECO_RESULTS)/6_final.v $(TILE_ECO_RESULTS)/6_final.v
+	OUT=$(BUILD_DIR)/sim/scan_top bash tests/scan/run.sh top $(TOP_FINAL_RESULTS)/6_final.v $(TILE_ECO_RESULTS)/6_final.v
 
 # Four-state reset of the top
 signoff-reset:

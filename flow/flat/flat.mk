@@ -7,8 +7,8 @@ FLAT_CORNERS := SS FF
 
 # Netlists, parasitics and sign-off runs of both levels
 # ASAP7 has one set of extraction rules, so one SPEF a level serves both corners.
-FLAT_TOP_NETLIST ?= $(BUILD_DIR)/xtc_top/eco/results/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD_DIR)/xtc_top/eco/results/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 # The tile is the hold ECO's, the one that the top reads and that was signed off.
 FLAT_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef

@@ -215,6 +215,93 @@ if {[info exists ::env(ECO_HOLD_DELAY_CELLS)] && $::env(ECO_HOLD_DELAY_CELLS) ne
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
 puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
 
+# Put each new delay cell beside its loads (ECO_HOLD_DELAY_REACH, in um)
+# The hold repair times the nets that it makes on wire-load models (EST-0027), since the extracted
+# parasitics hold only the nets that were there before. In xtc_top_eco_8 it left HB4 delay cells at the
+# driver's end of the tiles' 50 to 83 um result runs into u_collect, where such a cell's output slew
+# reached 524 ps at SS and its path missed setup by 112 ps. A new delay cell whose farthest load lies
+# more than the reach from its output goes to its loads' middle, so that the run's own driver drives the
+# run and the delay cell a short net. A chain of them moves from its end, one cell a pass.
+# The farthest load of a cell's output from that output, and the middle of its loads, in database units
+proc eco_output_reach {inst} {
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  lassign [$output getAvgXY] found x0 y0
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [[$output getNet] getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  set far 0
+  foreach x $xs y $ys {
+    set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+  }
+  set xc [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+  set yc [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  return [list $far $xc $yc]
+}
+
+proc eco_delay_cells_to_loads {before reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved [dict create]
+  for {set pass 1} {1} {incr pass} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set measure [eco_output_reach $inst]
+      if {![llength $measure]} {
+        continue
+      }
+      lassign $measure far xc yc
+      if {$far <= $reach * $dbu} {
+        continue
+      }
+      # Loads spread wider than twice the reach leave the cell at their middle: it stays there.
+      set x [expr {$xc - [[$inst getMaster] getWidth] / 2}]
+      set y [expr {$yc - [[$inst getMaster] getHeight] / 2}]
+      lassign [$inst getLocation] x1 y1
+      if {abs($x - $x1) + abs($y - $y1) < $dbu} {
+        continue
+      }
+      $inst setLocation $x $y
+      dict set moved [$inst getName] 1
+      incr count
+    }
+    if {!$count} {
+      break
+    }
+    if {$pass >= 8} {
+      error "eco.tcl: delay cells still over a reach of $reach um after $pass passes ($count moved in the last)"
+    }
+  }
+  puts "eco.tcl: [dict size $moved] delay cells put beside their loads (reach $reach um)"
+}
+if {[info exists ::env(ECO_HOLD_DELAY_REACH)] && $::env(ECO_HOLD_DELAY_REACH) ne ""} {
+  eco_delay_cells_to_loads $before $::env(ECO_HOLD_DELAY_REACH)
+}
+
 # Find the added and resized cells
 # A cell that only changed threshold voltage keeps its footprint and pins, so its wires stay.
 proc footprint {master_name} {
@@ -268,6 +355,22 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[info exists ::env(ECO_HOLD_DELAY_REACH)] && $::env(ECO_HOLD_DELAY_REACH) ne ""} {
+  set over 0
+  set farthest 0
+  foreach inst $changed {
+    if {![string match HB* [[$inst getMaster] getName]] || ![llength [set measure [eco_output_reach $inst]]]} {
+      continue
+    }
+    set far [expr {[lindex $measure 0] / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $far)}]
+    if {$far > $::env(ECO_HOLD_DELAY_REACH)} {
+      incr over
+    }
+  }
+  puts [format "eco.tcl: after legalization %d new delay cells reach farther than %s um, the farthest %.1f um" \
+    $over $::env(ECO_HOLD_DELAY_REACH) $farthest]
+}
 
 # A threshold swap that the legalizer moved needs its wires again after all
 foreach inst [$block getInsts] {
@@ -355,6 +458,15 @@ if {$::env(ECO_REROUTE) eq "all"} {
 } else {
   error "eco.tcl: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or changed"
 }
+set edge_blockages [expr {[info exists ::env(ECO_EDGE_BLOCKAGES)] && $::env(ECO_EDGE_BLOCKAGES)}]
+if {$::env(ECO_MARKER_BLOCKAGES) || $edge_blockages} {
+  set blockages [open $::env(RESULTS_DIR)/eco_blockages.txt w]
+}
+if {$edge_blockages} {
+  # Keep the routes off every tile's east and west edge on M2 (ECO_EDGE_BLOCKAGES = 1)
+  source $eco_dir/eco_edges.tcl
+  puts "eco.tcl: [eco_edge_blockages $blockages] routing blockages along the tiles' east and west edges"
+}
 if {$::env(ECO_MARKER_BLOCKAGES)} {
   # Keep the routes off the tiles' edges at the last markers (ECO_MARKER_BLOCKAGES = 1)
   # Each route since the flow's has left M2 wire ends 13 nm east of a tile's east edge, against the
@@ -368,7 +480,6 @@ if {$::env(ECO_MARKER_BLOCKAGES)} {
   set report [open $::env(ECO_DRC)]
   set text [read $report]
   close $report
-  set blockages [open $::env(RESULTS_DIR)/eco_blockages.txt w]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline \
@@ -385,8 +496,10 @@ if {$::env(ECO_MARKER_BLOCKAGES)} {
     puts $blockages "$layer $box"
     incr count
   }
-  close $blockages
   puts "eco.tcl: $count routing blockages at markers beside the tiles"
+}
+if {$::env(ECO_MARKER_BLOCKAGES) || $edge_blockages} {
+  close $blockages
 }
 
 set wires 0

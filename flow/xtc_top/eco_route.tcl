@@ -7,7 +7,7 @@ read_db $::env(RESULTS_DIR)/5_5_eco.odb
 # Route every unrouted net in detail
 eco_detailed_route eco
 
-# Take out the routing blockages that eco.tcl put in at the last markers
+# Take out the routing blockages that eco.tcl put in along the tiles' edges or at the last markers
 set block [ord::get_db_block]
 set listed 0
 set removed 0

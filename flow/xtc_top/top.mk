@@ -43,7 +43,6 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_BUILD)/eco/results/6_final.gds
 
 # Tile views by content
 # The stamp changes only when a view's content does, so that a rewritten but
@@ -144,7 +143,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/xtc_top/names.tcl fl
 # slew, setup and hold on those parasitics, and writes its placed database (5_5_eco.odb) with every
 # signal net's wires taken off and its global routes kept. eco_route.tcl then routes it in detail and
 # writes the fill stage of the ECO's own results folder, eco_open.tcl checks that no signal net is left
-# open, and the flow's final report and GDS run there. Sign-off reads this folder.
+# open, and the flow's final report and GDS run there. The second round starts from this folder.
 TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_FLOW_ARGS := --no-print-directory -C $(FLOW_HOME) \
@@ -160,7 +159,7 @@ TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_OD
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
 TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
-	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
+	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/eco_edges.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
 	flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
@@ -182,19 +181,22 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO_RESULTS)/6_final.def
 	$(TOP_ECO_FLOW) do-gds
 
-# Second ECO round on the first round's routed top (make top-eco2), not yet part of top-final
+# Second ECO round on the first round's routed top (make top-eco2), which top-final builds and sign-off reads
 # It extracts the first round's database with the sign-off extraction's cut resistances, trims the clock
 # branches more than ECO_CLOCK_WINDOW from the registers' mean and brings the tiles' clock pins to the
 # registers' mean less the tile's own mean register arrival (tile_clock_mean.tcl), mends the slew nets
-# that repair_design leaves, repairs on those wires, puts routing blockages at the first round's markers
-# beside the tiles, and routes every signal net again. Routing only the nets of changed cells among the
+# that repair_design leaves, repairs on those wires, puts M2 routing blockages along the tiles' edges for
+# the route, and routes every signal net again. Routing only the nets of changed cells among the
 # kept wires stopped on DRT-1231 halfway through the first pass, as in xtc_top_eco_3; the full route of
 # xtc_top_eco_6 did not converge within the session, around hold buffers crowded into a column channel
 # beside u_collect (runs/xtc_top_eco_6.rst). The tiles now aim 15 ps after the mean and the hold repair
 # may use delay cells, which two studies judged at the placed stage only (2,219 and then 1,554 hold
 # buffers for 3,959, and 69 new ones in that channel for 139); a route with them (xtc_top_eco_7) stood at
-# 12,260 violations after two iterations and was stopped. Its results stay in build/xtc_top/eco2, which
-# sign-off does not read.
+# 12,260 violations after two iterations and was stopped. xtc_top_eco_8 routed it to the end (5 markers),
+# and its hold repair had left delay cells at the driver's end of long runs (setup -112.1 ps, 152 slew pins
+# at SS in xtc_top_signoff_4), so the round now puts each new delay cell beside its loads
+# (ECO_HOLD_DELAY_REACH, in um) and an M2 blockage along every tile edge in place of those at the markers
+# (ECO_EDGE_BLOCKAGES); both were judged at the placed stage only (runs/xtc_top_eco_8.rst).
 TOP_ECO2 := $(TOP_BUILD)/eco2
 TOP_ECO2_RESULTS := $(TOP_ECO2)/results
 TOP_ECO2_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO2_RESULTS) LOG_DIR=$(TOP_ECO2)/logs \
@@ -204,8 +206,9 @@ TOP_ECO_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 TOP_ECO2_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO2_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO2_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO)/reports/5_route_drc_eco.rpt \
 	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 ECO_TILE_OFFSET=15 \
-	ECO_HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L" \
-	ECO_TILE_MEAN=$(TOP_ECO2_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=1 ECO_REROUTE=all
+	ECO_HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L" ECO_HOLD_DELAY_REACH=15 \
+	ECO_TILE_MEAN=$(TOP_ECO2_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=0 ECO_EDGE_BLOCKAGES=1 \
+	ECO_REROUTE=all
 
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 
@@ -235,8 +238,12 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPT
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO2_RESULTS)/6_final.def
 	$(TOP_ECO2_FLOW) do-gds
 
+# Final routed top, which sign-off, the target scripts, flat timing and the scan simulation read
+TOP_FINAL_RESULTS := $(TOP_ECO2_RESULTS)
+top-final: $(TOP_FINAL_RESULTS)/6_final.gds
+
 # Whole sign-off run on the routed top
-top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
+top-signoff: $(TOP_FINAL_RESULTS)/6_final.gds
 	signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(NUM_CORES)
 
 # Bump feed points for sign-off, from the grid on the floorplan
@@ -248,7 +255,7 @@ top-bumps:
 		openroad -no_init -exit flow/xtc_top/bumps.tcl
 
 # Picture of the routed top; TOP_PICTURE_ODB may name the flow's own routed top
-TOP_PICTURE_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_PICTURE_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 top-picture:
 	@echo "== xtc_top: routed picture of $(TOP_PICTURE_ODB)"
