@@ -52,3 +52,5 @@ xtc_top_eco_5,xtc_top,cd8a159,eco,-42.6,-1280.9,-27.5,,6,,ECO with the increment
 xtc_top_signoff_3,xtc_top,cd8a159,signoff,-35.4,,-27.5,,6,10476,third whole signoff run of the top (ECO database of xtc_top_eco_5) in func and shift at -j 11 in 52 min: SIGNOFF FAIL with 23 passed; no open net (lvs and parasitics failed only on their stale pending rows); hold at FF -65.1 to -25.3 ps; setup -35.4 ps; output setup -0.063 ps on 1 port; port skew 68.2 ps; 81 slew pins; 6 M2 markers
 xtc_top_eco_6,xtc_top,fbc3abb,eco,-31.6,,,,1115,,"second ECO round on the routed top of xtc_top_eco_5 (make top-eco2): clock trim on the routed wires (registers 841.1-985.3 to 875.1-961.4 ps, tiles' pins 558.1-601.6 to 531.7-556.1 ps, 53 clock nets), 3959 hold buffers, setup -31.6 ps before route (core_rst_n to u_state_skid/port_blocked); incremental route stopped on DRT-1231, full route 78747 to 1115 violations in seven iterations at 14 threads, stopped, no database; 1116 of 1221 violations in the column channel east of g_tile[12] crowded by hold buffers"
 xtc_top_eco_7,xtc_top,290e676,eco,,,,,12260,,"make top-eco2 with tiles aimed 15 ps after the mean and delay cells for the hold repair: 1554 hold buffers, 1731 changed cells; full route 72459 then 12260 violations in two iterations at 12 threads, stopped for the session end, no database"
+xtc_top_eco_8,xtc_top,69ed437,eco,-112.1,-1148.9,-10.1,,5,,"second ECO round (make top-eco2) routed to the end from the first round's routed top: trim 841.1-985.3 to 875.1-961.4 ps, 1554 hold cells, setup -31.6 ps before route; full route 72459 to 5 violations in 2 h 43 min at 12 threads, 27.4 GB; no open net; 107 HB4 delay cells drive 50 to 83 um runs (slew to 524 ps); figures from the flow's final report"
+xtc_top_signoff_4,xtc_top,69ed437,signoff,-112.1,,-9.5,,5,10654,"fourth whole signoff run of the top (second ECO round, xtc_top_eco_8) in func and shift at -j 10 in 61 min: SIGNOFF FAIL with 25 passed; DRC LVS parasitics IR (1.15%) equiv rtl gatesim pass; hold met at SS and TT, -9.5 ps on 2 at FF; setup -112.1 ps on 40; port skew 60.3 ps; 152 slew pins; 5 M2 markers; slack failed on three stale pending rows, removed"
