@@ -530,6 +530,21 @@ if {[info exists ::env(ECO_CLEAR_KEPT_NDR)] && $::env(ECO_CLEAR_KEPT_NDR)} {
   puts "eco.tcl: non-default rules taken off $cleared nets that keep their wires"
 }
 
+# Lift the routed nets' guides off the tiles' blocked layers and widen them (ECO_LIFT_SPREAD gcells)
+# The incremental global route ran 26 of the closing ECO's nets over tiles on M2 and M4, and their
+# detailed routes kept 1,282 shorts (runs/xtc_top_eco_12.rst).
+if {[info exists ::env(ECO_LIFT_SPREAD)] && $::env(ECO_LIFT_SPREAD) > 0} {
+  source $eco_dir/eco_guides.tcl
+  set routed_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+      lappend routed_nets $net
+    }
+  }
+  puts "eco.tcl: [llength $routed_nets] nets without wires have guides"
+  eco_lift_guides $routed_nets $::env(ECO_LIFT_SPREAD)
+}
+
 # Write the placed and globally routed database, from which eco_route.tcl routes in detail
 write_db $::env(RESULTS_DIR)/5_5_eco.odb
 puts "eco.tcl: wrote $::env(RESULTS_DIR)/5_5_eco.odb"

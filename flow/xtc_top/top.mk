@@ -158,7 +158,7 @@ TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO
 TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
-TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
+TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_guides.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
 	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/eco_edges.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
 	flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
 
@@ -264,7 +264,7 @@ TOP_ECO3 := $(TOP_BUILD)/eco3
 TOP_ECO3_RESULTS := $(TOP_ECO3)/results
 TOP_ECO3_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO3_RESULTS) LOG_DIR=$(TOP_ECO3)/logs \
 	REPORTS_DIR=$(TOP_ECO3)/reports OBJECTS_DIR=$(TOP_ECO3)/objects
-TOP_ECO3_ENV := ECO_HOLD_MARGIN=3 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3 \
+TOP_ECO3_ENV := ECO_HOLD_MARGIN=3 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=4 ECO_LIFT_SPREAD=4 \
 	ECO_ODB=$(TOP_ECO2_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO3_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO3_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO2)/reports/5_route_drc_eco.rpt \
 	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=none \
