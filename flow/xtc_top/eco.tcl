@@ -92,45 +92,51 @@ if {$::env(ECO_CLOCK) eq "rebalance"} {
 read_sdc $::env(CONSTRAINTS_SDC)
 report_stage "clock edited ($::env(ECO_CLOCK))"
 
+# ECO_REPAIR = 0 leaves out the tile buffers and every repair below, for a stage that only routes
+# again the nets at the last route's markers
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+
 # Buffer the tiles' slow outputs at the tile's edge
-# A tile's result port drives its run to u_collect from the tile's own output buffer; on the
-# routed wires 490 of them reached a load at over 300 ps at SS (limit 320), which repair_design
-# does not mend from a macro's pin (RSZ-0075). A buffer at the port drives the run instead.
-set tile_buffers 0
-set tile_first [eco_free_index tile_port]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "xtc_tile"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+if {$eco_repair} {
+  # A tile's result port drives its run to u_collect from the tile's own output buffer; on the
+  # routed wires 490 of them reached a load at over 300 ps at SS (limit 320), which repair_design
+  # does not mend from a macro's pin (RSZ-0075). A buffer at the port drives the run instead.
+  set tile_buffers 0
+  set tile_first [eco_free_index tile_port]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "xtc_tile"} {
       continue
     }
-    set slow ""
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
         continue
       }
-      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      if {[get_property $pin slew_max] > $::env(ECO_TILE_SLEW)} {
-        set slow $pin
-        break
+      set slow ""
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $::env(ECO_TILE_SLEW)} {
+          set slow $pin
+          break
+        }
       }
+      if {$slow eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $slow] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name tile_port_buffer_[expr {$tile_first + $tile_buffers}] \
+        -net_name tile_port_net_[expr {$tile_first + $tile_buffers}]
+      incr tile_buffers
     }
-    if {$slow eq ""} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $slow] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name tile_port_buffer_[expr {$tile_first + $tile_buffers}] \
-      -net_name tile_port_net_[expr {$tile_first + $tile_buffers}]
-    incr tile_buffers
   }
+  puts "eco.tcl: $tile_buffers tile outputs buffered at the tile's edge"
 }
-puts "eco.tcl: $tile_buffers tile outputs buffered at the tile's edge"
 
 # Mend the slew pins that repair_design leaves
 # repair_design stops on such nets with RSZ-0075 (makeBufferedNet failed), and the pins left are long
@@ -200,22 +206,26 @@ proc eco_slew_drivers {} {
 }
 
 # Repair slew and capacitance, then setup, then hold, against the extracted wires
-set start [clock seconds]
-repair_design -slew_margin 0 -cap_margin 0
-if {$::env(ECO_SLEW_DRIVERS)} {
-  eco_slew_drivers
-}
-repair_timing -setup -setup_margin 0 -max_buffer_percent 5 -verbose
-# ECO_HOLD_DELAY_CELLS frees delay cells for the hold repair, which the platform's *xp* pattern bars,
-# so that one cell stands where a chain of buffers would
-if {[info exists ::env(ECO_HOLD_DELAY_CELLS)] && $::env(ECO_HOLD_DELAY_CELLS) ne ""} {
-  foreach pattern $::env(ECO_HOLD_DELAY_CELLS) {
-    unset_dont_use [get_lib_cells $pattern]
+if {$eco_repair} {
+  set start [clock seconds]
+  repair_design -slew_margin 0 -cap_margin 0
+  if {$::env(ECO_SLEW_DRIVERS)} {
+    eco_slew_drivers
   }
-  puts "eco.tcl: delay cells freed for the hold repair: $::env(ECO_HOLD_DELAY_CELLS)"
+  repair_timing -setup -setup_margin 0 -max_buffer_percent 5 -verbose
+  # ECO_HOLD_DELAY_CELLS frees delay cells for the hold repair, which the platform's *xp* pattern bars,
+  # so that one cell stands where a chain of buffers would
+  if {[info exists ::env(ECO_HOLD_DELAY_CELLS)] && $::env(ECO_HOLD_DELAY_CELLS) ne ""} {
+    foreach pattern $::env(ECO_HOLD_DELAY_CELLS) {
+      unset_dont_use [get_lib_cells $pattern]
+    }
+    puts "eco.tcl: delay cells freed for the hold repair: $::env(ECO_HOLD_DELAY_CELLS)"
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
+  puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
+} else {
+  puts "eco.tcl: no repair (ECO_REPAIR = 0)"
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
-puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
 
 # Put each new delay cell beside its loads (ECO_HOLD_DELAY_REACH, in um)
 # The hold repair times the nets that it makes on wire-load models (EST-0027), since the extracted

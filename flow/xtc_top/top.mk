@@ -35,7 +35,7 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-picture top-bumps top-report \
-	top-signoff-early top-signoff top-clean top-eco2 top-eco3
+	top-signoff-early top-signoff top-clean top-eco2 top-eco3 top-eco4
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -290,6 +290,39 @@ $(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 	$(TOP_ECO3_FLOW) do-6_report do-6_final.sdc
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO3_RESULTS)/6_final.def
 	$(TOP_ECO3_FLOW) do-gds
+
+# Marker ECO on the closing ECO's routed top (make top-eco4), not yet part of top-final
+# It makes no repair (ECO_REPAIR = 0) and routes again, among the kept wires, every net at the closing
+# ECO's router markers, with their guides widened and lifted off the tiles as in the closing ECO. The
+# closing ECO's own route kept the markers where its new nets met kept wires, since the router's later
+# passes leave routed nets alone (runs/xtc_top_eco_13.rst); here those kept nets are the router's too.
+TOP_ECO4 := $(TOP_BUILD)/eco4
+TOP_ECO4_RESULTS := $(TOP_ECO4)/results
+TOP_ECO4_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO4_RESULTS) LOG_DIR=$(TOP_ECO4)/logs \
+	REPORTS_DIR=$(TOP_ECO4)/reports OBJECTS_DIR=$(TOP_ECO4)/objects
+TOP_ECO4_ENV := $(TOP_ECO3_ENV) ECO_REPAIR=0 ECO_SLEW_DRIVERS=0 \
+	ECO_ODB=$(TOP_ECO3_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO4_RESULTS)/5_route.odb \
+	ECO_SPEF=$(TOP_ECO4_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO3)/reports/5_route_drc_eco.rpt
+
+top-eco4: $(TOP_ECO4_RESULTS)/6_final.gds
+
+$(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS)
+	@echo "== xtc_top: marker ECO on the closing ECO's routed top"
+	rm -rf $(TOP_ECO4)
+	mkdir -p $(TOP_ECO4_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO4_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO4_RESULTS)/5_route.sdc
+	$(TOP_ECO4_ENV) $(TOP_ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_ECO4_ENV) ECO_ODB=$(TOP_ECO4_RESULTS)/5_route.odb \
+		$(TOP_ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(TOP_ECO4_RESULTS)/5_5_eco.odb
+	$(TOP_ECO4_ENV) $(TOP_ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	test -f $(TOP_ECO4_RESULTS)/6_1_fill.odb
+	OPEN_ODB=$(TOP_ECO4_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
+	@echo "== xtc_top: final report and GDS of the marker ECO"
+	$(TOP_ECO4_FLOW) do-6_report do-6_final.sdc
+	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO4_RESULTS)/6_final.def
+	$(TOP_ECO4_FLOW) do-gds
 
 # Final routed top, which sign-off, the target scripts, flat timing and the scan simulation read
 TOP_FINAL_RESULTS := $(TOP_ECO2_RESULTS)
