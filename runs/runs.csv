@@ -59,3 +59,5 @@ xtc_top_signoff_5,xtc_top,92727d8,signoff,-67.0,-603.6,-11.8,,15,10654,"fifth wh
 xtc_top_eco_10,xtc_top,20620d5,eco,,,,,,,"second ECO round (make top-final) with ECO_CLOCK_SOLE_PAD_REACH=20, ECO_CLOCK_FINE=1 and M4 edge strips: 84 pads out, tile pins within 2.7 ps of target, 1606 hold cells; full route 86900 then 33999 violations after two passes (xtc_top_eco_9: 64677, 12145), 21714 M4 metal spacing, 8195 markers naming a strip; stopped, no database; the strips' gaps were one minimum spacing wide against the router's 72 nm from a blockage"
 xtc_top_eco_11,xtc_top,290a0c9,eco,,,,,,,"closing ECO (make top-eco3) on xtc_top_eco_9's routed top, changed nets only among kept wires: 39 cells resized or added, 3 hold buffers, resizer setup -66.4 to -38.2 ps and hold -11.8 to -2.7 ps on wire-load models; route stopped on DRT-1231 at untouched scan pins in all three attempts (third after passes of 9095 and 6265 violations, 1883 M1 spacing markers kept, most on clock wires with tree non-default rules); no database"
 xtc_top_eco_12,xtc_top,1db3765,eco,-39.7,-336.9,-0.5,,1573,,"closing ECO (make top-eco3) on xtc_top_eco_9's routed top with the tree builder's non-default rules taken off 784 kept nets: DRT-1231 stops in attempts 1 and 2 at the same scan pins as xtc_top_eco_11; attempt 3 routed all 23 passes (4555, 1694, then 1573 standing), no M1 spacing marker, 1282 shorts mostly on the ECO's new nets; no open net; figures from the flow's final report (xtc_top_eco_9: -72.4, -805.8, -12.3, 9 slew pins; here 1); not signed off"
+xtc_top_eco_13,xtc_top,6485ae4,eco,-33.7,-160.4,-1.0,,936,,"closing ECO (make top-eco3) with the routed nets' guides lifted off the tiles' blocked layers to M6/M7 and widened by 4 gcells (29 runs of 26 nets lifted, 378 other runs widened): same repair as xtc_top_eco_12, DRT-1231 stops in attempts 1 and 2 at the same scan pins; attempt 3 routed 23 passes (2649, 1065, then 936 standing; xtc_top_eco_12: 4822, 1694, 1573); 369 M6 shorts, each between a rerouted net and a kept one along the same track; no open net; figures from the flow's final report, 0 slew pins; not signed off"
+xtc_top_eco_14,xtc_top,909bb0d,eco,-30.5,-134.8,-0.9,,2,,"marker ECO (make top-eco4) on xtc_top_eco_13's routed top, no repair: 205 nets at its markers unrouted, kept and rerouted alike, guides lifted (71 runs of 36 nets) and widened (822 runs); one route attempt, no DRT-1231 stop; 4618, 566, 347, 38, then 2 violations; the 2 are one M4 wire end of net25348 7 nm outside g_tile[5]'s west edge (Metal Spacing and Lef58SpacingEndOfLine); no open net; figures from the flow's final report, 6 slew pins; top-final builds this stage"

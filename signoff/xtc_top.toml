@@ -7,13 +7,14 @@ patience = 4
 
 # The routed tile's views; CI's early run names the placed tile's instead
 # (-D tile_views=build/xtc_top/tile_views)
-# The routed top after its second ECO round; the closing ECO's is judged with
-# -D top_final=build/xtc_top/eco3/results, the first round's with
+# The routed top after its marker ECO; the closing ECO's is judged with
+# -D top_final=build/xtc_top/eco3/results, the second round's with
+# -D top_final=build/xtc_top/eco2/results, the first round's with
 # -D top_final=build/xtc_top/eco/results, the flow's own routed top with
 # -D top_final=build/xtc_top/results
 [vars]
 tile_views = "build/xtc_tile/views"
-top_final = "build/xtc_top/eco2/results"
+top_final = "build/xtc_top/eco4/results"
 
 [files]
 synth = "build/xtc_top/results/1_2_yosys.v"

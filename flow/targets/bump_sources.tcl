@@ -16,7 +16,7 @@ set bumps_per_rail [setting BUMPS_PER_RAIL 195]
 
 puts "$target_name: feed points against the top's straps and the bump plan"
 set bumps_toml [input_file BUMPS_TOML signoff/xtc_top.bumps.toml]
-set top_odb [input_file TOP_ODB build/xtc_top/eco2/results/6_final.odb]
+set top_odb [input_file TOP_ODB build/xtc_top/eco4/results/6_final.odb]
 
 # Read the feed points of each rail
 set points [dict create]

@@ -24,7 +24,7 @@ set widths {
 set max_tile_channel [setting MAX_TILE_CHANNEL_UM 10.0]
 
 puts "$target_name: gaps between tiles, SRAMs and the die and core edges"
-set top_odb [input_file TOP_ODB build/xtc_top/eco2/results/6_final.odb]
+set top_odb [input_file TOP_ODB build/xtc_top/eco4/results/6_final.odb]
 set block [load_block $top_odb]
 
 # Compare a set of measured gaps with the document's width

@@ -55,7 +55,7 @@ judge [expr {$tile_mean >= [dict get $tile_insertion min] && $tile_mean <= [dict
 # The SPEF lies beside the database; TOP_SPEF=estimate takes placement parasitics instead, for a database
 # before routing.
 puts "xtc_top"
-set top_odb [input_file TOP_ODB build/xtc_top/eco2/results/6_final.odb]
+set top_odb [input_file TOP_ODB build/xtc_top/eco4/results/6_final.odb]
 set top_spef estimate
 if {[setting TOP_SPEF ""] ne "estimate"} {
   set top_spef [input_file TOP_SPEF [file rootname $top_odb].spef]

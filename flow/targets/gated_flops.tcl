@@ -102,7 +102,7 @@ set tile_odb [input_file TILE_ODB build/xtc_tile/results/6_final.odb]
 set tile_design [input_file TILE_DESIGN designs/xtc_tile.json]
 lassign [count_level xtc_tile $tile_odb $tile_design] tile_flops tile_gated
 judge_share xtc_tile $tile_flops $tile_gated
-set top_odb [input_file TOP_ODB build/xtc_top/eco2/results/6_final.odb]
+set top_odb [input_file TOP_ODB build/xtc_top/eco4/results/6_final.odb]
 set top_design [input_file TOP_DESIGN designs/xtc_top.json]
 lassign [count_level xtc_top $top_odb $top_design] top_flops top_gated top_block
 judge_share xtc_top $top_flops $top_gated

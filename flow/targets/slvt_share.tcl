@@ -10,7 +10,7 @@ set max_slvt_pct [setting MAX_SLVT_PCT 28]
 
 puts "$target_name: SLVT cells over all cells, taps, fill and decaps aside"
 set tile_odb [input_file TILE_ODB build/xtc_tile/results/6_final.odb]
-set top_odb [input_file TOP_ODB build/xtc_top/eco2/results/6_final.odb]
+set top_odb [input_file TOP_ODB build/xtc_top/eco4/results/6_final.odb]
 
 # Count one level's cells, SLVT cells and their areas
 proc count_level {name path} {

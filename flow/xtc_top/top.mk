@@ -181,7 +181,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO_RESULTS)/6_final.def
 	$(TOP_ECO_FLOW) do-gds
 
-# Second ECO round on the first round's routed top (make top-eco2), which top-final builds and sign-off reads
+# Second ECO round on the first round's routed top (make top-eco2), which top-final builds
 # It extracts the first round's database with the sign-off extraction's cut resistances, trims the clock
 # branches more than ECO_CLOCK_WINDOW from the registers' mean and brings the tiles' clock pins to the
 # registers' mean less the tile's own mean register arrival (tile_clock_mean.tcl), mends the slew nets
@@ -247,7 +247,7 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPT
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO2_RESULTS)/6_final.def
 	$(TOP_ECO2_FLOW) do-gds
 
-# Closing ECO on the second round's routed top (make top-eco3), not yet part of top-final
+# Closing ECO on the second round's routed top (make top-eco3), which top-final builds
 # It extracts the second round's database as that round does, keeps the clock trees, repairs slew, setup
 # and hold on those parasitics with a hold margin of 3 ps, and routes again only the nets of the cells that
 # it adds or resizes and the nets at the second round's markers, among the kept wires, with the second
@@ -259,7 +259,10 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPT
 # tree builder's non-default rule, so the ECO now takes those rules off the nets that keep their wires
 # (ECO_CLEAR_KEPT_NDR). With that, xtc_top_eco_12 routed to the end with no spacing marker on a kept wire
 # and the flow's final report read setup -39.7 ps, hold -0.5 ps and one slew pin, but 1,573 markers stayed,
-# most of them shorts on the ECO's new nets (runs/xtc_top_eco_12.rst).
+# most of them shorts on the ECO's new nets (runs/xtc_top_eco_12.rst). The incremental global route had run
+# 26 of those nets over tiles on M2 and M4, which the tiles block; the ECO now lifts such runs to M6 and M7
+# and widens the routed nets' guides (ECO_LIFT_SPREAD), and xtc_top_eco_13 ended at 936 markers, each
+# between a routed net and a kept one (runs/xtc_top_eco_13.rst), which the marker ECO below routes again.
 TOP_ECO3 := $(TOP_BUILD)/eco3
 TOP_ECO3_RESULTS := $(TOP_ECO3)/results
 TOP_ECO3_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO3_RESULTS) LOG_DIR=$(TOP_ECO3)/logs \
@@ -291,11 +294,13 @@ $(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO3_RESULTS)/6_final.def
 	$(TOP_ECO3_FLOW) do-gds
 
-# Marker ECO on the closing ECO's routed top (make top-eco4), not yet part of top-final
+# Marker ECO on the closing ECO's routed top (make top-eco4), which top-final builds and sign-off reads
 # It makes no repair (ECO_REPAIR = 0) and routes again, among the kept wires, every net at the closing
 # ECO's router markers, with their guides widened and lifted off the tiles as in the closing ECO. The
 # closing ECO's own route kept the markers where its new nets met kept wires, since the router's later
-# passes leave routed nets alone (runs/xtc_top_eco_13.rst); here those kept nets are the router's too.
+# passes leave routed nets alone (runs/xtc_top_eco_13.rst: 936 markers); here those kept nets are the
+# router's too. xtc_top_eco_14 routed 205 such nets in one attempt down to 2 markers, one M4 wire end
+# beside a tile's edge, with no net open (runs/xtc_top_eco_14.rst).
 TOP_ECO4 := $(TOP_BUILD)/eco4
 TOP_ECO4_RESULTS := $(TOP_ECO4)/results
 TOP_ECO4_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO4_RESULTS) LOG_DIR=$(TOP_ECO4)/logs \
@@ -325,7 +330,7 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 	$(TOP_ECO4_FLOW) do-gds
 
 # Final routed top, which sign-off, the target scripts, flat timing and the scan simulation read
-TOP_FINAL_RESULTS := $(TOP_ECO2_RESULTS)
+TOP_FINAL_RESULTS := $(TOP_ECO4_RESULTS)
 top-final: $(TOP_FINAL_RESULTS)/6_final.gds
 
 # Whole sign-off run on the routed top
