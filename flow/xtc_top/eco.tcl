@@ -93,8 +93,9 @@ read_sdc $::env(CONSTRAINTS_SDC)
 report_stage "clock edited ($::env(ECO_CLOCK))"
 
 # ECO_REPAIR = 0 leaves out the tile buffers and every repair below, for a stage that only routes
-# again the nets at the last route's markers
-set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+# again the nets at the last route's markers; ECO_REPAIR = design repairs slew and capacitance only
+set eco_repair_design [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "design"}]
+set eco_repair [expr {!$eco_repair_design && (![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR))}]
 
 # Buffer the tiles' slow outputs at the tile's edge
 if {$eco_repair} {
@@ -223,6 +224,9 @@ if {$eco_repair} {
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
   puts "eco.tcl: repairs took [expr {[clock seconds] - $start}] s"
+} elseif {$eco_repair_design} {
+  repair_design -slew_margin 0 -cap_margin 0
+  puts "eco.tcl: slew and capacitance repaired only (ECO_REPAIR = design)"
 } else {
   puts "eco.tcl: no repair (ECO_REPAIR = 0)"
 }
@@ -485,8 +489,8 @@ if {$::env(ECO_MARKER_BLOCKAGES)} {
   # Keep the routes off the tiles' edges at the last markers (ECO_MARKER_BLOCKAGES = 1)
   # Each route since the flow's has left M2 wire ends 13 nm east of a tile's east edge, against the
   # abstract's M2 blockage over the tile (runs/xtc_top_eco_5.rst), and the router did not mend them. A
-  # routing blockage on the marker's layer, from the tile's edge 0.1 um outwards and 0.2 um above and
-  # below the marker, holds the new route's wire ends off that edge; eco_route.tcl takes the blockages
+  # routing blockage on the marker's layer, from the tile's edge 0.1 um outwards (west at a west edge,
+  # east at an east edge) and 0.2 um above and below the marker, holds the new route's wire ends off that edge; eco_route.tcl takes the blockages
   # out again once the route is done, and they leave nothing in the layout.
   if {![file exists $::env(ECO_DRC)]} {
     error "eco.tcl: the last route's marker report $::env(ECO_DRC) is missing"
@@ -498,11 +502,22 @@ if {$::env(ECO_MARKER_BLOCKAGES)} {
   set count 0
   foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline \
       {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    if {![regexp {inst:g_tile} $sources]} {
+    if {![regexp {inst:(g_tile\S*)} $sources -> tile_name]} {
       continue
     }
-    set box [list [expr {round($x1 * $dbu)}] [expr {round(($y1 - 0.2) * $dbu)}] \
-      [expr {round(($x2 + 0.1) * $dbu)}] [expr {round(($y2 + 0.2) * $dbu)}]]
+    set tile [$block findInst $tile_name]
+    if {$tile eq "NULL"} {
+      error "eco.tcl: marker at ($x1, $y1) names $tile_name, which is not found"
+    }
+    # Outwards is west at a tile's west edge and east at its east edge
+    set tile_box [$tile getBBox]
+    if {abs($x2 * $dbu - [$tile_box xMin]) < abs($x1 * $dbu - [$tile_box xMax])} {
+      set box [list [expr {round(($x1 - 0.1) * $dbu)}] [expr {round(($y1 - 0.2) * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round(($y2 + 0.2) * $dbu)}]]
+    } else {
+      set box [list [expr {round($x1 * $dbu)}] [expr {round(($y1 - 0.2) * $dbu)}] \
+        [expr {round(($x2 + 0.1) * $dbu)}] [expr {round(($y2 + 0.2) * $dbu)}]]
+    }
     if {$x2 - $x1 > 0.05} {
       error "eco.tcl: marker at ($x1, $y1) on $layer is [expr {$x2 - $x1}] um wide, not a wire end beside an edge"
     }

@@ -35,7 +35,7 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-picture top-bumps top-report \
-	top-signoff-early top-signoff top-clean top-eco2 top-eco3 top-eco4
+	top-signoff-early top-signoff top-clean top-eco2 top-eco3 top-eco4 top-eco5
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -328,6 +328,39 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 	$(TOP_ECO4_FLOW) do-6_report do-6_final.sdc
 	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO4_RESULTS)/6_final.def
 	$(TOP_ECO4_FLOW) do-gds
+
+# Slew and marker ECO on the marker ECO's routed top (make top-eco5), not yet part of top-final
+# It repairs slew and capacitance only (ECO_REPAIR = design), on the marker ECO's extracted wires, and
+# routes again the nets of the cells that it resizes and the nets at the marker ECO's markers, with a
+# routing blockage outside the tile's edge at each marker (ECO_MARKER_BLOCKAGES). xtc_top_signoff_6 read
+# 6 slew pins at SS and one M4 wire end beside g_tile[5] on the marker ECO's database.
+TOP_ECO5 := $(TOP_BUILD)/eco5
+TOP_ECO5_RESULTS := $(TOP_ECO5)/results
+TOP_ECO5_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO5_RESULTS) LOG_DIR=$(TOP_ECO5)/logs \
+	REPORTS_DIR=$(TOP_ECO5)/reports OBJECTS_DIR=$(TOP_ECO5)/objects
+TOP_ECO5_ENV := $(TOP_ECO3_ENV) ECO_REPAIR=design ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=1 \
+	ECO_ODB=$(TOP_ECO4_RESULTS)/6_1_fill.odb ECO_NAMED_ODB=$(TOP_ECO5_RESULTS)/5_route.odb \
+	ECO_SPEF=$(TOP_ECO5_RESULTS)/5_route.spef ECO_DRC=$(TOP_ECO4)/reports/5_route_drc_eco.rpt
+
+top-eco5: $(TOP_ECO5_RESULTS)/6_final.gds
+
+$(TOP_ECO5_RESULTS)/6_final.gds: $(TOP_ECO4_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS)
+	@echo "== xtc_top: slew and marker ECO on the marker ECO's routed top"
+	rm -rf $(TOP_ECO5)
+	mkdir -p $(TOP_ECO5_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO5_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO5_RESULTS)/5_route.sdc
+	$(TOP_ECO5_ENV) $(TOP_ECO5_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TOP_ECO5_ENV) ECO_ODB=$(TOP_ECO5_RESULTS)/5_route.odb \
+		$(TOP_ECO5_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(TOP_ECO5_RESULTS)/5_5_eco.odb
+	$(TOP_ECO5_ENV) $(TOP_ECO5_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	test -f $(TOP_ECO5_RESULTS)/6_1_fill.odb
+	OPEN_ODB=$(TOP_ECO5_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
+	@echo "== xtc_top: final report and GDS of the slew and marker ECO"
+	$(TOP_ECO5_FLOW) do-6_report do-6_final.sdc
+	python3 flow/xtc_tile/def_split_ends.py $(TOP_ECO5_RESULTS)/6_final.def
+	$(TOP_ECO5_FLOW) do-gds
 
 # Final routed top, which sign-off, the target scripts, flat timing and the scan simulation read
 TOP_FINAL_RESULTS := $(TOP_ECO4_RESULTS)
