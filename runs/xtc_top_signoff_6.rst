@@ -107,7 +107,12 @@ two skid blocking registers, ``core_rst_n`` into
 ``u_compensated_skid/port_blocked`` (-21.5 ps), about 520 um from the
 reset pin. Hold at FF misses only on ``scan_in[32]`` into
 ``u_status/frames[23]/SI`` (-3.8 ps), where the closing ECO's hold repair
-had stopped at -2.7 ps on wire-load models (RSZ-0064). The clock trees are
+had stopped at -2.7 ps (RSZ-0064). The run's hold report at FF shows why:
+the capture clock reaches ``u_status/frames[23]`` at 0.676 ns through the
+register tree's wire buffers ``wire26018`` and ``wire26017`` (64 and 110
+ps), 129 ps after the port's reference arrival of 0.547 ns, and the scan
+input already passes 13 BUFx2 hold buffers (138 ps). The same register is
+the port-skew outlier at FF (55.2 ps), so the cure is in that clock branch. The clock trees are
 the second round's, so port skew stands where it was. The slew pins are
 ``wire24730/A`` (328.5 ps) and five scan-enable pins of ``g_lane[0]``
 registers at 320.6 to 321.3 ps; they were not traced.

@@ -13,9 +13,9 @@ and collection, and the AXI4-Lite registers.
 
 ![Routed xtc_top: SRAMs in the west strip, the 4 x 4 tile array with the result buses on M6 and M7 over it, output logic in the east strip](doc/images/xtc_top_routed.png)
 
-The picture is the routed top of the second ECO round that the fifth whole
+The picture is the routed top of the marker ECO that the sixth whole
 sign-off run of the top judged (`make top-picture` on the routed top of
-`xtc_top_eco_9`, files of 92727d8; signal wires only, the M8 and M9 supply
+`xtc_top_eco_14`, files of 909bb0d; signal wires only, the M8 and M9 supply
 mesh left out).
 The placed top is in `doc/images/xtc_top_placed.png` and the routed tile in
 `doc/images/xtc_tile_routed.png`.
@@ -23,47 +23,68 @@ The placed top is in `doc/images/xtc_top_placed.png` and the routed tile in
 The block is **not signed off**. The tile is: its whole `signoff run` with
 `--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
 (`xtc_tile_signoff_7`, files of 72e14fc); its figures are in
-`runs/signoff.csv`. The top is routed to GDS through two ECO rounds
-(`make top-final`): the first (`xtc_top_eco_5`) re-balances the clock on
-the flow's extracted wires, repairs slew, setup and hold and routes the
-whole die again; the second (`xtc_top_eco_9`) extracts that routed top
-with sign-off's cut resistances, trims the clock branches and the tiles'
-clock pins there, repairs on those wires, puts each new delay cell beside
-its loads and M2 strips along the tiles' edges, and routes the whole die
-again (15 router markers, all on M4, no net open). Its whole `signoff run`
-in both modes (`xtc_top_signoff_5`, files of 92727d8) ended SIGNOFF FAIL
-with 25 checks passed: DRC, LVS, parasitics, IR drop, equivalence, the RTL
-match and gate simulation pass; routing failed on the 15 M4 markers and on
-the pending row of the M2 markers, which are gone (the row is replaced);
-slack, clocks, electrical and the record stay open. Against the fourth run
-(`xtc_top_signoff_4`, the round without the delay-cell reach and the
-strips), setup went from -112.1 to -67.0 ps (31 endpoints), the slew pins
-at SS from 152 to 9, and port skew at SS from 60.3 to 50.4 ps; hold at FF
-went from -9.5 to -11.8 ps (4 endpoints) and the markers from 5 on M2 to 15
-on M4. Every miss is listed in `signoff/pending`. The RTL is frozen at
-305086b (see Freeze below).
+`runs/signoff.csv`. The top is routed to GDS through four ECO stages
+(`make top-final`):
+- the first round (`xtc_top_eco_5`) re-balances the clock on the flow's
+  extracted wires, repairs slew, setup and hold and routes the whole die
+  again;
+- the second round (`xtc_top_eco_9`) extracts that routed top with
+  sign-off's cut resistances, trims the clock branches and the tiles' clock
+  pins there, repairs on those wires, puts each new delay cell beside its
+  loads and M2 strips along the tiles' edges, and routes the whole die
+  again;
+- the closing ECO (`xtc_top_eco_13`) extracts the second round's routed
+  top, keeps its clock trees and wires, repairs slew, setup and hold on
+  them with a 3 ps hold margin, and routes only the changed nets among the
+  kept wires, with their guides lifted off the tiles' blocked layers;
+- the marker ECO (`xtc_top_eco_14`) makes no repair and routes again every
+  net at the closing ECO's 936 markers, the kept ones with the new. It
+  ended with 2 markers at one place and no net open.
 
-The top's figures come from `xtc_top_eco_9` and `xtc_top_signoff_5`, run
-with the files of 92727d8. `make top-final` on the present files builds
-the same second round again. Two routes since then left no database:
+Its whole `signoff run` in both modes (`xtc_top_signoff_6`, files of
+b2822d4) ended SIGNOFF OPEN with 25 checks passed and none failed. DRC,
+LVS, parasitics, IR drop, equivalence, the RTL match and gate simulation
+pass. Routing, slack, clocks, electrical and the record are open, each miss
+listed in `signoff/pending`:
+- setup -25.0 ps on 4 endpoints, the reset path into the skids' blocking
+  registers;
+- hold -3.8 ps at FF on one scan input;
+- port skew 50.7 ps at SS (limit 47.2);
+- 6 slew pins at SS;
+- one M4 wire end beside `g_tile[5]`, which counts as 2 markers.
+
+Against the fifth run (`xtc_top_signoff_5`, the second round alone), setup
+went from -67.0 ps on 31 endpoints to -25.0 on 4, hold at FF from -11.8 ps
+on 4 endpoints to -3.8 on 1, slew pins at SS from 9 to 6, and M4 markers
+from 15 to 2. The RTL is frozen at 305086b (see Freeze below).
+
+The top's figures come from `xtc_top_eco_14` and `xtc_top_signoff_6`,
+with the files of 909bb0d for the route and b2822d4 for sign-off. The
+commits after b2822d4 change only records, `signoff/pending` and this
+README. The routes between the two sign-off runs:
 - `xtc_top_eco_10` routed the second round with the trim allowed to take
   out a register's only pad (`ECO_CLOCK_SOLE_PAD_REACH`), the clock pins
   fine-tuned by threshold voltage (`ECO_CLOCK_FINE`) and edge strips on M4
-  as well as M2. It was stopped after two passes. The M4 strips' gaps at
-  the tiles' pins were too narrow for the router's spacing to a blockage,
-  and 8,195 markers stood in them. `flow/xtc_top/eco_edges.tcl` now widens
-  those gaps, and the three settings are out of the recipe again.
-- `xtc_top_eco_11` ran a closing ECO on that routed top (`make top-eco3`).
-  It repairs on the routed wires, keeps the clock trees, and routes only
-  the changed nets among the kept wires. Its repair read setup from -66.4
-  to -38.2 ps and hold at FF from -11.8 to -2.7 ps, with 39 cells changed,
-  but its route stopped on DRT-1231 at untouched scan pins in all three
-  attempts. It also kept 1,883 M1 spacing markers, most of them on clock
-  wires that carry the tree builder's non-default rules.
-- `xtc_top_eco_12` repeated it with those rules taken off the kept nets.
-  The route ran to its end, and the flow's final report read setup -39.7
-  ps, hold -0.5 ps and one slew pin. 1,573 router markers stayed, most of
-  them shorts on the ECO's new nets, so it was not signed off.
+  as well as M2. It was stopped after two passes, with 8,195 markers in
+  the M4 strips' gaps, which were too narrow for the router's spacing to
+  a blockage. `flow/xtc_top/eco_edges.tcl` now widens those gaps, and the
+  three settings are out of the recipe again.
+- `xtc_top_eco_11` was the first closing ECO (`make top-eco3`). Its route
+  stopped on DRT-1231 at untouched scan pins in all three attempts, and it
+  kept 1,883 M1 spacing markers on clock wires that carry the tree
+  builder's non-default rules.
+- `xtc_top_eco_12` repeated it with those rules taken off the kept nets
+  (`ECO_CLEAR_KEPT_NDR`). The route ran to its end, but 1,573 markers
+  stayed, most of them shorts on the nets that the ECO made.
+- `xtc_top_eco_13` found why: the incremental global route had run 26 of
+  those nets straight over tiles on M2 and M4, which the tiles' abstract
+  blocks. `flow/xtc_top/eco_guides.tcl` now lifts such runs to M6 and M7
+  and widens the routed nets' guides. The markers fell to 936, each between
+  a new net and a kept one on the same track, which the router's later
+  passes left alone.
+- `xtc_top_eco_14`, the marker ECO (`make top-eco4`), routed those 205
+  nets again together, in one attempt with no DRT-1231 stop, down to 2
+  markers.
 
 ## Targets and results
 
@@ -84,30 +105,30 @@ specification's uncertainty.
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
 | `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
-| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -67.0 ps at SS in `func`, 31 of 35,135 endpoints (worst `m_cmp_tready` into `u_compensated_skid`, through two hold buffers of the first round and an OR4x1 behind a 38 fF net; then `core_rst_n` into the state skid at -38.8 ps, about 520 um from the reset pin); -112.1 ps in `xtc_top_signoff_4` (delay cells driving long runs), -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_5` |
-| `xtc_top` hold, routed, sign-off | 0 ps | -11.8 ps at FF on 4 endpoints (worst an `axi_clk` register into `u_sample_in`); met at SS and TT; -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_5` |
-| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the first round's re-balance on the flow's extracted wires 951.0 to 991.1 ps, and 786.6 to 1,046.7 ps on its routed wires; the second round's trim 841.1–985.3 to 875.1–961.4 ps by the midpoint measure on those wires (`core_clk`, 13,704 registers, before its route), and, after its route, 815.4 to 1,021.5 ps from the earliest early to the latest late arrival (mean 906.3, by `flow/targets/clock_skew.tcl`, a wider measure than the trim's); the route kept the clock nets' delays (standard deviation 0.30 ps over 4,516 nets) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_5`, `xtc_top_signoff_3`, `xtc_top_eco_9` |
-| `xtc_top` clock port skew | at most 47.2 ps | 50.4 ps at SS (6 of 4,639 port registers over, each behind a pad the trim keeps), 55.0 ps at FF; 60.3 ps in `xtc_top_signoff_4`, 68.2 ps after the first round, 129.5 ps before the ECO | `xtc_top_signoff_5`, `xtc_top_signoff_4`, `xtc_top_signoff_3`, `xtc_top_signoff_1` |
+| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
+| `xtc_top` hold, routed, sign-off | 0 ps | -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
+| `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the first round's re-balance on the flow's extracted wires 951.0 to 991.1 ps, and 786.6 to 1,046.7 ps on its routed wires; the second round's trim 841.1–985.3 to 875.1–961.4 ps by the midpoint measure on those wires (`core_clk`, 13,704 registers, before its route), and, after its route, 815.4 to 1,021.5 ps from the earliest early to the latest late arrival (mean 906.3, by `flow/targets/clock_skew.tcl`, a wider measure than the trim's); the route kept the clock nets' delays (standard deviation 0.30 ps over 4,516 nets); after the closing and marker ECOs, which keep the trees, 815.2 to 1,022.1 ps (mean 906.3) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_5`, `xtc_top_signoff_3`, `xtc_top_eco_9`, `xtc_top_eco_14` |
+| `xtc_top` clock port skew | at most 47.2 ps | 50.7 ps at SS (6 of 4,639 port registers over, each behind a pad the trim keeps), 55.2 ps at FF, on the second round's trees, which the closing and marker ECOs keep; 50.4 ps in `xtc_top_signoff_5`, 60.3 ps in `xtc_top_signoff_4`, 68.2 ps after the first round, 129.5 ps before the ECO | `xtc_top_signoff_6`, `xtc_top_signoff_5`, `xtc_top_signoff_4`, `xtc_top_signoff_3`, `xtc_top_signoff_1` |
 | `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
-| `xtc_top` detailed route | no marker | 15 M4 markers after the second round's full route with M2 strips along the tiles' edges (74,361 to 15 in 2 h 33 min at 12 threads), each a wire end at most 43 nm outside a tile's east or west edge beside its M4 pins; 5 on M2 without the strips, 6 after the first round; no net open | `xtc_top_eco_9`, `xtc_top_eco_8`, `xtc_top_eco_5` |
-| `xtc_top` routing, DRC, LVS | clean | routing: 12 Metal_Spacing and 3 Lef58SpacingEndOfLine markers on M4 (fails); DRC passes on 559 of 2,795 windows; LVS passes | `xtc_top_signoff_5` |
-| `xtc_top` static IR drop | at most 2.5% | 1.15% on VDD, 1.18% on VSS | `xtc_top_signoff_5` |
-| `xtc_top` power at full load | | 233.55 mW at TT (233.58 mW in `xtc_top_signoff_4`, 233.54 mW after the first round, 231.6 mW before the ECO) | `xtc_top_signoff_5` |
-| `xtc_top` slew | at most 320 ps | 9 pins over at SS (worst `wire25116/A` 431.9 ps), 3 at TT, 2 at FF; 152 at SS in `xtc_top_signoff_4` (delay cells driving long runs), 81 after the first round, 796 before the ECO | `xtc_top_signoff_5`, `xtc_top_signoff_4`, `xtc_top_signoff_3` |
-| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; routing fails (15 M4 markers, and the M2 row that no longer fails, since replaced); slack, clocks, electrical and record open, each listed in `signoff/pending` | `xtc_top_signoff_5` |
+| `xtc_top` detailed route | no marker | 2 markers at one place after the marker ECO, an M4 wire end of `net25348` 7 nm outside `g_tile[5]`'s west edge (205 nets routed again among the kept wires, 4,618 to 2 violations in 46 min at 12 threads); 936 after the closing ECO, whose new nets met kept ones; 15 M4 markers after the second round's full route with M2 strips along the tiles' edges; no net open | `xtc_top_eco_14`, `xtc_top_eco_13`, `xtc_top_eco_9` |
+| `xtc_top` routing, DRC, LVS | clean | routing: 1 Metal_Spacing and 1 Lef58SpacingEndOfLine marker on M4 at one place (open, listed in `signoff/pending`); DRC passes on 559 of 2,795 windows; LVS passes | `xtc_top_signoff_6` |
+| `xtc_top` static IR drop | at most 2.5% | 1.15% on VDD, 1.18% on VSS | `xtc_top_signoff_6` |
+| `xtc_top` power at full load | | 233.55 mW at TT (233.55 mW in `xtc_top_signoff_5`, 233.54 mW after the first round, 231.6 mW before the ECO) | `xtc_top_signoff_6` |
+| `xtc_top` slew | at most 320 ps | 6 pins over at SS (worst `wire24730/A` 328.5 ps, then five scan-enable pins of `g_lane[0]` registers at 320.6 to 321.3 ps), none at TT or FF; 9 / 3 / 2 in `xtc_top_signoff_5`, 152 at SS in `xtc_top_signoff_4` (delay cells driving long runs), 81 after the first round, 796 before the ECO | `xtc_top_signoff_6`, `xtc_top_signoff_5`, `xtc_top_signoff_4`, `xtc_top_signoff_3` |
+| `xtc_top` whole sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, none failed; routing, slack, clocks, electrical and record open, each miss listed in `signoff/pending` (SIGNOFF FAIL in `xtc_top_signoff_5`) | `xtc_top_signoff_6` |
 | Coverage, lines and branches | at least 90% | tile 100% and 99.40%, top 99.68% and 99.35% | CI run at 513a9b6 |
 | Mutants | 26 of 30 | tile 26 of 30, top 26 of 30 | CI run at 513a9b6 |
-| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_5` |
-| SLVT share | at most 28% block-wide | 1.23% (11,028 of 896,221 cells) | `flow/targets/slvt_share.tcl`, same databases |
-| Tile starting utilization | 62% | 60.91% (final 62.57%) | `flow/targets/tile_utilization.tcl` on the floorplan of `xtc_tile_synth_1` and the final database of `xtc_tile_signoff_7` (run with the top's checks of `xtc_top_signoff_5`) |
-| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_signoff_5` |
+| Flops behind clock gates | at least 92% | 99.42% block-wide (95,624 of 96,181; top 96.44%) | `flow/targets/gated_flops.tcl` on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
+| SLVT share | at most 28% block-wide | 1.23% (11,043 of 896,246 cells) | `flow/targets/slvt_share.tcl`, same databases |
+| Tile starting utilization | 62% | 60.91% (final 62.57%) | `flow/targets/tile_utilization.tcl` on the floorplan of `xtc_tile_synth_1` and the final database of `xtc_tile_signoff_7` (run with the top's checks of `xtc_top_signoff_6`) |
+| Channel widths | as in the floorplan document | all match | `flow/targets/channel_widths.tcl` on the database of `xtc_top_signoff_6` |
 | Bump sources for IR drop | on the straps, 50 um a rail | each on its strap; farthest place 41.9 um from a VDD bump, 47.5 um from a VSS bump | `flow/targets/bump_sources.tcl` |
-| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 184.4 mW, partial 101.5 mW (55.1%), idle 12.6 mW (6.8%); the top alone 46.4, 31.4 and 9.3 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_5` (`make targets-power`), `flow/targets/power_ratios.tcl` |
-| Cross-level clock skew | at most 30 ps | 32.0 ps between the tiles' mean register arrival and the top's registers at SS on the routed SPEF (fails; the tiles 7.8 to 32.0 ps after the top's registers, aimed at 15, each within 4 ps of where the trim left it; 32.6 ps in `xtc_top_signoff_4`, 57.0 ps after the first round); the top's own registers 815.4 to 1,021.5 ps | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_5` |
-| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_7` and `xtc_top_signoff_5` |
+| Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 184.4 mW, partial 101.5 mW (55.1%), idle 12.6 mW (6.8%); the top alone 46.4, 31.4 and 9.3 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` (`make targets-power`), `flow/targets/power_ratios.tcl` |
+| Cross-level clock skew | at most 30 ps | 31.6 ps between the tiles' mean register arrival and the top's registers at SS on the routed SPEF (fails; the tiles 6.1 to 31.6 ps after the top's registers, aimed at 15; 32.0 ps in `xtc_top_signoff_5`, 32.6 ps in `xtc_top_signoff_4`, 57.0 ps after the first round); the top's own registers 815.2 to 1,022.1 ps | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_6` |
+| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
-| Block cells | about 430,000 | 896,221 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_5` |
-| Flat timing, both levels | as hierarchical | fails as the hierarchical run does: setup -81.2 ps at SS in `func` (hierarchical -67.0), the worst path into a tile (`g_lane[0]` window data into `g_tile[6]`, -76.2 ps against the hierarchical -5.0); register to register, hold -11.8 ps at FF in both, setup -81.2 flat against -11.0; hold -33.9 ps at FF on 326 endpoints, all of them port paths, whose budgets the flat session counts from a register in a tile (`g_tile[1]`), since it takes the mean over the tiles' registers too; inside a tile +7.2 ps | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_5` (the top's timing read from the sign-off run that memory stopped, whose timing was complete; `runs/xtc_top_signoff_5.rst`) |
+| Block cells | about 430,000 | 896,246 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
+| Flat timing, both levels | as hierarchical | fails: setup -82.8 ps at SS in `func` on 42 endpoints (hierarchical -25.0 on 4), the worst path into a tile (`g_lane[0]` window data into `g_tile[6]`, +8.4 ps hierarchical); hold -33.8 ps at FF on 325 endpoints, all of them port paths, whose budgets the flat session counts from a register in a tile, since it takes the mean over the tiles' registers too; register to register, hold -5.6 ps at FF out of `g_tile[2]` into `u_collect` (+3.4 ps hierarchical); inside a tile +7.2 ps; `shift` at SS passes | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
@@ -126,7 +147,8 @@ its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
 freeze; the top's flow to GDS (synthesis, balanced clock tree, global route
 with repair on its parasitics, detailed route, fill, final report, GDS with
 the tiles merged in), its two ECO rounds, each with a full detailed route,
-and five whole sign-off runs in both modes; the
+its closing ECO and marker ECO, which route among the kept wires, and six
+whole sign-off runs in both modes; the
 scan shift of the final netlists of both levels; the block's power at three
 load points and its power ratios; flat timing of the final netlists; the
 project's own scripts for every target the command does not measure, each
@@ -135,7 +157,7 @@ check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
-- The top is not signed off (`xtc_top_signoff_5`, every miss in
+- The top is not signed off (`xtc_top_signoff_6`, every miss in
   `signoff/pending`). The tree builder stopped the register root's H-tree
   at two levels, so each last-level net serves a region of 142 by 180 um
   that holds tiles; balanced on the placement estimate at 854.9 to 896.0
@@ -143,7 +165,8 @@ Open:
   wires (`xtc_top_signoff_1`). The ECO stage balances them again on the
   extracted wires (`flow/xtc_top/clock_eco.tcl`: 951.0 to 991.1 ps with
   1,013 pads, the tiles' clock pins within 11 ps of their target), and
-  port skew fell from 129.5 to 68.2 ps (50.4 ps after the second round).
+  port skew fell from 129.5 to 68.2 ps (50.7 ps after the second round,
+  whose trees the closing and marker ECOs keep).
   A deeper root tree at the tree step
   remains the cleaner cure; it rebuilds from the tree.
 - The ECO's route (`runs/xtc_top_eco_4.rst`, `runs/xtc_top_eco_5.rst`)
@@ -155,7 +178,12 @@ Open:
   first pass. The closing ECO's routes showed where such markers come
   from: in `xtc_top_eco_11` most of them named a clock wire with the tree
   builder's non-default rule, and with those rules taken off the kept nets
-  (`xtc_top_eco_12`) no M1 spacing marker was left. `xtc_top_eco_5` starts the incremental global route ahead of
+  (`xtc_top_eco_12`) no M1 spacing marker was left. The shorts that
+  stayed came from guides that the incremental global route had run over
+  tiles on blocked layers (`xtc_top_eco_13`, now lifted to M6 and M7) and
+  from new nets laid on kept ones, which the router's later passes do not
+  take up; the marker ECO routes both nets of each such pair again and
+  ended at 2 markers (`xtc_top_eco_14`). `xtc_top_eco_5` starts the incremental global route ahead of
   the re-balance and left no net open (`flow/xtc_top/eco_open.tcl` checks
   it). Its re-balance puts each pad at the pin it drives:
   `xtc_top_eco_4` had put them at the sink cell's origin, the corner of a
@@ -173,40 +201,42 @@ Open:
   wire-load models (EST-0027), which in `xtc_top_eco_8` left delay cells
   driving 50 to 83 um runs (setup -112.1 ps, 152 slew pins). The round now
   moves each such cell to its loads (`ECO_HOLD_DELAY_REACH`), and setup
-  came to -67.0 ps on 31 endpoints, with 9 slew pins at SS. Every round
-  so far has routed the whole die again after its repair, which moves the
-  wires that the repair timed. A closing ECO that keeps the wires
-  (`make top-eco3`, `runs/xtc_top_eco_11.rst`) could not be routed: the
-  router stopped on DRT-1231 at scan pins that the ECO had not touched,
-  and kept spacing markers on clock wires with non-default rules through
-  the passes that leave routed nets alone. The ECO now takes those rules
-  off the nets that keep their wires (`ECO_CLEAR_KEPT_NDR`). With that
-  (`xtc_top_eco_12`), the route ran to its end with no spacing marker on
-  a kept wire, and the flow's final report read setup -39.7 ps (tns
-  -336.9), hold -0.5 ps and one slew pin, against -72.4, -805.8, -12.3 and
-  9 on `xtc_top_eco_9`. The repair held on the kept wires. But 1,573
-  markers stayed, most of them shorts on the nets that the ECO made, which
-  the router's later passes did not take up again, so that database was
-  not signed off.
-- Setup: `m_cmp_tready` into `u_compensated_skid` misses by 67.0 ps. The
-  input path carries two BUFx2 hold buffers of the first round (63 ps), and
-  an OR4x1 takes 153 ps behind a 38 fF net. The port's input delay counts
-  from its reference register's late arrival and the capture from the
-  early one, about 100 ps apart under the 5% OCV. The reset path misses by
-  38.8 ps: `core_rst_n` enters at (39.2, 0) um and
-  `u_state_skid/port_blocked` stands at (391.3, 167.4) um, about 520 um
-  away. On `xtc_top_eco_8`'s database, its runs of 104 to 122 um between
-  buffers took 48 to 59 ps each. A pin nearer the middle of the south edge would shorten both this
+  came to -67.0 ps on 31 endpoints, with 9 slew pins at SS
+  (`xtc_top_signoff_5`). Every round routed the whole die again after its
+  repair, which moves the wires that the repair timed. The closing ECO
+  (`make top-eco3`) repairs on the second round's routed wires and keeps
+  them. Its first routes could not close: the router stopped on DRT-1231
+  at scan pins that the ECO had not touched (`xtc_top_eco_11`; each run now
+  loses two attempts, about 22 minutes, to it), kept spacing markers on
+  clock wires with non-default rules (`xtc_top_eco_11`, since taken off
+  the kept nets), and left shorts on new nets over the tiles and on kept
+  ones (`xtc_top_eco_12`, `xtc_top_eco_13`). With the marker ECO after it
+  (`xtc_top_eco_14`), sign-off read setup -25.0 ps on 4 endpoints, hold
+  -3.8 ps on 1 at FF and 6 slew pins at SS (`xtc_top_signoff_6`). The hold
+  endpoint (`scan_in[32]` into `u_status/frames[23]/SI`) is where the
+  closing ECO's hold repair stopped at -2.7 ps. Its clock reaches the
+  register at 0.676 ns at FF through two wire buffers of the register
+  tree (64 and 110 ps), 129 ps after the port's reference, behind 13 hold
+  buffers on the scan input already; the same register is the port-skew
+  outlier at FF, so the cure is in that clock branch.
+- Setup: the reset path misses by 25.0 ps (38.8 ps before the closing
+  ECO): `core_rst_n` enters at (39.2, 0) um and `u_state_skid/port_blocked`
+  stands at (391.3, 167.4) um, about 520 um away. On `xtc_top_eco_8`'s
+  database, its runs of 104 to 122 um between buffers took 48 to 59 ps
+  each. A pin nearer the middle of the south edge would shorten both this
   run and the one to `u_sample_in` to about 350 um. That is a floorplan
   change, and it rebuilds the top. A register stage for the reset near its
-  pin would be an RTL change, with this report as its reason.
+  pin would be an RTL change, with this report as its reason. Next comes
+  `m_cmp_tready` into `u_compensated_skid` (-8.2 ps, from -67.0): the
+  port's input delay counts from its reference register's late arrival and
+  the capture from the early one, about 100 ps apart under the 5% OCV.
 - The clock. Study sessions (`runs/xtc_top_eco_9.rst`) found that the full
   route keeps the clock nets' delays: over 4,516 nets, the standard
   deviation of the change is 0.30 ps. The skew comes from the trim itself.
   It keeps the only pad of a register's chain, and six late port registers
-  each stand behind one; they give the port skew of 50.4 ps at SS (limit
+  each stand behind one; they give the port skew of 50.7 ps at SS (limit
   47.2). Its 25 ps pad step leaves the tiles' pins up to half a pad off
-  their target, which gives the cross-level skew of 32.0 ps (limit 30).
+  their target, which gives the cross-level skew of 31.6 ps (limit 30).
   The round now may take such a pad out (`ECO_CLOCK_SOLE_PAD_REACH`) and
   fine-tunes the pins by the pads' threshold voltage (`ECO_CLOCK_FINE`).
   At the placed stage, the worst port register went from 47.9 to 32.9 ps
@@ -215,18 +245,20 @@ Open:
   with the M4 strips and was stopped for the strips' sake (84 pads out,
   every tile's pin within 2.7 ps of its target before the route). They
   have not been routed without the strips and are out of the recipe. At
-  FF, port skew is 55.0 ps on `u_status/frames[23]`, which the study did
+  FF, port skew is 55.2 ps on `u_status/frames[23]`, which the study did
   not measure.
-- Slew: 9 pins over 320 ps at SS after the second round (152 before the
-  delay cells moved), mostly at the inputs of the flow's wire buffers
-  (`wire25116`, `wire25094`, `wire24388`), not yet traced.
+- Slew: 6 pins over 320 ps at SS after the marker ECO (`wire24730/A` at
+  328.5 ps and five scan-enable pins of `g_lane[0]` registers at 320.6 to
+  321.3 ps), none at TT or FF; 9 after the second round, 152 before its
+  delay cells moved. The flow's final report read none on the closing
+  ECO's database and 6 on the marker ECO's; not yet traced.
 - The ready fan-out and the reset paths at the east ports: the setup misses
   at global route were port paths (`m_st_tready` to 63 read-select copies,
   `core_rst_n` to the skids' blocking registers); pin trials did not help
   (`runs/xtc_top_place_4.rst`), and the ready fan-out is a matter of the
   skid's structure, an RTL change that would need its reason from these
-  reports. On the routed top the worst setup paths are the state skid's
-  entries from `u_collect/row_valid[2]` and the issue's clock-gate enables.
+  reports. On the marker ECO's routed top only the reset path and
+  `m_cmp_tready` miss setup (`xtc_top_signoff_6`).
 - The detailed routes stop with markers at the tiles' east and west edges,
   each a wire end just outside an edge where the abstract blocks the layer
   over the tile (`runs/xtc_top_route_3.rst`). On M2 there were 9 after the
@@ -240,27 +272,32 @@ Open:
   `flow/xtc_top/eco_edges.tcl` now widens each gap by that spacing. A
   session on `xtc_top_eco_9`'s database found every M4 tile pin 72 nm
   from the nearest strip piece, with 8 of the 15 old marker places inside
-  a strip. This has not been routed.
+  a strip. This has not been routed. The marker ECO, which routes again
+  only the nets at the last markers, left one such M4 wire end, of
+  `net25348` beside `g_tile[5]`'s west edge (`xtc_top_eco_14`); a further
+  marker ECO with a blockage at that place (`ECO_MARKER_BLOCKAGES`) has
+  not been run.
 - `flow/xtc_top/cts_post.tcl` names clock nets after the buffers that drive
   them and keeps escapes in the pad chains' names, which SPEF cannot carry;
   `flow/xtc_top/names.tcl` renames them before any SPEF is written. The
   names change in `cts_post.tcl` waits for the next build of the tree.
-- Flat timing reads setup into a tile 76.2 ps worse than the hierarchical
-  run at SS (`g_lane[0]` window data into `g_tile[6]`; 74.5 ps on
-  `xtc_top_signoff_4`'s netlist, 59 ps on `xtc_top_signoff_3`'s), so the
-  tile's Liberty view is optimistic on those inputs. Its hold at FF misses
-  on 326 endpoints, all of them port paths, because the flat session's
-  port budgets count from the mean arrival over the tiles' registers as
-  well as the top's. `flow/flat/flat_timing.tcl` now also reports the
-  worst paths from a register to a register, which need no port
-  reference. Flat and hierarchical agree there on hold at FF (-11.8 ps
-  in both).
+- Flat timing reads setup into a tile 91.2 ps worse than the hierarchical
+  run at SS (`g_lane[0]` window data into `g_tile[6]`: -82.8 ps flat, +8.4
+  ps hierarchical, on `xtc_top_signoff_6`'s netlist; 76.2 ps worse on
+  `xtc_top_signoff_5`'s, 59 ps on `xtc_top_signoff_3`'s), so the tile's
+  Liberty view is optimistic on those inputs. Out of a tile, flat hold at
+  FF reads -5.6 ps (`g_tile[2]` into `u_collect/row_residual[0][23]`)
+  where the hierarchical run reads +3.4 ps. Its hold at FF misses on 325
+  endpoints, all of them port paths, because the flat session's port
+  budgets count from the mean arrival over the tiles' registers as well as
+  the top's; `flow/flat/flat_timing.tcl` also reports the worst paths from
+  a register to a register, which need no port reference.
 - The tile's starting utilization (60.91% against 62%) follows from the
   rebuilt RTL, which registers 32 fewer flops; the outline was not derived
   again.
 - The specification gives no limit for the cross-level clock insertion, so
-  its script fails the figure for want of a limit (1,021.5 ps to the latest
-  top register at SS in `xtc_top_signoff_5`).
+  its script fails the figure for want of a limit (1,022.1 ps to the latest
+  top register at SS in `xtc_top_signoff_6`).
 - A surplus record beat after a frame's end, followed by the next start of
   frame, leaves the two input streams a frame apart until the next framing
   error or core reset.
@@ -340,8 +377,8 @@ Stage targets rebuild every result from committed files into `build/`:
 for the tile, `make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff`
 for the top (`top-final` runs the ECO stage, `top-final-flow` the flow's own final report and GDS
 without it, `top-eco2` the second ECO round on the first round's routed top, which `top-final` includes,
-`top-eco3` the closing ECO on the second round's routed top, which `top-final` does not yet include,
-and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
+`top-eco3` the closing ECO on the second round's routed top and `top-eco4` the marker ECO on the
+closing ECO's, both of which `top-final` includes, and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
 builds both levels to GDS and runs the command and the project's own checks
 at each. From an empty build folder on 12 threads, the tile took 73 minutes
 to its views (23 of them in detailed route and 29 in the hold ECO), and
@@ -352,9 +389,13 @@ the top 24 minutes from synthesis to its tree, 17 to its global route and
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
 it in full at 14 threads, 31 GB at its peak (`xtc_top_eco_5`); the second
 round 12 minutes to its placed database and 2 h 33 min to route it in full
-at 12 threads, 33 GB at its peak, 2 h 55 min in all (`xtc_top_eco_9`). The
-top's whole sign-off run took 48 minutes at `-j 10`, its drc check ending last
-(`xtc_top_signoff_5`); it needs about 16 GB in its own process besides its
+at 12 threads, 33 GB at its peak, 2 h 55 min in all (`xtc_top_eco_9`); the
+closing ECO 1 h 20 min at 12 threads, 22 minutes of it in two route attempts
+that stopped on DRT-1231, and its report and GDS (`xtc_top_eco_13`); the
+marker ECO 56 minutes, 27 GB at its peak (`xtc_top_eco_14`). The
+top's whole sign-off run took 52 minutes at `-j 10`, its drc check ending last
+(`xtc_top_signoff_6`, beside the scan shift, power runs, picture and target
+scripts); it needs about 16 GB in its own process besides its
 checks' sessions, and a first attempt beside flat timing was stopped by the
 kernel for want of memory. Make `build` a link to a folder outside the checkout if you want
 results to survive a new checkout. Make decides by file dates, so in a new
