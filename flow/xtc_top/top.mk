@@ -333,7 +333,9 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 # It repairs slew and capacitance only (ECO_REPAIR = design), on the marker ECO's extracted wires, and
 # routes again the nets of the cells that it resizes and the nets at the marker ECO's markers, with a
 # routing blockage outside the tile's edge at each marker (ECO_MARKER_BLOCKAGES). xtc_top_signoff_6 read
-# 6 slew pins at SS and one M4 wire end beside g_tile[5] on the marker ECO's database.
+# 6 slew pins at SS and one M4 wire end beside g_tile[5] on the marker ECO's database. In xtc_top_eco_15
+# no slew pin was left (signoff --only electrical), but the blockage, 0.4 um tall, overlapped the next
+# pin's net, whose new route ended 7 nm outside the same edge (runs/xtc_top_eco_15.rst).
 TOP_ECO5 := $(TOP_BUILD)/eco5
 TOP_ECO5_RESULTS := $(TOP_ECO5)/results
 TOP_ECO5_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO5_RESULTS) LOG_DIR=$(TOP_ECO5)/logs \

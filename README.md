@@ -60,8 +60,9 @@ from 15 to 2. The RTL is frozen at 305086b (see Freeze below).
 
 The top's figures come from `xtc_top_eco_14` and `xtc_top_signoff_6`,
 with the files of 909bb0d for the route and b2822d4 for sign-off. The
-commits after b2822d4 change only records, `signoff/pending` and this
-README. The routes between the two sign-off runs:
+commits after b2822d4 add the `top-eco5` stage and the `ECO_REPAIR=design`
+and marker-blockage options that only it uses (386b0ba), and change
+records, `signoff/pending` and this README. The routes between the two sign-off runs:
 - `xtc_top_eco_10` routed the second round with the trim allowed to take
   out a register's only pad (`ECO_CLOCK_SOLE_PAD_REACH`), the clock pins
   fine-tuned by threshold voltage (`ECO_CLOCK_FINE`) and edge strips on M4
@@ -85,6 +86,15 @@ README. The routes between the two sign-off runs:
 - `xtc_top_eco_14`, the marker ECO (`make top-eco4`), routed those 205
   nets again together, in one attempt with no DRT-1231 stop, down to 2
   markers.
+
+One stage since the sixth sign-off run is not part of `top-final`:
+`xtc_top_eco_15` (`make top-eco5`, files of 386b0ba) repairs slew only on
+the marker ECO's wires and puts a routing blockage outside the tile's edge
+at its marker. `signoff run --only electrical,slack` on it found no slew
+pin left and setup and hold as above. But the blockage overlapped a
+neighbouring net beside its tile pin, and the router left that net's wire
+end 7 nm outside the same edge, so the M4 marker moved rather than went
+(`runs/xtc_top_eco_15.rst`).
 
 ## Targets and results
 
@@ -250,8 +260,10 @@ Open:
 - Slew: 6 pins over 320 ps at SS after the marker ECO (`wire24730/A` at
   328.5 ps and five scan-enable pins of `g_lane[0]` registers at 320.6 to
   321.3 ps), none at TT or FF; 9 after the second round, 152 before its
-  delay cells moved. The flow's final report read none on the closing
-  ECO's database and 6 on the marker ECO's; not yet traced.
+  delay cells moved. A slew repair on the marker ECO's wires
+  (`xtc_top_eco_15`, `make top-eco5`) left none at sign-off's electrical
+  check, but that stage is not in `top-final`, since its M4 marker moved
+  to the next pin.
 - The ready fan-out and the reset paths at the east ports: the setup misses
   at global route were port paths (`m_st_tready` to 63 read-select copies,
   `core_rst_n` to the skids' blocking registers); pin trials did not help
@@ -275,8 +287,13 @@ Open:
   a strip. This has not been routed. The marker ECO, which routes again
   only the nets at the last markers, left one such M4 wire end, of
   `net25348` beside `g_tile[5]`'s west edge (`xtc_top_eco_14`); a further
-  marker ECO with a blockage at that place (`ECO_MARKER_BLOCKAGES`) has
-  not been run.
+  marker ECO with a blockage at that place (`ECO_MARKER_BLOCKAGES`,
+  `xtc_top_eco_15`) took that wire end away, but its blockage, 0.4 um
+  tall, overlapped the next pin's net, whose new route ended 7 nm outside
+  the same edge. The wire ends at the tiles' M4 pins, where the abstract's
+  blockage over the tile stands beside each pin: a blockage on the
+  marker's own track only, or a change in the tile's abstract or the
+  pins' access, is the next step.
 - `flow/xtc_top/cts_post.tcl` names clock nets after the buffers that drive
   them and keeps escapes in the pad chains' names, which SPEF cannot carry;
   `flow/xtc_top/names.tcl` renames them before any SPEF is written. The
@@ -370,7 +387,9 @@ passed on clean clones at 4d55a3c, 63335a6, e9962f7, 46b82a6, 290e676, 1b58cb4 a
 an empty HOME, in about 22, 20, 18, 18, 31, 32 and 27 minutes (the third beside a flat-timing session, the
 fifth beside a detailed route, the sixth beside flat timing and an ECO study), and at fbc3abb and eb1f374 with
 `CI_CORES=2` at low priority beside a route (eb1f374 in about 23 minutes), at 9e2df8e with `CI_CORES=2` and at
-ca92dea with `CI_CORES=3`, each at low priority beside a route, in about 20 and 26 minutes.
+ca92dea with `CI_CORES=3`, each at low priority beside a route, in about 20 and 26 minutes, and at
+41bc596 and 386b0ba with `CI_CORES=3` at low priority beside flat timing and a route, in about 25 and
+22 minutes.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
@@ -378,7 +397,8 @@ for the tile, `make top-synth top-floorplan top-place top-cts top-grt top-route 
 for the top (`top-final` runs the ECO stage, `top-final-flow` the flow's own final report and GDS
 without it, `top-eco2` the second ECO round on the first round's routed top, which `top-final` includes,
 `top-eco3` the closing ECO on the second round's routed top and `top-eco4` the marker ECO on the
-closing ECO's, both of which `top-final` includes, and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
+closing ECO's, both of which `top-final` includes, `top-eco5` the slew and marker ECO on the marker
+ECO's, which it does not, and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
 builds both levels to GDS and runs the command and the project's own checks
 at each. From an empty build folder on 12 threads, the tile took 73 minutes
 to its views (23 of them in detailed route and 29 in the hold ECO), and
