@@ -77,12 +77,13 @@ records, `signoff/pending` and this README. The routes between the two sign-off 
 - `xtc_top_eco_12` repeated it with those rules taken off the kept nets
   (`ECO_CLEAR_KEPT_NDR`). The route ran to its end, but 1,573 markers
   stayed, most of them shorts on the nets that the ECO made.
-- `xtc_top_eco_13` found why: the incremental global route had run 26 of
-  those nets straight over tiles on M2 and M4, which the tiles' abstract
-  blocks. `flow/xtc_top/eco_guides.tcl` now lifts such runs to M6 and M7
-  and widens the routed nets' guides. The markers fell to 936, each between
-  a new net and a kept one on the same track, which the router's later
-  passes left alone.
+- A session on `xtc_top_eco_12`'s database found why: the incremental
+  global route had run 26 of those nets straight over tiles on M2 and M4,
+  which the tiles' abstract blocks. `flow/xtc_top/eco_guides.tcl` now
+  lifts such runs to M6 and M7 and widens the routed nets' guides. With
+  that, `xtc_top_eco_13` ended at 936 markers, each between a new net and
+  a kept one on the same track, which the router's later passes left
+  alone.
 - `xtc_top_eco_14`, the marker ECO (`make top-eco4`), routed those 205
   nets again together, in one attempt with no DRT-1231 stop, down to 2
   markers.
