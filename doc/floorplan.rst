@@ -95,10 +95,14 @@ Every minimum delay is zero, so the tile repairs hold at its own inputs and
 needs no early arrival from the top. Inputs are driven by a ``BUFx4`` and
 outputs load 10 fF, which covers the channel wire to the first merge gate.
 
-The reset, wake and hold budget assumes that the top registers ``hold`` once
-per tile row, as it already does ``core_rst_n``. From a single register in
-the east strip the farthest tile is about 650 um away, which takes about
-550 ps and does not fit.
+The top registers ``core_rst_n`` once per tile row and ``wake`` once per tile
+pair, which the row above assumes, but it drives ``hold`` to every tile from
+its one register (``u_hold``). The budget of ``hold`` therefore rests on where
+the placer puts that register and on the repeaters that the flow builds, not
+on a register at the end of the row. From the east strip the farthest tile is
+about 650 um away, which this estimate puts at about 550 ps, more than the
+budget, so only the top's timing, which checks every tile's ``hold`` pin,
+shows whether it fits. In ``xtc_top_signoff_6`` no tile input missed setup.
 
 Top floorplan
 -------------

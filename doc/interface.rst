@@ -111,25 +111,67 @@ high.
 Framing errors and discard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A beat whose ``tuser`` or ``tlast`` disagrees with the block's count sets the
-matching bit of ``ERROR`` and abandons the frame on both streams. Well pairs
-already issued complete normally. After that:
+Each stream counts its beats against the frame's ``ROWS * COLUMNS / 2``. A
+frame begins at a start beat, one with ``tuser``, and its count runs to its
+last beat whether the frame is processed or abandoned. Once the count is
+complete, a start is due. After a core reset a start is due on ``s_st``, and
+sample beats are dropped without an error until the first ``s_smp_tuser``,
+because the memory controller is reset with the block and the sensor is not.
+A frame's count uses the settings that the core copied at the start beat of
+its sample frame; a frame whose sample frame has no start beat uses the copy
+before it.
 
-- Sample beats are accepted and dropped until a beat with ``s_smp_tuser``,
-  which starts the next frame. If the offending beat itself carries
-  ``tuser``, it is that start.
-- Record beats are accepted and returned on ``m_st`` unchanged, in order, with
-  the ``tlast`` and ``tuser`` that they came with, until a beat with
-  ``s_st_tuser``, which starts the next frame. No ``m_cmp`` beat is made for
-  them. If the offending beat itself carries ``tuser``, it opens the next
-  frame, but its window pair is not built yet and could not be met within
-  the latency bound. That beat is therefore returned unchanged like a passed
-  record, and the first window pair of the frame is dropped when it is built.
-  The next record beat pairs with the second window pair.
-- Windows of the abandoned frame that wait in the block are dropped, so the
-  first record of the next frame always meets a window of that frame.
+A beat sets the matching bit of ``ERROR`` and abandons its frame on both
+streams where:
 
-After a core reset both streams start in this state without an error.
+- a beat of a frame that is not abandoned has ``tlast`` other than the count
+  gives (a start beat is column 0 of its own frame, so a start beat with
+  ``tlast`` abandons the frame that it starts);
+- a beat with ``tuser`` comes before its stream's count is complete in a frame
+  that is not abandoned. It abandons that frame and begins the next one.
+
+In an abandoned frame a start beat begins the next frame without an error.
+
+A beat without ``tuser`` where a start is due sets only the ``tuser`` bit and
+is dropped (samples) or returned unchanged (records). It begins a run of such
+beats. If a start beat comes before the run has reached one row
+(``COLUMNS / 2`` beats), the run was surplus and the start begins the due
+frame as usual. If the run reaches one row, the run is the due frame without
+its start mark: that frame begins at the run's first beat and is abandoned at
+once, and its count runs from there.
+
+The block pairs record frames with sample frames in the order in which each
+stream begins them from the core reset, so the n-th record frame is processed
+with the windows of the n-th sample frame. A frame that is abandoned on either
+stream is abandoned on both, however many of its beats set an error bit:
+
+- Its sample beats are dropped, and a sample frame whose record frame was
+  abandoned before it began is dropped whole. Well pairs already issued
+  complete normally.
+  A record taken on or before the edge that takes an offending sample beat is
+  processed if it is issued before the abandonment reaches the issue stage,
+  which a hold can delay; a record taken later is returned unchanged.
+- Its record beats are returned on ``m_st`` unchanged, in order, with the
+  ``tlast`` and ``tuser`` that they came with, and make no ``m_cmp`` beat.
+  They are taken as they come, without waiting for windows, until the
+  frame's count is complete or a start beat begins the next frame. The
+  offending record beat itself is returned unchanged.
+- Windows of the frame that wait in the block are dropped, and a record frame
+  whose sample frame was abandoned before it began is returned unchanged
+  whole.
+
+A start beat that abandons a record frame that is not abandoned, or that
+comes in an abandoned record frame before its count is complete, opens the
+next frame, but its window pair may not be built yet and could not be met
+within the latency bound. That beat is therefore returned unchanged like a
+passed record, and the first window pair of its frame is dropped when it is
+built. The next record beat pairs with the second window pair.
+
+Where a start is due, a record beat is taken only once the due frame's sample
+frame has begun or been abandoned. The block cannot tell a lost beat from a surplus
+one: a stream that gains a row or more of surplus beats before a start, or
+keeps less than a row of a frame that lost its start beat, is paired with the
+other stream's next frame from then on, until a core reset.
 
 Registers
 ---------
@@ -152,11 +194,12 @@ Offset   Name        Access  Reset        Field and range
 =======  ==========  ======  ===========  ====================================
 
 A write value is read as a 32-bit number, two's complement for the
-thresholds. A write to COLUMNS, ROWS, K, THRESHOLD0 or THRESHOLD1 whose value
-lies outside the range is answered with SLVERR and changes nothing. A write
-with ``s_axil_wstrb`` other than 4'b1111, or to ID, FRAMES or PULSES, is
-answered with SLVERR and changes nothing. An address outside the map is
-answered with DECERR on both channels, and a read of it returns zero.
+thresholds, and a threshold reads back sign-extended to 32 bits. A write to
+COLUMNS, ROWS, K, THRESHOLD0 or THRESHOLD1 whose value lies outside the range
+is answered with SLVERR and changes nothing. A write with ``s_axil_wstrb``
+other than 4'b1111, or to ID, FRAMES or PULSES, is answered with SLVERR and
+changes nothing. An address outside the map is answered with DECERR on both
+channels, whatever the strobe, and a read of it returns zero.
 
 =====  ====================================================================
 Bit    ERROR
@@ -169,24 +212,27 @@ Bit    ERROR
 
 Writing 1 to a bit of ERROR clears it. Bits [31:4] of the write are ignored.
 
-FRAMES counts frames whose last result has entered the output buffers.
+FRAMES counts frames whose last result has entered the output buffers. An
+abandoned frame is not counted.
 PULSES counts wells issued with the pulse flag. Both count on ``core_clk``,
 are cleared by ``core_rst_n`` and are not cleared by ``axi_rst_n``.
 
 Settings take effect at the next start of frame. COLUMNS, ROWS, K, THRESHOLD0
 and THRESHOLD1 are copied into the core when a beat with ``s_smp_tuser`` is
 accepted, and a frame uses its copy from its first issue to its last result.
-A read returns the register, not the core's copy.
+A setting whose write completes two or more ``core_clk`` cycles before the
+edge that takes the start beat applies to that frame, and a later one to the
+next frame. A read returns the register, not the core's copy.
 
 Handshakes
 ~~~~~~~~~~
 
 ``AWREADY``, ``WREADY`` and ``ARREADY`` come from registers. The address and
 data of a write may arrive in either order or together. The write takes
-effect on the ``axi_clk`` edge that completes the later of the two, and
-``BVALID`` rises on the next edge. A read is answered with ``RVALID`` on the
-edge after ``ARVALID`` and ``ARREADY`` meet. Each channel takes a new request
-only once its previous response has been taken.
+effect on the ``axi_clk`` edge after the one that completes the later of the
+two, and ``BVALID`` rises on that edge. ``RVALID`` rises on the ``axi_clk``
+edge after the one that takes the read address. Each channel takes a new
+request only once its previous response has been taken.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -195,8 +241,8 @@ Requests that meet
 Case                                           Outcome
 =============================================  ===============================
 Read and write of one address on one edge      the read returns the old value
-Write of 1 to an ERROR bit on the edge that    the bit stays set
-the core sets it
+Write of 1 to an ERROR bit that takes effect   the bit stays set
+on the edge that the core sets it
 Read of FRAMES or PULSES while it counts       a value the counter held
                                                between the read's acceptance
                                                and its response

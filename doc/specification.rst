@@ -202,8 +202,8 @@ Alpha lies between 0.9375 and 65, so its leading one is at a bit position
 3. Newton step: ``t = rnd(m * r0, 15)`` in Q1.16, ``d = 2^17 - t``, and
    ``r = min(65535, rnd(r0 * d, 16))``.
 
-The seed is within 2^-8 of 1/m and the Newton step brings the error under
-2^-14.
+Over every alpha the seed is within 1.98 x 2^-8 of 1/m (the worst case at
+m = 1.0), and after the Newton step r is within 1.09 x 2^-14 (at m = 1.047).
 
 Tile
 ----
@@ -319,21 +319,31 @@ block.
 Framing and discard
 ~~~~~~~~~~~~~~~~~~~
 
-The block counts rows and columns on both input streams. A ``tuser`` or
-``tlast`` that disagrees with the count sets a sticky error bit and abandons
-the frame: pairs already issued complete normally, the windows waiting in the
-FIFO are dropped, and no further pair of the frame is issued. The block then
-discards sample beats until the next ``s_smp_tuser`` and passes record beats
-until the next ``s_st_tuser``. A passed record leaves on ``m_st`` unchanged, in
-order and within the latency bound, with the ``tlast`` and ``tuser`` it came
-with, so the memory controller gets a record back for every record it sent.
-Passed records make no compensated output.
+The block counts rows and columns on both input streams, from each frame's
+start to its last beat, whether the frame is processed or abandoned, and
+pairs the n-th record frame with the n-th sample frame since the core reset.
+A ``tuser`` or ``tlast`` that disagrees with the count sets a sticky error bit
+and abandons the frame on both streams: pairs already issued complete
+normally, the windows waiting in the FIFO are dropped, and no further pair of
+the frame is issued. The rest of the frame's sample beats are dropped and its
+records passed, up to the end of its count or the next start beat. A passed
+record leaves on ``m_st`` unchanged, in order and within the latency bound,
+with the ``tlast`` and ``tuser`` it came with, so the memory controller gets a
+record back for every record it sent. Passed records make no compensated
+output and need no window, so they are taken as they come.
 
-After a core reset the block discards in the same way, and starts its counts
-at the next ``tuser`` of each stream, because the neighbors were not reset with
-it. Records that were inside the block when the reset arrived are lost. The
-memory controller shares ``core_rst_n`` and releases its write-back entries on
-that reset.
+Beats without ``tuser`` where a start is due are surplus beats if a start
+follows within one row, and otherwise a frame that lacks its start mark,
+which is abandoned. Each unit reports the frame that it abandons by its place
+in the pairing, so that two faults of one frame abandon it once, and a frame
+abandoned on one stream before the other stream begins it is dropped or
+passed whole there. The interface document gives the rules beat by beat.
+
+After a core reset the block drops sample beats until the next
+``s_smp_tuser``, because the sensor was not reset with it, and expects a start
+on the record stream, because the memory controller shares ``core_rst_n``,
+releases its write-back entries on that reset and resumes at a start of
+frame. Records that were inside the block when the reset arrived are lost.
 
 Latency
 ~~~~~~~

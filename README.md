@@ -101,7 +101,10 @@ end 7 nm outside the same edge, so the M4 marker moved rather than went
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
 Timing is at the slow corner (SS) or the fast one (FF) with 5% OCV and the
-specification's uncertainty.
+specification's uncertainty. The row-buffer SRAM has one typical Liberty view,
+which the flow and sign-off read at both corners with a 10% derate, so the
+top's setup, hold and flat-timing figures at SS and FF are estimates, marked
+"(estimate)" below.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -114,10 +117,10 @@ specification's uncertainty.
 | `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_7` |
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_7` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
-| `xtc_top` setup after the clock tree | 0 ps | -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
-| `xtc_top` setup and hold at global route, repaired there | 0 ps | setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
-| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
-| `xtc_top` hold, routed, sign-off | 0 ps | -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
+| `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
+| `xtc_top` setup and hold at global route, repaired there | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
+| `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
+| `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the first round's re-balance on the flow's extracted wires 951.0 to 991.1 ps, and 786.6 to 1,046.7 ps on its routed wires; the second round's trim 841.1–985.3 to 875.1–961.4 ps by the midpoint measure on those wires (`core_clk`, 13,704 registers, before its route), and, after its route, 815.4 to 1,021.5 ps from the earliest early to the latest late arrival (mean 906.3, by `flow/targets/clock_skew.tcl`, a wider measure than the trim's); the route kept the clock nets' delays (standard deviation 0.30 ps over 4,516 nets); after the closing and marker ECOs, which keep the trees, 815.2 to 1,022.1 ps (mean 906.3) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_5`, `xtc_top_signoff_3`, `xtc_top_eco_9`, `xtc_top_eco_14` |
 | `xtc_top` clock port skew | at most 47.2 ps | 50.7 ps at SS (6 of 4,639 port registers over, each behind a pad the trim keeps), 55.2 ps at FF, on the second round's trees, which the closing and marker ECOs keep; 50.4 ps in `xtc_top_signoff_5`, 60.3 ps in `xtc_top_signoff_4`, 68.2 ps after the first round, 129.5 ps before the ECO | `xtc_top_signoff_6`, `xtc_top_signoff_5`, `xtc_top_signoff_4`, `xtc_top_signoff_3`, `xtc_top_signoff_1` |
 | `xtc_top` global route | no overflow | 130 units, each gcell one wire over, kept for the detailed router (the router counts M6 over the tiles at half its tracks) | `xtc_top_grt_5` |
@@ -139,7 +142,7 @@ specification's uncertainty.
 | Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
 | Block cells | about 430,000 | 896,246 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
-| Flat timing, both levels | as hierarchical | fails: setup -82.8 ps at SS in `func` on 42 endpoints (hierarchical -25.0 on 4), the worst path into a tile (`g_lane[0]` window data into `g_tile[6]`, +8.4 ps hierarchical); hold -33.8 ps at FF on 325 endpoints, all of them port paths, whose budgets the flat session counts from a register in a tile, since it takes the mean over the tiles' registers too; register to register, hold -5.6 ps at FF out of `g_tile[2]` into `u_collect` (+3.4 ps hierarchical); inside a tile +7.2 ps; `shift` at SS passes | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
+| Flat timing, both levels | as hierarchical | (estimate) fails: setup -82.8 ps at SS in `func` on 42 endpoints (hierarchical -25.0 on 4), the worst path into a tile (`g_lane[0]` window data into `g_tile[6]`, +8.4 ps hierarchical); hold -33.8 ps at FF on 325 endpoints, all of them port paths, whose budgets the flat session counts from a register in a tile, since it takes the mean over the tiles' registers too; register to register, hold -5.6 ps at FF out of `g_tile[2]` into `u_collect` (+3.4 ps hierarchical); inside a tile +7.2 ps; `shift` at SS passes | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
 
 `NUM_TILES` is 16. The tile came out at twice the requirements' estimate of
 26,000 cells, because its twenty two-stage multipliers take about three
