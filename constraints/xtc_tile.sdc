@@ -31,15 +31,17 @@ set_timing_derate -late -net_delay 1.05
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Hold scan_en at 1 in shift so that the scan muxes and every clock gate's test enable select the shift path.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-}
-# The flow leaves scan_en free: with the test enable held at 1, OpenSTA passes no clock edge through a clock gate, and hold repair would skip the shift paths of gated registers.
-# Give scan_en six cycles in the flow, more than the 5 ns shift period, because it changes only between shift cycles.
+# Leave scan_en free in shift, so that its own paths are timed against the 5 ns
+# shift period from the port's 40% budget, between the last shift edge and the
+# capture edge, together with the shift and capture paths.
+# The flow leaves scan_en free too: with the test enable held at 1, OpenSTA passes
+# no clock edge through a clock gate, and hold repair would skip the shift paths of
+# gated registers.
+# Give scan_en five cycles in the flow, within the 5 ns shift period, from the
+# shift mode's 40% budget below, because it changes only between shift cycles.
 if {$mode eq ""} {
-  set_multicycle_path -setup 6 -from [get_ports scan_en]
-  set_multicycle_path -hold 5 -from [get_ports scan_en]
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -77,9 +79,13 @@ set_output_delay {*}$outside -max $result_late $result_ports
 set_output_delay {*}$outside -min 0 $result_ports
 
 # Scan, south edge
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $scan_late $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+# The scan enable takes the shift mode's 40% budget in every mode.
+set scan_enable_late [expr {0.4 * 5000}]
+set_input_delay {*}$outside -max $scan_enable_late [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max $scan_late $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

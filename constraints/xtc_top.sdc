@@ -34,6 +34,14 @@ create_generated_clock -name axi_clk -source [get_ports core_clk] \
   -divide_by $axi_divisor [get_ports axi_clk]
 set axi_period [expr {$core_period * $axi_divisor}]
 
+# Pin-to-pin skew of axi_clk
+# Let the axi_clk pin's edge come up to 30 ps before or after the core_clk
+# pin's, the skew that integration may leave between the two pins, so that
+# every crossing between the register file and the core is timed against it.
+set axi_pin_skew 30
+set_clock_latency -source -early [expr {-$axi_pin_skew}] [get_clocks axi_clk]
+set_clock_latency -source -late $axi_pin_skew [get_clocks axi_clk]
+
 # Uncertainty
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -42,10 +50,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "func"} {
   # Hold scan_en low in the functional sign-off mode, as the system ties it.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Hold scan_en high in the shift sign-off mode, while the chains shift.
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Leave scan_en free in shift, so that its own paths are timed within the 5 ns
+# shift period from the port's 40% budget, between the last shift edge and the
+# capture edge, together with the shift and capture paths.
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -100,12 +108,19 @@ set_output_delay {*}$core_outside -max $stream_budget $streams_out
 set_output_delay {*}$core_outside -min 0 $streams_out
 
 # core_clk: reset, scan enable and scan chains
-set core_control_in [get_ports {core_rst_n scan_en scan_in*}]
+set core_control_in [get_ports {core_rst_n scan_in*}]
 set core_control_out [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $core_budget $core_control_in
 set_input_delay {*}$core_outside -min 0 $core_control_in
 set_output_delay {*}$core_outside -max $core_budget $core_control_out
 set_output_delay {*}$core_outside -min 0 $core_control_out
+
+# core_clk: scan enable
+# The scan enable takes the shift mode's 40% budget in every mode.
+set scan_enable [get_ports scan_en]
+set scan_enable_budget [expr {0.4 * 5000.0}]
+set_input_delay {*}$core_outside -max $scan_enable_budget $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
 
 # axi_clk: AXI4-Lite registers
 set registers_in [get_ports -filter "direction == input" s_axil_*]
@@ -121,13 +136,12 @@ set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
 # Scan enable in the flow
 if {$mode eq "flow"} {
-  # Give scan_en six core_clk cycles, one more than the 5 ns shift period,
-  # and keep its hold checks at the launching edge. It changes only between
-  # shift cycles and is constant in both sign-off modes, but the flow leaves
-  # it free and would otherwise size its tree for 943 ps.
-  set scan_enable [get_ports scan_en]
-  set_multicycle_path -setup -end 6 -from $scan_enable -to [get_clocks core_clk]
-  set_multicycle_path -hold -end 5 -from $scan_enable -to [get_clocks core_clk]
-  set_multicycle_path -setup -end 3 -from $scan_enable -to [get_clocks axi_clk]
-  set_multicycle_path -hold -end 2 -from $scan_enable -to [get_clocks axi_clk]
+  # Give scan_en five core_clk cycles and two axi_clk cycles, the most that
+  # fit in the 5 ns shift period, and keep its hold checks at the launching
+  # edge. It changes only between shift cycles, and the shift mode times it
+  # against the period itself.
+  set_multicycle_path -setup -end 5 -from $scan_enable -to [get_clocks core_clk]
+  set_multicycle_path -hold -end 4 -from $scan_enable -to [get_clocks core_clk]
+  set_multicycle_path -setup -end 2 -from $scan_enable -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 1 -from $scan_enable -to [get_clocks axi_clk]
 }

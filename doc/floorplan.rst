@@ -86,11 +86,17 @@ Ports                      Path outside the tile                          Estima
                            driving one tile pitch (229 + 24 of wire),
                            the row merge in the east strip (46) and
                            the register's setup (20), +5%, +30
-``scan_*``                 40% of the period in every mode                          377     538
+``scan_in``, ``scan_out``  40% of the period in every mode                          377     538
+``scan_en``                40% of the 5 ns shift period in every mode               2000    2972
 =========================  =============================================  ========  ======  ======
 
 The last column is the period less the budget and the 28 ps setup
-uncertainty. In the ``shift`` mode every port gets 40% of the 5 ns period.
+uncertainty, for ``scan_en`` that of the 5 ns shift period. In the ``shift``
+mode every port gets 40% of the 5 ns period. ``scan_en`` changes only between
+the last shift edge and the capture edge, so it is timed in the ``shift`` mode
+against the shift period itself and held at 0 in ``func``. The flow, which
+leaves it free, gives its paths five ``core_clk`` cycles (4,715 ps) from the
+same 2,000 ps budget, which is tighter than the ``shift`` mode.
 Every minimum delay is zero, so the tile repairs hold at its own inputs and
 needs no early arrival from the top. Inputs are driven by a ``BUFx4`` and
 outputs load 10 fF, which covers the channel wire to the first merge gate.
@@ -339,8 +345,9 @@ Ports                                 Clock        ``func``   ``shift``   Left i
 ``s_smp_*``                           core_clk     470        2000        445
 ``s_st_*``, ``m_st_*``, ``m_cmp_*``   core_clk     380        2000        535
 ``s_axil_*``                          axi_clk      850        2000        1008
-``core_rst_n``, ``scan_en``,          core_clk     471.5      2000        443.5
-``scan_in``, ``scan_out``
+``core_rst_n``, ``scan_in``,          core_clk     471.5      2000        443.5
+``scan_out``
+``scan_en``                           core_clk     2000       2000        2972 (shift)
 ``axi_rst_n``                         axi_clk      943        2000        915
 ====================================  ===========  =========  ==========  ===========
 
@@ -350,17 +357,28 @@ uncertainty, which is what the port's path inside the top may take.
 ============  ===============  ===============  ==================================
 Mode          ``core_clk``     ``axi_clk``      ``scan_en``
 ============  ===============  ===============  ==================================
-flow          943 ps           1886 ps, /2      free, six ``core_clk`` cycles
+flow          943 ps           1886 ps, /2      free, 5 ``core_clk`` cycles
 ``func``      943 ps           1886 ps, /2      0 by case analysis
-``shift``     5000 ps          5000 ps, /1      1 by case analysis
+``shift``     5000 ps          5000 ps, /1      free, one 5 ns cycle
 ============  ===============  ===============  ==================================
 
 ``axi_clk`` is a generated clock of ``core_clk`` at its own port, so the
 register file and the core are timed together and no crossing is
-asynchronous. The flow leaves ``scan_en`` free, so that the tree reaches the
-registers behind every clock gate and the shift paths get hold repair. It
-changes only between shift cycles and is constant in both sign-off modes, so
-the flow gives its paths six ``core_clk`` cycles, more than the 5 ns shift
-period. All cells and nets are derated by 5% early and late, and the SRAMs,
+asynchronous. Integration may leave up to 30 ps of skew between the
+``axi_clk`` and ``core_clk`` pins, either way. Every mode gives ``axi_clk`` a
+source latency of -30 ps early and +30 ps late, so each crossing between the
+register file and the core is timed with the ``axi_clk`` edge 30 ps late for
+hold from ``core_clk`` and 30 ps early for hold into it, and the flow repairs
+them so. Paths within ``axi_clk`` share the pin and lose the difference to
+clock reconvergence pessimism removal.
+
+The flow leaves ``scan_en`` free, so that the tree reaches the registers
+behind every clock gate and the shift paths get hold repair. It changes only
+between shift cycles, so the flow gives its paths five ``core_clk`` cycles
+(4,715 ps) and two ``axi_clk`` cycles (3,772 ps) from a 2,000 ps input
+budget, within the 5 ns shift period. The ``shift`` mode leaves it free as
+well and times it against one 5 ns cycle with the same budget, between the
+last shift edge and the capture edge, together with the shift and capture
+paths, and the ``func`` mode holds it at 0. All cells and nets are derated by 5% early and late, and the SRAMs,
 which have a typical view only, by 10%. The uncertainty is 28 ps for setup
 and 8 ps for hold.

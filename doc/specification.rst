@@ -370,6 +370,8 @@ the block, with its rising edges on every other rising edge of ``core_clk``.
 The two are timed together as one clock and its generated clock, and no
 synchronizer sits between them. A register file value read by the core and a
 core counter read by the register file each cross on one ``core_clk`` period.
+The block allows up to 30 ps of skew between the ``axi_clk`` and ``core_clk``
+pins, either way, and integration must keep the two pins within it.
 
 Both resets are synchronous and active low.
 
