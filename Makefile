@@ -22,7 +22,7 @@ signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory top-final
 	@failed=""; \
-	for step in tile-signoff top-signoff targets flat-timing signoff-scan signoff-reset; do \
+	for step in tile-signoff top-signoff handoff targets flat-timing signoff-scan signoff-reset; do \
 		echo "== signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

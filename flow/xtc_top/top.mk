@@ -34,7 +34,7 @@ TOP_FLOORPLAN_INPUTS := flow/xtc_top/geometry.tcl flow/xtc_top/floorplan.tcl flo
 	flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl flow/xtc_top/scan_insert.tcl \
 	flow/common/scan_replace.tcl flow/common/clock_gate_test.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-picture top-bumps top-report \
+.PHONY: top-views handoff top-synth top-floorplan top-place top-cts top-grt top-route top-final top-final-flow top-picture top-bumps top-report \
 	top-signoff-early top-signoff top-clean top-eco2 top-eco3 top-eco4 top-eco5
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -371,6 +371,49 @@ top-final: $(TOP_FINAL_RESULTS)/6_final.gds
 # Whole sign-off run on the routed top
 top-signoff: $(TOP_FINAL_RESULTS)/6_final.gds
 	signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(NUM_CORES)
+
+# Hand-off views of the routed block
+# The top's Liberty and LEF come from its final database and the flow's SPEF,
+# one corner a session, in the func mode. The folder also holds the GDS with
+# the tiles merged in, the netlists and SPEF of both levels, the resolved SDC
+# and the constraint sources.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_NEW := $(BUILD_DIR)/handoff.new
+HANDOFF_SOURCES := $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.odb \
+	$(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
+	$(TILE_ECO_RESULTS)/6_final.v $(TILE_ECO_RESULTS)/6_final.spef
+
+handoff: $(TOP_FINAL_RESULTS)/6_final.gds
+	@echo "== hand-off views of xtc_top"
+	for file in $(HANDOFF_SOURCES); do \
+		test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_NEW)
+	mkdir -p $(HANDOFF_NEW)
+	$(TOP_FLOW) vars
+	grep -v set_driving_cell constraints/xtc_top.sdc > $(HANDOFF_NEW)/xtc_top_views.sdc
+	for corner in slow fast; do \
+		echo "== hand-off: $$corner view"; \
+		FLOW_VARS=$(TOP_BUILD)/objects/vars.tcl HANDOFF_CORNER=$$corner \
+		HANDOFF_ODB=$(TOP_FINAL_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
+		HANDOFF_SDC=$(HANDOFF_NEW)/xtc_top_views.sdc HANDOFF_DIR=$(HANDOFF_NEW) \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/xtc_top/handoff_views.tcl \
+		> $(HANDOFF_NEW)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_NEW)/views_$$corner.log; exit 1; }; \
+		tail -3 $(HANDOFF_NEW)/views_$$corner.log; \
+	done
+	rm $(HANDOFF_NEW)/xtc_top_views.sdc
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_NEW)/xtc_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_NEW)/xtc_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_NEW)/xtc_top.spef
+	cp $(TILE_ECO_RESULTS)/6_final.v $(HANDOFF_NEW)/xtc_tile.v
+	cp $(TILE_ECO_RESULTS)/6_final.spef $(HANDOFF_NEW)/xtc_tile.spef
+	cp constraints/xtc_top.sdc constraints/xtc_tile.sdc $(HANDOFF_NEW)/
+	for view in xtc_top.lef xtc_top_slow.lib xtc_top_fast.lib xtc_top_func.sdc; do \
+		test -s $(HANDOFF_NEW)/$$view || { echo "handoff: $$view was not written"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_NEW) $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR)
 
 # Bump feed points for sign-off, from the grid on the floorplan
 # The reports read the databases as they are and rebuild nothing.
