@@ -422,6 +422,437 @@ def check_frame_borders():
     return failures
 
 
+
+# Framing of 16 columns and 3 rows
+COLUMNS = 16
+ROWS = 3
+ROW_BEATS = COLUMNS // 2
+FRAME_BEATS = ROWS * ROW_BEATS
+
+
+def clean_beats(label):
+    """Return one stream's beats of a frame as (tuser, tlast, label, position)."""
+    return [(position == 0, position % ROW_BEATS == ROW_BEATS - 1, label, position)
+            for position in range(FRAME_BEATS)]
+
+
+def changed(beats, position, tuser=None, tlast=None):
+    beats = list(beats)
+    old_tuser, old_tlast, label, place = beats[position]
+    beats[position] = (old_tuser if tuser is None else tuser,
+                       old_tlast if tlast is None else tlast, label, place)
+    return beats
+
+
+def surplus(count):
+    return [(False, False, None, None)] * count
+
+
+def interleave(samples, records, lead, same_edge=False):
+    """Return events with the samples `lead` beats ahead of the records."""
+    events = [("sample", beat) for beat in samples[:lead]]
+    rest = samples[lead:]
+    for index in range(max(len(rest), len(records))):
+        if same_edge and index < len(rest) and index < len(records):
+            events.append(("edge", rest[index], records[index]))
+            continue
+        if index < len(rest):
+            events.append(("sample", rest[index]))
+        if index < len(records):
+            events.append(("record", records[index]))
+    return events
+
+
+def frame_events(label, samples=None, records=None):
+    """Return a frame's events with the samples one row ahead of the records."""
+    samples = clean_beats(label) if samples is None else samples
+    records = clean_beats(label) if records is None else records
+    return interleave(samples, records, ROW_BEATS)
+
+
+class Played:
+    """The framing model after a list of events, with the label and place of every beat."""
+
+    def __init__(self, framing, sample_tags, record_tags):
+        self.framing = framing
+        self.sample_tags = sample_tags
+        self.record_tags = record_tags
+
+    def records_of(self, label):
+        return [(beat, tag[1]) for beat, tag in zip(self.framing.records, self.record_tags)
+                if tag[0] == label]
+
+    def window_label(self, number):
+        for frame in self.framing.sample_frames:
+            if frame.number == number:
+                return self.sample_tags[frame.first][0]
+        return None
+
+    def sample_frame(self, label):
+        for frame in self.framing.sample_frames:
+            if self.sample_tags[frame.first][0] == label:
+                return frame
+        return None
+
+    def describe(self):
+        parts = []
+        labels = []
+        for tag in self.record_tags:
+            if tag[0] is not None and tag[0] not in labels:
+                labels.append(tag[0])
+        for label in labels:
+            beats = self.records_of(label)
+            processed = sum(beat.processed for beat, _ in beats)
+            if processed == len(beats):
+                parts.append("%s processed" % label)
+            elif processed == 0:
+                parts.append("%s unchanged" % label)
+            else:
+                parts.append("%s %d processed %d unchanged"
+                             % (label, processed, len(beats) - processed))
+        return "ERROR 0x%x, record frames %s" % (self.framing.error, ", ".join(parts))
+
+
+def play(events, failures):
+    """Run the framing model; on a refused order note a failure and return None."""
+    plain = []
+    sample_tags = []
+    record_tags = []
+    for event in events:
+        if event[0] == "sample":
+            sample_tags.append(event[1][2:])
+            plain.append(("sample",) + event[1][:2])
+        elif event[0] == "record":
+            record_tags.append(event[1][2:])
+            plain.append(("record",) + event[1][:2])
+        elif event[0] == "edge":
+            sample_tags.append(event[1][2:])
+            record_tags.append(event[2][2:])
+            plain.append(("edge", event[1][:2], event[2][:2]))
+        else:
+            plain.append(event)
+    try:
+        framing = model.run_framing(plain, COLUMNS, ROWS)
+    except ValueError as error:
+        failures.append("model refuses the order: %s" % error)
+        return None
+    played = Played(framing, sample_tags, record_tags)
+    print("  %s" % played.describe(), flush=True)
+    return played
+
+
+def expect_own_windows(played, failures):
+    """Every processed record meets the window pair of its own frame and place."""
+    for beat, tag in zip(played.framing.records, played.record_tags):
+        if not beat.processed:
+            continue
+        met = (played.window_label(beat.frame), beat.pair)
+        if met != tuple(tag):
+            failures.append("record %s meets window %s" % (tag, met))
+            return
+
+
+def expect_processed(played, label, failures, start_passed=False):
+    beats = played.records_of(label)
+    if len(beats) != FRAME_BEATS:
+        failures.append("record frame %s has %d beats taken" % (label, len(beats)))
+    for beat, position in beats:
+        passed = start_passed and position == 0
+        met = (played.window_label(beat.frame), beat.pair)
+        if passed and beat.processed:
+            failures.append("start beat of record frame %s is processed" % label)
+        elif not passed and (not beat.processed or met != (label, position)):
+            failures.append("record %d of frame %s is %s" % (
+                position, label, "met window %s" % (met,) if beat.processed else "unchanged"))
+            return
+
+
+def expect_unchanged(played, label, failures):
+    beats = played.records_of(label)
+    if len(beats) != FRAME_BEATS:
+        failures.append("record frame %s has %d beats taken" % (label, len(beats)))
+    for beat, position in beats:
+        if beat.processed:
+            failures.append("record %d of frame %s is processed" % (position, label))
+            return
+
+
+def expect_split(played, label, taken, failures):
+    """Records before `taken` processed with their own windows, the rest unchanged."""
+    beats = played.records_of(label)
+    processed = [position for beat, position in beats if beat.processed]
+    if processed != list(range(taken)):
+        failures.append("record frame %s has records %s processed, expected 0 to %d"
+                        % (label, processed, taken - 1))
+    expect_own_windows(played, failures)
+
+
+def expect_samples(played, label, status, failures):
+    frame = played.sample_frame(label)
+    found = None if frame is None else frame.status
+    if found != status:
+        failures.append("sample frame %s is %s, expected %s" % (label, found, status))
+
+
+def expect_error(played, value, failures):
+    if played.framing.error != value:
+        failures.append("ERROR is 0x%x, expected 0x%x" % (played.framing.error, value))
+
+
+def check_framing_clean():
+    failures = []
+    played = play(frame_events(1) + frame_events(2) + frame_events(3), failures)
+    if played is None:
+        return failures
+    expect_error(played, 0, failures)
+    for label in (1, 2, 3):
+        expect_processed(played, label, failures)
+        expect_samples(played, label, "used", failures)
+    return failures
+
+
+def check_framing_sample_start_lost():
+    failures = []
+
+    # Clear the start mark of frame 2's first sample beat
+    samples = changed(clean_beats(2), 0, tuser=False)
+    events = frame_events(1) + frame_events(2, samples=samples)
+    played = play(events + frame_events(3), failures)
+    if played is None:
+        return failures
+    expect_error(played, model.SAMPLE_TUSER, failures)
+    expect_samples(played, 2, "dropped", failures)
+    expect_unchanged(played, 2, failures)
+    expect_processed(played, 1, failures)
+    expect_processed(played, 3, failures)
+
+    # Take the passed records when no frame follows
+    played = play(events, failures)
+    if played is not None:
+        expect_unchanged(played, 2, failures)
+
+    # Leave out frame 2's first sample beat
+    events = frame_events(1) + frame_events(2, samples=clean_beats(2)[1:]) + frame_events(3)
+    played = play(events, failures)
+    if played is None:
+        return failures
+    expect_error(played, model.SAMPLE_TUSER, failures)
+    expect_samples(played, 2, "dropped", failures)
+    expect_unchanged(played, 2, failures)
+    expect_processed(played, 3, failures)
+    return failures
+
+
+def check_framing_record_start_lost_after_fault():
+    failures = []
+
+    # Fault frame 1's record 5, then clear frame 2's record start mark
+    records = changed(clean_beats(1), 5, tlast=True)
+    events = frame_events(1, records=records)
+    events += frame_events(2, records=changed(clean_beats(2), 0, tuser=False))
+    played = play(events + frame_events(3), failures)
+    if played is None:
+        return failures
+    expect_error(played, model.RECORD_TLAST | model.RECORD_TUSER, failures)
+    expect_split(played, 1, 5, failures)
+    expect_unchanged(played, 2, failures)
+    expect_samples(played, 2, "dropped", failures)
+    expect_processed(played, 3, failures)
+    expect_samples(played, 3, "used", failures)
+    return failures
+
+
+def check_framing_core_reset():
+    failures = []
+
+    # Reset in mid-frame, with the sensor going on and the records resuming at a start
+    partial = interleave(clean_beats(2)[:12], clean_beats(2)[:4], ROW_BEATS)
+    tail = [("sample", beat) for beat in clean_beats(2)[12:]]
+    before = frame_events(1) + partial + [("core_reset",)] + tail
+    played = play(before + frame_events(3) + frame_events(4), failures)
+    if played is None:
+        return failures
+    expect_error(played, 0, failures)
+    dropped = played.framing.sample_beats[FRAME_BEATS + 12:2 * FRAME_BEATS]
+    if any(beat.frame is not None or beat.error for beat in dropped):
+        failures.append("sample beats after the reset are not dropped quietly")
+    expect_processed(played, 3, failures)
+    expect_processed(played, 4, failures)
+
+    # Resume the records without their start mark
+    records = changed(clean_beats(3), 0, tuser=False)
+    played = play(before + frame_events(3, records=records) + frame_events(4), failures)
+    if played is None:
+        return failures
+    expect_error(played, model.RECORD_TUSER, failures)
+    expect_unchanged(played, 3, failures)
+    expect_samples(played, 3, "dropped", failures)
+    expect_processed(played, 4, failures)
+    expect_samples(played, 4, "used", failures)
+    return failures
+
+
+def check_framing_surplus_record():
+    failures = []
+
+    # Offer one surplus record between frames 2 and 3
+    events = frame_events(1) + frame_events(2)
+    events += interleave(clean_beats(3), surplus(1) + clean_beats(3), ROW_BEATS)
+    played = play(events + frame_events(4), failures)
+    if played is None:
+        return failures
+    expect_error(played, model.RECORD_TUSER, failures)
+    extra = [beat for beat, tag in zip(played.framing.records, played.record_tags)
+             if tag[0] is None]
+    if len(extra) != 1 or extra[0].processed or extra[0].frame is not None:
+        failures.append("surplus record gives %s" % extra)
+    for label in (2, 3, 4):
+        expect_processed(played, label, failures)
+        expect_samples(played, label, "used", failures)
+    return failures
+
+
+def check_framing_faults_in_one_frame():
+    failures = []
+
+    # Fault sample beat 14 and record 2 of frame 2 on one edge
+    samples = changed(clean_beats(2), 14, tlast=True)
+    records = changed(clean_beats(2), 2, tlast=True)
+    faulty = interleave(samples, records, 12, same_edge=True)
+    played = play(frame_events(1) + faulty + frame_events(3), failures)
+    if played is None:
+        return failures
+    expect_error(played, model.SAMPLE_TLAST | model.RECORD_TLAST, failures)
+    expect_split(played, 2, 2, failures)
+    expect_samples(played, 2, "abandoned", failures)
+    expect_processed(played, 3, failures)
+    expect_samples(played, 3, "used", failures)
+
+    # Take each record just ahead of its sample, so the sample fault lands in an abandoned frame
+    faulty = []
+    for event in interleave(samples, records, 12, same_edge=True):
+        faulty += [("record", event[2]), ("sample", event[1])] if event[0] == "edge" else [event]
+    played = play(frame_events(1) + faulty + frame_events(3), failures)
+    if played is None:
+        return failures
+    if not played.framing.error & model.RECORD_TLAST:
+        failures.append("ERROR 0x%x misses the record tlast bit" % played.framing.error)
+    expect_split(played, 2, 2, failures)
+    expect_processed(played, 3, failures)
+    return failures
+
+
+def check_framing_early_starts():
+    failures = []
+
+    # Cut frame 2 short on both streams, with both starts of frame 3 on one edge
+    samples = clean_beats(3)
+    records = clean_beats(3)
+    events = frame_events(1)
+    events += interleave(clean_beats(2)[:14], clean_beats(2)[:5], ROW_BEATS + 1, same_edge=True)
+    events.append(("edge", samples[0], records[0]))
+    events += interleave(samples[1:], records[1:], ROW_BEATS)
+    played = play(events + frame_events(4), failures)
+    if played is None:
+        return failures
+    expect_error(played, model.SAMPLE_TUSER | model.RECORD_TUSER, failures)
+    expect_split(played, 2, 5, failures)
+    expect_samples(played, 2, "abandoned", failures)
+
+    # Pass frame 3's start beat and drop its first window pair
+    expect_processed(played, 3, failures, start_passed=True)
+    expect_samples(played, 3, "used", failures)
+    expect_processed(played, 4, failures)
+    return failures
+
+
+def check_framing_passed_without_windows():
+    failures = []
+
+    # Fault record 7 of the last frame and stop the samples there
+    records = changed(clean_beats(2), 7, tlast=False)
+    events = frame_events(1) + interleave(clean_beats(2)[:16], records[:8], ROW_BEATS)
+    events += [("record", beat) for beat in records[8:]]
+    played = play(events, failures)
+    if played is None:
+        return failures
+    expect_error(played, model.RECORD_TLAST, failures)
+    expect_split(played, 2, 7, failures)
+    expect_samples(played, 2, "abandoned", failures)
+
+    # Fault sample beat 10 of the last frame and stop the samples there
+    samples = changed(clean_beats(2), 10, tlast=True)
+    events = frame_events(1) + interleave(samples[:11], clean_beats(2)[:2], ROW_BEATS)
+    events += [("record", beat) for beat in clean_beats(2)[2:]]
+    played = play(events, failures)
+    if played is None:
+        return failures
+    expect_error(played, model.SAMPLE_TLAST, failures)
+    expect_split(played, 2, 2, failures)
+    return failures
+
+
+def check_framing_surplus_row():
+    """A row of surplus beats pairs the stream with the other stream's next frame."""
+    failures = []
+
+    # Offer a row of surplus records before frame 3, whose start then passes
+    records = clean_beats(3)
+    events = frame_events(1) + frame_events(2)
+    events += [("sample", beat) for beat in clean_beats(3)[:ROW_BEATS]]
+    events += [("record", beat) for beat in surplus(ROW_BEATS) + records[:1]]
+    events += [("sample", beat) for beat in clean_beats(3)[ROW_BEATS:]]
+    events += interleave(clean_beats(4), records[1:], ROW_BEATS + 1)
+    events += frame_events(5, records=clean_beats(4))
+    played = play(events, failures)
+    if played is None:
+        return failures
+    expect_error(played, model.RECORD_TUSER, failures)
+    expect_samples(played, 3, "dropped", failures)
+    shifted = [(played.window_label(beat.frame), beat.pair, tag)
+               for beat, tag in zip(played.framing.records, played.record_tags)
+               if beat.processed and tag[0] in (3, 4)]
+    expected = [(4, position, (3, position)) for position in range(1, FRAME_BEATS)]
+    expected += [(5, position, (4, position)) for position in range(FRAME_BEATS)]
+    if shifted != expected:
+        failures.append("records of frames 3 and 4 meet %s" % shifted[:3])
+
+    # Keep only the last 5 sample beats of frame 3, without its start
+    events = frame_events(1) + frame_events(2)
+    events += [("sample", beat) for beat in clean_beats(3)[-5:]]
+    events += frame_events(4, records=clean_beats(3)) + frame_events(5, records=clean_beats(4))
+    played = play(events, failures)
+    if played is None:
+        return failures
+    expect_error(played, model.SAMPLE_TUSER, failures)
+    shifted = [(played.window_label(beat.frame), tag[0])
+               for beat, tag in zip(played.framing.records, played.record_tags)
+               if beat.processed and tag[0] in (3, 4)]
+    if shifted != [(4, 3)] * FRAME_BEATS + [(5, 4)] * FRAME_BEATS:
+        failures.append("records of frames 3 and 4 meet the windows of %s"
+                        % sorted(set(label for label, _ in shifted)))
+    return failures
+
+
+def check_framing_refused_orders():
+    failures = []
+
+    # Offer frame 1's records with the samples half a row ahead
+    events = interleave(clean_beats(1), clean_beats(1), ROW_BEATS // 2)
+    try:
+        model.run_framing([(kind,) + beat[:2] for kind, beat in events], COLUMNS, ROWS)
+        failures.append("record ahead of its window pair is taken")
+    except ValueError as error:
+        print("  refused: %s" % error, flush=True)
+
+    # Offer a record before any sample start
+    try:
+        model.run_framing([("record", True, False)], COLUMNS, ROWS)
+        failures.append("record before its sample frame is taken")
+    except ValueError as error:
+        print("  refused: %s" % error, flush=True)
+    return failures
+
 def main():
     bad = "--self-test-bad" in sys.argv[1:]
     seed = list(model.SEED)
@@ -443,6 +874,16 @@ def main():
         ("coefficient update", check_coefficient_update),
         ("update against floating point", check_against_float),
         ("frame borders", check_frame_borders),
+        ("framing of clean frames", check_framing_clean),
+        ("framing, sample frame without its start", check_framing_sample_start_lost),
+        ("framing, record start lost after a fault", check_framing_record_start_lost_after_fault),
+        ("framing after a core reset", check_framing_core_reset),
+        ("framing, surplus record", check_framing_surplus_record),
+        ("framing, faults on both streams in one frame", check_framing_faults_in_one_frame),
+        ("framing, early starts on both streams", check_framing_early_starts),
+        ("framing, records passed without windows", check_framing_passed_without_windows),
+        ("framing, a row of surplus beats shifts the pairing", check_framing_surplus_row),
+        ("framing, orders the block cannot take", check_framing_refused_orders),
     ]
     passed = 0
     failed = 0

@@ -1,5 +1,7 @@
 # Barisal-XTC reference model
 
+import collections
+
 SAMPLE_BITS = 12
 COEFFICIENT_BITS = 12
 COEFFICIENT_FRACTION = 13
@@ -282,3 +284,232 @@ def frame_beats(columns, rows, thresholds, k, samples, records):
         compensated.append(pack_compensated_beat(residuals[index], residuals[index + 1]))
         pulse_pairs.append(int(pulses[index]) | (int(pulses[index + 1]) << 1))
     return sample_beats, state_in, state_out, compensated, pulse_pairs
+
+
+# Framing and pairing
+SAMPLE_TUSER = 1
+SAMPLE_TLAST = 2
+RECORD_TUSER = 4
+RECORD_TLAST = 8
+
+RecordBeat = collections.namedtuple("RecordBeat", "processed frame pair error")
+SampleBeat = collections.namedtuple("SampleBeat", "frame position error")
+Counted = collections.namedtuple("Counted", "frame position error early run")
+
+
+class SampleFrame:
+    """One sample frame: its first beat, window pairs built and issued, and its fate."""
+
+    def __init__(self, number, first, abandoned):
+        self.number = number
+        self.first = first
+        self.built = 0
+        self.issued = 0
+        self.abandoned = abandoned
+
+    @property
+    def status(self):
+        if not self.abandoned:
+            return "used"
+        return "abandoned" if self.issued else "dropped"
+
+
+class FrameCount:
+    """Beat count of one input stream."""
+
+    def __init__(self, number, frame_beats):
+        self.frame_beats = frame_beats
+        self.frame = None
+        self.position = 0
+        self.next_number = number
+        self.run = []
+
+    def due(self):
+        return self.frame is None or self.position == self.frame_beats
+
+    def begin(self):
+        self.frame = self.next_number
+        self.next_number += 1
+        self.position = 0
+        self.run = []
+        return self.frame
+
+
+class Framing:
+    """Framing and pairing of s_smp and s_st, beat by beat in the order of the handshakes.
+
+    Each beat is given as tuser and tlast. A sample beat and a record beat taken on one
+    edge go to edge(), which checks both against the frames abandoned before that edge.
+    Frame numbers count on across a core reset, and both streams restart at one number.
+
+    records holds a RecordBeat for every record beat. A processed beat meets window pair
+    `pair` of sample frame `frame`. For a beat returned unchanged they give its place in the
+    record count, or None for a surplus beat. sample_beats holds the frame and place of
+    every sample beat, None where it was dropped outside a frame. sample_frames holds a
+    SampleFrame for every sample frame begun. error is the ERROR register.
+
+    Records taken on or before the edge of an offending sample beat are taken as issued,
+    as when no hold delays the abandonment. Records still in flight at a core reset are
+    lost in the block, which the model leaves to the caller. COLUMNS and ROWS stay fixed.
+
+    An order the block cannot take raises ValueError: a record that is issued before its
+    window pair is built, or a record where a start is due before that frame's sample
+    frame has begun or been abandoned.
+    """
+
+    def __init__(self, columns, rows):
+        if columns < 16 or columns > 4096 or columns % 8:
+            raise ValueError("columns %d not in 16 to 4096 in steps of 8" % columns)
+        if rows < 2 or rows > 3072:
+            raise ValueError("rows %d not in 2 to 3072" % rows)
+        self.row_beats = columns // 2
+        self.frame_beats = rows * columns // 2
+        self.records = []
+        self.sample_beats = []
+        self.sample_frames = []
+        self.frames = {}
+        self.abandoned = set()
+        self.samples = FrameCount(0, self.frame_beats)
+        self.state = FrameCount(0, self.frame_beats)
+        self.core_reset()
+
+    def core_reset(self):
+        number = max(self.samples.next_number, self.state.next_number)
+        self.samples = FrameCount(number, self.frame_beats)
+        self.state = FrameCount(number, self.frame_beats)
+        self.hunting = True
+        self.error = 0
+
+    def abandon(self, frame):
+        self.abandoned.add(frame)
+        if frame in self.frames:
+            self.frames[frame].abandoned = True
+
+    def sample_begun(self, frame):
+        return frame < self.samples.next_number or frame in self.abandoned
+
+    def count(self, count, index, tuser, tlast, seen, tuser_bit, tlast_bit):
+        error = 0
+        early = False
+        run = []
+
+        # Collect beats without tuser where a start is due
+        if count.due() and not tuser:
+            count.run.append(index)
+            if len(count.run) < self.row_beats:
+                return Counted(None, None, tuser_bit, False, [])
+
+            # Take a row-long run as the due frame without its start mark
+            run = count.run
+            frame = count.begin()
+            self.abandon(frame)
+            count.position = self.row_beats
+            return Counted(frame, self.row_beats - 1, tuser_bit, False, run)
+
+        # Begin a frame, or end the current one early
+        if count.due():
+            frame = count.begin()
+        elif tuser:
+            if count.frame not in seen:
+                error |= tuser_bit
+            self.abandon(count.frame)
+            frame = count.begin()
+            early = True
+        else:
+            frame = count.frame
+
+        # Check tlast against the count
+        position = count.position
+        count.position += 1
+        expected = position % self.row_beats == self.row_beats - 1
+        if bool(tlast) != expected and frame not in seen:
+            error |= tlast_bit
+            self.abandon(frame)
+        return Counted(frame, position, error, early, run)
+
+    def sample(self, tuser, tlast, seen=None):
+        index = len(self.sample_beats)
+
+        # Drop samples until the first start after a core reset
+        if self.hunting and not tuser:
+            self.sample_beats.append(SampleBeat(None, None, 0))
+            return
+        self.hunting = False
+
+        counted = self.count(self.samples, index, tuser, tlast,
+                             self.abandoned if seen is None else seen, SAMPLE_TUSER, SAMPLE_TLAST)
+        self.error |= counted.error
+        self.sample_beats.append(SampleBeat(counted.frame, counted.position, counted.error))
+        if counted.frame is None:
+            return
+
+        # Open the sample frame at its first beat
+        frame = self.frames.get(counted.frame)
+        if frame is None:
+            first = counted.run[0] if counted.run else index
+            frame = SampleFrame(counted.frame, first, counted.frame in self.abandoned)
+            self.frames[counted.frame] = frame
+            self.sample_frames.append(frame)
+        for position, run_index in enumerate(counted.run):
+            self.sample_beats[run_index] = SampleBeat(counted.frame, position,
+                                                      self.sample_beats[run_index].error)
+
+        # Build window pairs, the last row with the flush
+        if counted.position == self.frame_beats - 1:
+            frame.built = self.frame_beats
+        else:
+            frame.built = max(frame.built, counted.position - self.row_beats + 1)
+
+    def record(self, tuser, tlast, seen=None):
+        index = len(self.records)
+
+        # Hold a record where a start is due until its sample frame has begun
+        if self.state.due() and not self.sample_begun(self.state.next_number):
+            raise ValueError("record beat %d taken before sample frame %d began"
+                             % (index, self.state.next_number))
+
+        counted = self.count(self.state, index, tuser, tlast,
+                             self.abandoned if seen is None else seen, RECORD_TUSER, RECORD_TLAST)
+        self.error |= counted.error
+
+        # Pass an early start beat, because its window pair may not be built yet
+        processed = counted.frame is not None and counted.frame not in self.abandoned
+        processed = processed and not counted.early
+        if processed:
+            frame = self.frames.get(counted.frame)
+            if frame is None or frame.built <= counted.position:
+                raise ValueError("record beat %d taken before window pair %d of frame %d"
+                                 % (index, counted.position, counted.frame))
+            frame.issued += 1
+        self.records.append(RecordBeat(processed, counted.frame, counted.position, counted.error))
+
+        # Place a row-long run in its frame
+        for position, run_index in enumerate(counted.run):
+            self.records[run_index] = RecordBeat(False, counted.frame, position,
+                                                 self.records[run_index].error)
+
+    def edge(self, sample_beat, record_beat):
+        seen = set(self.abandoned)
+        self.record(*record_beat, seen=seen)
+        self.sample(*sample_beat, seen=seen)
+
+
+def run_framing(events, columns, rows):
+    """Return the Framing after a list of events in handshake order.
+
+    An event is ("sample", tuser, tlast), ("record", tuser, tlast), ("core_reset",), or
+    ("edge", (tuser, tlast), (tuser, tlast)) for a sample and a record taken on one edge.
+    """
+    framing = Framing(columns, rows)
+    for event in events:
+        if event[0] == "sample":
+            framing.sample(event[1], event[2])
+        elif event[0] == "record":
+            framing.record(event[1], event[2])
+        elif event[0] == "edge":
+            framing.edge(event[1], event[2])
+        elif event[0] == "core_reset":
+            framing.core_reset()
+        else:
+            raise ValueError("unknown event %r" % (event,))
+    return framing
