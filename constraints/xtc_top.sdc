@@ -34,17 +34,20 @@ create_generated_clock -name axi_clk -source [get_ports core_clk] \
   -divide_by $axi_divisor [get_ports axi_clk]
 set axi_period [expr {$core_period * $axi_divisor}]
 
-# Pin-to-pin skew of axi_clk
-# Let the axi_clk pin's edge come up to 30 ps before or after the core_clk
-# pin's, the skew that integration may leave between the two pins, so that
-# every crossing between the register file and the core is timed against it.
-set axi_pin_skew 30
-set_clock_latency -source -early [expr {-$axi_pin_skew}] [get_clocks axi_clk]
-set_clock_latency -source -late $axi_pin_skew [get_clocks axi_clk]
-
 # Uncertainty
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Pin-to-pin skew of axi_clk
+# Let the axi_clk pin's edge come up to 30 ps before or after the core_clk
+# pin's, the skew that integration may leave between the two pins: every
+# crossing between the register file and the core gets 30 ps more
+# uncertainty for setup and for hold, in both directions.
+set axi_pin_skew 30
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {28 + $axi_pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $axi_pin_skew}]
+}
 
 # Scan enable
 if {$mode eq "func"} {

@@ -365,12 +365,11 @@ flow          943 ps           1886 ps, /2      free, 5 ``core_clk`` cycles
 ``axi_clk`` is a generated clock of ``core_clk`` at its own port, so the
 register file and the core are timed together and no crossing is
 asynchronous. Integration may leave up to 30 ps of skew between the
-``axi_clk`` and ``core_clk`` pins, either way. Every mode gives ``axi_clk`` a
-source latency of -30 ps early and +30 ps late, so each crossing between the
-register file and the core is timed with the ``axi_clk`` edge 30 ps late for
-hold from ``core_clk`` and 30 ps early for hold into it, and the flow repairs
-them so. Paths within ``axi_clk`` share the pin and lose the difference to
-clock reconvergence pessimism removal.
+``axi_clk`` and ``core_clk`` pins, either way. Every mode adds that skew to
+the uncertainty of the paths between the two clocks, in both directions, so
+each crossing between the register file and the core is timed with 58 ps of
+setup and 38 ps of hold uncertainty, and the flow repairs them so. Paths
+within one clock keep 28 and 8 ps.
 
 The flow leaves ``scan_en`` free, so that the tree reaches the registers
 behind every clock gate and the shift paths get hold repair. It changes only
