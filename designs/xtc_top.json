@@ -81,6 +81,7 @@
       "+test=registers",
       "+test=backpressure",
       "+test=framing",
+      "+test=pairing",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=dark"

@@ -118,8 +118,9 @@ complete, a start is due. After a core reset a start is due on ``s_st``, and
 sample beats are dropped without an error until the first ``s_smp_tuser``,
 because the memory controller is reset with the block and the sensor is not.
 A frame's count uses the settings that the core copied at the start beat of
-its sample frame; a frame whose sample frame has no start beat uses the copy
-before it.
+its sample frame. A frame whose sample frame has no start beat uses the copy
+before it, and so does a record frame opened by an early start until its
+sample frame begins.
 
 A beat sets the matching bit of ``ERROR`` and abandons its frame on both
 streams where:
@@ -167,11 +168,25 @@ within the latency bound. That beat is therefore returned unchanged like a
 passed record, and the first window pair of its frame is dropped when it is
 built. The next record beat pairs with the second window pair.
 
-Where a start is due, a record beat is taken only once the due frame's sample
-frame has begun or been abandoned. The block cannot tell a lost beat from a surplus
-one: a stream that gains a row or more of surplus beats before a start, or
-keeps less than a row of a frame that lost its start beat, is paired with the
-other stream's next frame from then on, until a core reset.
+The two streams wait for each other only where a start is due:
+
+- A record beat is taken only once the due frame's sample frame has been
+  abandoned, or has begun and built the window pair that the beat would
+  meet. A surplus beat therefore waits as a start would.
+- A sample beat is taken only once the record stream has begun the sample
+  stream's current frame, and, while the sample stream is more than one
+  frame ahead, not at all. In normal traffic the drain of the previous frame
+  already implies both.
+- Beats of an abandoned sample frame are taken only once the block has
+  drained, since any of them may be a start.
+- Records of a frame that the record stream opened by an early start and
+  abandoned before its sample frame began wait until that sample frame
+  begins.
+
+The block cannot tell a lost beat from a surplus one: a stream that gains a
+row or more of surplus beats before a start, or keeps less than a row of a
+frame that lost its start beat, is paired with the other stream's next frame
+from then on, until a core reset.
 
 Registers
 ---------

@@ -149,11 +149,17 @@ module xtc_top
   logic [K_BITS-1:0]           frame_k;
   logic [SAMPLE_BITS-1:0]      frame_threshold0;
   logic [SAMPLE_BITS-1:0]      frame_threshold1;
+  logic [BEAT_INDEX_BITS-1:0]  previous_last_beat;
+  logic [ROW_BITS-1:0]         previous_last_row;
   logic [FIFO_COUNT_BITS-1:0]  window_count;
   logic                        window_valid;
   logic                        tested_valid;
   logic                        in_flight_zero;
-  logic                        sample_abandon;
+  logic                        sample_begin;
+  logic                        sample_abandoned;
+  logic                        sample_flush;
+  logic [3:0]                  lead;
+  logic                        record_abandoned;
   logic                        record_abandon;
   logic                        abandon;
   logic                        beat_valid;
@@ -166,7 +172,7 @@ module xtc_top
   logic                        beat_north_zero;
   logic                        beat_write;
 
-  assign abandon = sample_abandon | record_abandon;
+  assign abandon = sample_flush | record_abandon;
 
   xtc_sample_in u_sample_in (
     .core_clk           (core_clk),
@@ -189,10 +195,15 @@ module xtc_top
     .frame_k            (frame_k),
     .frame_threshold0   (frame_threshold0),
     .frame_threshold1   (frame_threshold1),
+    .previous_last_beat (previous_last_beat),
+    .previous_last_row  (previous_last_row),
     .windows_ahead      (4'(window_count) + 4'(window_valid) + 4'(tested_valid)),
     .in_flight_zero     (in_flight_zero),
-    .record_abandon     (record_abandon),
-    .sample_abandon     (sample_abandon),
+    .lead               (lead),
+    .record_abandoned   (record_abandoned),
+    .sample_begin       (sample_begin),
+    .sample_abandoned   (sample_abandoned),
+    .window_flush       (sample_flush),
     .error_set          (sample_error_set),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
@@ -308,12 +319,18 @@ module xtc_top
     .s_st_tuser          (s_st_tuser),
     .frame_last_beat     (frame_last_beat),
     .frame_last_row      (frame_last_row),
+    .previous_last_beat  (previous_last_beat),
+    .previous_last_row   (previous_last_row),
     .frame_k             (frame_k),
     .window_count        (window_count),
     .windows_pending     (2'(window_valid) + 2'(tested_valid)),
     .window_head         (window_head),
     .window_pop          (window_pop),
-    .sample_abandon      (sample_abandon),
+    .sample_begin        (sample_begin),
+    .sample_abandoned    (sample_abandoned),
+    .sample_flush        (sample_flush),
+    .lead                (lead),
+    .record_abandoned    (record_abandoned),
     .record_abandon      (record_abandon),
     .error_set           (record_error_set),
     .issue_valid         (issue_valid),

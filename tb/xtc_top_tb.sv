@@ -55,6 +55,12 @@ module xtc_top_tb;
   localparam logic [11:0] PULSES_ADDRESS = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h5854_4331;
 
+  // ERROR bits
+  localparam int SAMPLE_TUSER = 1;
+  localparam int SAMPLE_TLAST = 2;
+  localparam int RECORD_TUSER = 4;
+  localparam int RECORD_TLAST = 8;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
@@ -63,6 +69,9 @@ module xtc_top_tb;
   localparam int LATENCY_LIMIT = 48;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN = 2;
+
+  // Cycles that an offered beat may wait with both sinks ready
+  localparam int STALL_LIMIT = 1000;
 
   // Port register, eight cycles of tile reset and the TREADY register after release
   localparam int READY_AFTER_RESET = 10;
@@ -132,6 +141,8 @@ module xtc_top_tb;
     int record_count;
     bit released;
     int error_before;
+    bit reset_before;
+    int sample_break;
   } play_t;
 
   typedef struct {
@@ -182,6 +193,14 @@ module xtc_top_tb;
     int          ready_delay;
     logic [31:0] second_data;
   } axi_op_t;
+
+  // A sample beat and a record beat held back and offered a set number of edges apart, or at least that many
+  typedef struct {
+    int sample;
+    int record;
+    int offset;
+    bit exact;
+  } meet_t;
 
   // Run state; the monitor and driver wait for the bench's own initialisation
   bit     running = 1'b0;
@@ -238,6 +257,8 @@ module xtc_top_tb;
   int     records_passed;
   int     abandoned_play;
   bit     record_discard;
+  int     pass_wait;
+  int     progress_wait;
 
   // Handshakes seen by the monitor
   longint      core_release_cycle;
@@ -302,6 +323,12 @@ module xtc_top_tb;
   int resync_play;
   bit resync_jump;
   bit resync_pending;
+
+  // Beats that meet
+  meet_t  meets [$];
+  bit     meet_sample_go;
+  bit     meet_record_go;
+  longint meet_cycle;
 
   // Sinks
   int     state_sink;
@@ -391,9 +418,10 @@ module xtc_top_tb;
     .fault  (sample_fault)
   );
 
+  // The memory controller shares core_rst_n and withdraws its beat in a core reset
   xtc_stream_checker #(.WIDTH(512), .NAME("s_st")) state_in_checker (
     .clk    (core_clk),
-    .enable (armed),
+    .enable (armed && core_rst_n),
     .valid  (s_st_tvalid),
     .ready  (s_st_tready),
     .last   (s_st_tlast),
@@ -625,6 +653,8 @@ module xtc_top_tb;
     play.threshold1 = frame_threshold1[case_first_frame[case_index] + frame];
     play.released = 1'b1;
     play.error_before = -1;
+    play.reset_before = 1'b0;
+    play.sample_break = -1;
     beats = play.rows * play.columns / 2;
     row_beats = play.columns / 2;
     base = frame_first_beat[case_first_frame[case_index] + frame];
@@ -681,11 +711,38 @@ module xtc_top_tb;
     plays[play].sample_count += count;
   endtask
 
+  // Append surplus record beats after a frame, each a copy of its last record without tlast
+  task automatic add_extra_records(input int play, input int count);
+    record_t record;
+    int      last;
+    last = plays[play].record_first + plays[play].record_count - 1;
+    for (int i = 0; i < count; i++) begin
+      record = '{default: 0};
+      record.play = play;
+      record.beat = plays[play].record_count;
+      record.data = records[last].data;
+      record.expected = records[last].data;
+      record.mode = PASS;
+      record.order = -1;
+      record.accept_cycle = -1;
+      records.push_back(record);
+      plays[play].record_count++;
+    end
+  endtask
+
+  // Set the mode of a span of a frame's records
+  task automatic mark_records(input int play, input int first, input int last, input int mode);
+    for (int j = first; j <= last; j++) begin
+      records[plays[play].record_first + j].mode = mode;
+    end
+  endtask
+
   // Mark the records of a frame whose sample stream breaks at one beat
   task automatic expect_sample_break(input int play, input int beat);
     int row_beats;
     int south;
     row_beats = plays[play].columns / 2;
+    plays[play].sample_break = plays[play].sample_first + beat;
     for (int j = 0; j < plays[play].record_count; j++) begin
       south = (j / row_beats + 1) * row_beats + j % row_beats;
       if (j / row_beats == plays[play].rows - 1 || south >= beat) begin
@@ -696,11 +753,9 @@ module xtc_top_tb;
     end
   endtask
 
-  // Mark the records of a frame whose record stream breaks at one beat
+  // Mark the records of a frame whose record stream breaks at one beat, which goes back unchanged too
   task automatic expect_record_break(input int play, input int beat);
-    for (int j = beat; j < plays[play].record_count; j++) begin
-      records[plays[play].record_first + j].mode = j == beat ? FLEX : PASS;
-    end
+    mark_records(play, beat, plays[play].record_count - 1, PASS);
   endtask
 
   function automatic string describe(int i);
@@ -717,6 +772,16 @@ module xtc_top_tb;
     endcase
   endfunction
 
+  // A record taken after the edge that took its frame's offending sample beat goes back unchanged
+  function automatic bit passes_now(int i);
+    int break_index;
+    if (records[i].mode != FLEX) begin
+      return records[i].mode == PASS;
+    end
+    break_index = plays[records[i].play].sample_break;
+    return break_index >= 0 && sample_cycle[break_index] >= 0 && sample_cycle[break_index] < cycle;
+  endfunction
+
   // Accept a record beat
   task automatic accept_record(input int i);
     records[i].accepted = 1'b1;
@@ -724,6 +789,9 @@ module xtc_top_tb;
     records[i].accept_cycle = cycle;
     records[i].stall_mark = stall_count;
     records[i].effective = records[i].mode;
+    if (passes_now(i)) begin
+      records[i].effective = PASS;
+    end
     records[i].seen = UNSEEN;
     records[i].compensated_state = WAITING;
 
@@ -752,9 +820,8 @@ module xtc_top_tb;
       return;
     end
     records[i].complete = 1'b1;
-    if (records[i].seen == EITHER) begin
-      return;
-    end
+
+    // Time only the m_st beat where the data cannot tell whether an m_cmp beat is owed
     finish = records[i].seen_cycle;
     if (owes_compensated && records[i].compensated_cycle > finish) begin
       finish = records[i].compensated_cycle;
@@ -868,6 +935,47 @@ module xtc_top_tb;
     end
   endtask
 
+  // Fail as soon as the oldest record outstanding is later than the bound with both sinks ready
+  task automatic check_outstanding();
+    int j;
+    int i;
+    j = state_pointer;
+    while (j < accepted.size() && records[accepted[j]].lost) begin
+      j++;
+    end
+    if (j < accepted.size()) begin
+      i = accepted[j];
+      if (records[i].stall_mark == stall_count && cycle - records[i].accept_cycle > LATENCY_LIMIT) begin
+        fail($sformatf("%0s not back on m_st %0d cycles after its handshake, with both sinks ready", describe(i),
+                       cycle - records[i].accept_cycle));
+      end
+    end
+
+    // Records of an abandoned frame need no window, so nothing but a sink may hold them back
+    if (armed && core_rst_n && s_st_tvalid && !s_st_tready && m_st_tready && m_cmp_tready && record_valid
+        && passes_now(record_offered)) begin
+      pass_wait++;
+    end else begin
+      pass_wait = 0;
+    end
+    if (pass_wait >= STALL_LIMIT) begin
+      fail($sformatf("s_st_tready low for %0d cycles while %0s waits to be passed", pass_wait,
+                     describe(record_offered)));
+    end
+
+    // Offered beats must move while both sinks are ready
+    if (armed && core_rst_n && (s_smp_tvalid || s_st_tvalid) && m_st_tready && m_cmp_tready
+        && !(s_smp_tvalid && s_smp_tready) && !(s_st_tvalid && s_st_tready) && !state_taken && !compensated_taken) begin
+      progress_wait++;
+    end else begin
+      progress_wait = 0;
+    end
+    if (progress_wait >= STALL_LIMIT) begin
+      fail($sformatf("no handshake for %0d cycles with %0s offered and both sinks ready", progress_wait,
+                     s_st_tvalid ? describe(record_offered) : "a sample beat"));
+    end
+  endtask
+
   // Choose where both streams pick up again after a core reset
   task automatic resync_sources();
     int sample_index;
@@ -886,8 +994,8 @@ module xtc_top_tb;
     end
     resync_play = sample_play > record_play ? sample_play : record_play;
     resync_pending = 1'b1;
-    note($sformatf("both streams pick up at play %0d (%0s)", resync_play,
-                   resync_jump ? "jump" : "after the frame in progress"));
+    note($sformatf("both streams pick up at play %0d (records at once, samples %0s)", resync_play,
+                   resync_jump ? "at once" : "after the frame in progress"));
   endtask
 
   // Drop what was inside the block when a core reset arrived
@@ -972,6 +1080,7 @@ module xtc_top_tb;
     if (compensated_taken) begin
       check_compensated_beat();
     end
+    check_outstanding();
 
     // Core reset
     if (!core_rst_n) begin
@@ -1279,7 +1388,9 @@ module xtc_top_tb;
     if (index >= start) begin
       return index;
     end
-    if (resync_jump) begin
+
+    // Resume the records at a start, as the memory controller does after the reset it shares
+    if (resync_jump || !is_sample) begin
       return start;
     end
 
@@ -1320,6 +1431,82 @@ module xtc_top_tb;
     endcase
   endfunction
 
+  // A held beat waits until the meet lets it go
+  function automatic bit meet_allows(int index, int held, bit go);
+    return index != held || go;
+  endfunction
+
+  function automatic bit sample_may_go(int index);
+    return !samples[index].start || play_may_start(samples[index].play, 1'b1);
+  endfunction
+
+  function automatic bit record_may_go(int index);
+    return !records[index].start || play_may_start(records[index].play, 1'b0);
+  endfunction
+
+  // Let the two held beats go so that they are taken the asked number of edges apart. The
+  // readies come from registers, so at this falling edge they show the next rising edge.
+  task automatic drive_meet();
+    int     sample_upcoming;
+    int     record_upcoming;
+    longint apart;
+    if (meets.size() == 0) begin
+      return;
+    end
+    sample_upcoming = sample_taken ? sample_offered + 1 : (sample_valid ? sample_offered : sample_next);
+    record_upcoming = record_taken ? record_offered + 1 : (record_valid ? record_offered : record_next);
+
+    // Report the edges once both beats are taken
+    if (sample_upcoming > meets[0].sample && record_upcoming > meets[0].record) begin
+      apart = sample_cycle[meets[0].sample] - records[meets[0].record].accept_cycle;
+      if (meets[0].exact ? apart != meets[0].offset
+                         : (meets[0].offset < 0 ? apart > meets[0].offset : apart < meets[0].offset)) begin
+        fail($sformatf("sample beat %0d taken %0d edges after record beat %0d, not %0d", meets[0].sample, apart,
+                       meets[0].record, meets[0].offset));
+      end
+      note($sformatf("sample beat %0d taken %0d edges after record beat %0d", meets[0].sample, apart,
+                     meets[0].record));
+      meets.pop_front();
+      meet_sample_go = 1'b0;
+      meet_record_go = 1'b0;
+      return;
+    end
+
+    // Let the first beat go once both stand at their places
+    if (!meet_sample_go && !meet_record_go) begin
+      if (sample_upcoming != meets[0].sample || record_upcoming != meets[0].record
+          || !sample_may_go(meets[0].sample) || !record_may_go(meets[0].record)) begin
+        return;
+      end
+      meet_cycle = cycle;
+      if (meets[0].offset == 0) begin
+        meet_sample_go = s_smp_tready && s_st_tready;
+        meet_record_go = meet_sample_go;
+      end else if (meets[0].offset > 0) begin
+        meet_record_go = s_st_tready;
+      end else begin
+        meet_sample_go = s_smp_tready;
+      end
+      return;
+    end
+
+    // Let the second go on its edge, or once the first is taken
+    if (!meet_sample_go && cycle - meet_cycle >= meets[0].offset
+        && (meets[0].exact || record_upcoming > meets[0].record)) begin
+      meet_sample_go = 1'b1;
+      if (meets[0].exact && !s_smp_tready) begin
+        fail($sformatf("s_smp_tready low on the edge meant for sample beat %0d", meets[0].sample));
+      end
+    end
+    if (!meet_record_go && cycle - meet_cycle >= -meets[0].offset
+        && (meets[0].exact || sample_upcoming > meets[0].sample)) begin
+      meet_record_go = 1'b1;
+      if (meets[0].exact && !s_st_tready) begin
+        fail($sformatf("s_st_tready low on the edge meant for record beat %0d", meets[0].record));
+      end
+    end
+  endtask
+
   task automatic drive_samples();
     if (sample_taken) begin
       sample_taken = 1'b0;
@@ -1331,6 +1518,7 @@ module xtc_top_tb;
       sample_next = resync_index(sample_next, 1'b1);
     end
     if (!sample_valid && sources_enable && sample_next < samples.size()
+        && meet_allows(sample_next, meets.size() > 0 ? meets[0].sample : -1, meet_sample_go)
         && source_offers(sample_mode, sample_percent, sample_burst_left, sample_gap_left)
         && (!samples[sample_next].start || play_may_start(samples[sample_next].play, 1'b1))) begin
       sample_valid = 1'b1;
@@ -1349,10 +1537,17 @@ module xtc_top_tb;
       record_next = record_offered + 1;
       if (record_burst_left > 0) record_burst_left--;
     end
+
+    // Withdraw the record beat while core_rst_n is low
+    if (!core_rst_n && record_valid) begin
+      record_valid = 1'b0;
+      record_next = record_offered;
+    end
     if (!record_valid) begin
       record_next = resync_index(record_next, 1'b0);
     end
-    if (!record_valid && sources_enable && record_next < records.size()
+    if (!record_valid && core_rst_n && sources_enable && record_next < records.size()
+        && meet_allows(record_next, meets.size() > 0 ? meets[0].record : -1, meet_record_go)
         && source_offers(record_mode, record_percent, record_burst_left, record_gap_left)
         && (!records[record_next].start || play_may_start(records[record_next].play, 1'b0))) begin
       record_valid = 1'b1;
@@ -1428,6 +1623,7 @@ module xtc_top_tb;
     if (running) begin
       drive_resets();
       drive_axi();
+      drive_meet();
       drive_samples();
       drive_records();
       m_st_tready = armed && sink_ready(state_sink, state_percent, state_valid_seen, state_taken, 1'b0,
@@ -1536,6 +1732,7 @@ module xtc_top_tb;
     while (!(sources_done() && outputs_done())) begin
       step();
       if (cycle - start > timeout) begin
+        void'(outputs_done());
         fail($sformatf("not drained after %0d cycles: %0d of %0d sample beats and %0d of %0d records sent, %0d records accepted, %0d returned",
                        timeout, sample_next, samples.size(), record_next, records.size(), accepted.size(), done_pointer));
       end
@@ -1567,8 +1764,8 @@ module xtc_top_tb;
     int i;
     count = 0;
     foreach (plays[p]) begin
-      whole = plays[p].record_count == plays[p].rows * plays[p].columns / 2;
-      for (int j = 0; j < plays[p].record_count && whole; j++) begin
+      whole = plays[p].record_count >= plays[p].rows * plays[p].columns / 2;
+      for (int j = 0; j < plays[p].rows * plays[p].columns / 2 && whole; j++) begin
         i = plays[p].record_first + j;
         whole = records[i].accepted && !records[i].lost && records[i].effective == STRICT
                 && records[i].order >= counter_mark;
@@ -1730,6 +1927,7 @@ module xtc_top_tb;
                    latency_checked));
   endtask
 
+
   // Release a paused play once the register file shows the expected errors
   task automatic release_play(input int play);
     wait_at_play(play);
@@ -1743,6 +1941,13 @@ module xtc_top_tb;
       write_register(ERROR_ADDRESS, 32'(plays[play].error_before));
       read_register(ERROR_ADDRESS, 32'd0);
       note($sformatf("ERROR read %h before play %0d and cleared", plays[play].error_before, play));
+    end
+
+    // Reset the core between frames, with ERROR read in the first cycle after
+    if (plays[play].reset_before) begin
+      read_after_reset(ERROR_ADDRESS, 32'd0);
+      reset_core(CORE_RESET_MIN, 1'b1, 1'b1);
+      axi_idle();
     end
     plays[play].released = 1'b1;
   endtask
@@ -2088,14 +2293,14 @@ module xtc_top_tb;
     int a;
     int b;
     int row_beats;
-    int error_bits [10];
+    int error_bits [11];
     load_case("per_k", per_k);
     row_beats = frame_columns[case_first_frame[per_k]] / 2;
     frame = 0;
-    error_bits = '{1, 1, 2, 2, 4, 4, 8, 8, 2, 8};
+    error_bits = '{1, 1, 2, 2, 4, 4, 8, 8, 2, 8, 8};
 
     // One scene per fault, each starting from a clean frame
-    for (int scene = 0; scene < 10; scene++) begin
+    for (int scene = 0; scene < 11; scene++) begin
       a = plays.size();
       case (scene)
 
@@ -2106,10 +2311,10 @@ module xtc_top_tb;
           expect_sample_break(a, row_beats + 5);
         end
 
-        // s_smp_tuser late: three beats beyond the end of the frame
+        // s_smp_tuser late: a row less one beat of surplus samples, after which the next frame starts as usual
         1: begin
           add_play(per_k, frame % 7);
-          add_extra_samples(a, 3);
+          add_extra_samples(a, row_beats - 1);
           add_play(per_k, (frame + 1) % 7);
         end
 
@@ -2130,15 +2335,15 @@ module xtc_top_tb;
           expect_sample_break(a, 2 * row_beats - 1);
         end
 
-        // s_st_tuser early: the next frame's records start in row 0
+        // s_st_tuser early: the next frame's records start in row 0, and that start goes back unchanged
         4: begin
           add_play(per_k, frame % 7, -1, 5);
           b = plays.size();
           add_play(per_k, (frame + 1) % 7);
-          records[plays[b].record_first].mode = FLEX;
+          records[plays[b].record_first].mode = PASS;
         end
 
-        // s_st_tuser late: missing for a whole frame
+        // s_st_tuser missing on a frame's first record: that frame lacks its start mark and is passed whole
         5: begin
           add_play(per_k, frame % 7);
           b = plays.size();
@@ -2174,11 +2379,19 @@ module xtc_top_tb;
         end
 
         // s_st_tlast early in the last row, while the block flushes
-        default: begin
+        9: begin
           add_play(per_k, frame % 7);
           add_play(per_k, (frame + 1) % 7);
           records[plays[a].record_first + 3 * row_beats + 2].last = 1'b1;
           expect_record_break(a, 3 * row_beats + 2);
+        end
+
+        // s_st_tlast on the first record of a frame, which also carries s_st_tuser
+        default: begin
+          add_play(per_k, frame % 7);
+          add_play(per_k, (frame + 1) % 7);
+          records[plays[a].record_first].last = 1'b1;
+          expect_record_break(a, 0);
         end
       endcase
       frame += 2;
@@ -2192,7 +2405,7 @@ module xtc_top_tb;
     a = plays.size();
     add_play(per_k, frame % 7);
     plays[a].released = 1'b0;
-    plays[a].error_before = error_bits[9];
+    plays[a].error_before = error_bits[10];
 
     start_traffic();
     foreach (plays[p]) begin
@@ -2203,6 +2416,236 @@ module xtc_top_tb;
     wait_drained();
     check_accounts();
     if (records_passed == 0) fail("no record came back passed");
+  endtask
+
+  // Frames of the pairing run alternate between two cases of 16 columns, so that a record
+  // frame met by the windows of its neighbor shows as a data mismatch
+  int pairing_case [2];
+  int pairing_frame [2];
+  int pairing_turn;
+
+  localparam int PAIRING_SCENES = 19;
+
+  task automatic add_alternate(input int sample_limit = -1, input int record_limit = -1);
+    add_play(pairing_case[pairing_turn % 2], pairing_frame[pairing_turn % 2], sample_limit, record_limit);
+    pairing_turn++;
+  endtask
+
+  // Faults on both streams of one frame, the sample beat offset edges after the record beat
+  task automatic add_meeting_faults(input int sample_fault, input int record_fault, input int offset,
+                                    output int error_bits);
+    int a;
+    int b;
+    int row_beats;
+    int sample_beat;
+    int record_beat;
+    a = plays.size();
+    row_beats = frame_columns[case_first_frame[pairing_case[pairing_turn % 2]] + pairing_frame[pairing_turn % 2]] / 2;
+
+    // Fault sample beat 6 of row 1 and record beat 2, or start the next frame there
+    sample_beat = row_beats + 6;
+    record_beat = 2;
+    add_alternate(sample_fault == SAMPLE_TUSER ? sample_beat : -1, record_fault == RECORD_TUSER ? record_beat : -1);
+    b = plays.size();
+    add_alternate();
+    if (sample_fault == SAMPLE_TLAST) begin
+      samples[plays[a].sample_first + sample_beat].last = 1'b1;
+    end
+    expect_sample_break(a, sample_beat);
+    if (record_fault == RECORD_TLAST) begin
+      records[plays[a].record_first + record_beat].last = 1'b1;
+      expect_record_break(a, record_beat);
+    end else begin
+      records[plays[b].record_first].mode = PASS;
+    end
+    meets.push_back('{sample_fault == SAMPLE_TUSER ? plays[b].sample_first : plays[a].sample_first + sample_beat,
+                      record_fault == RECORD_TUSER ? plays[b].record_first : plays[a].record_first + record_beat,
+                      offset, 1'b1});
+
+    // A fault taken after the other lies in an abandoned frame and sets no bit
+    if (offset == 0) begin
+      error_bits = sample_fault | record_fault;
+    end else if (offset > 0) begin
+      error_bits = record_fault;
+    end else begin
+      error_bits = sample_fault;
+    end
+    note($sformatf("plays %0d and %0d: %0s on sample beat %0d and %0s on record beat %0d, %0d edges apart", a, b,
+                   sample_fault == SAMPLE_TUSER ? "next start" : "tlast", sample_beat,
+                   record_fault == RECORD_TUSER ? "next start" : "tlast", record_beat, offset));
+  endtask
+
+  // One scene of the pairing run, after a clean lead frame
+  task automatic add_pairing_scene(input int scene, output int error_bits);
+    int a;
+    int b;
+    int row_beats;
+    add_alternate();
+    a = plays.size();
+    row_beats = plays[a - 1].columns / 2;
+    error_bits = 0;
+    case (scene)
+
+      // Sample frame whose first beat lacks s_smp_tuser: a frame without its start mark
+      0: begin
+        add_alternate();
+        samples[plays[a].sample_first].user = 1'b0;
+        mark_records(a, 0, plays[a].record_count - 1, PASS);
+        add_alternate();
+        error_bits = SAMPLE_TUSER;
+        note($sformatf("play %0d: first sample beat without s_smp_tuser", a));
+      end
+
+      // Sample frame whose first beat is left out
+      1: begin
+        add_alternate();
+        samples.delete(plays[a].sample_first);
+        sample_cycle.delete(plays[a].sample_first);
+        plays[a].sample_count--;
+        mark_records(a, 0, plays[a].record_count - 1, PASS);
+        add_alternate();
+        error_bits = SAMPLE_TUSER;
+        note($sformatf("play %0d: first sample beat left out", a));
+      end
+
+      // Record frame without s_st_tuser after a record fault
+      2: begin
+        add_alternate();
+        records[plays[a].record_first + 3].last = 1'b1;
+        expect_record_break(a, 3);
+        b = plays.size();
+        add_alternate();
+        records[plays[b].record_first].user = 1'b0;
+        mark_records(b, 0, plays[b].record_count - 1, PASS);
+        add_alternate();
+        error_bits = RECORD_TUSER | RECORD_TLAST;
+        note($sformatf("play %0d: tlast on record beat 3; play %0d: first record without s_st_tuser", a, b));
+      end
+
+      // Record frame without s_st_tuser right after a core reset, where a start is due
+      3: begin
+        add_alternate();
+        plays[a].released = 1'b0;
+        plays[a].reset_before = 1'b1;
+        records[plays[a].record_first].user = 1'b0;
+        mark_records(a, 0, plays[a].record_count - 1, PASS);
+        add_alternate();
+        error_bits = RECORD_TUSER;
+        note($sformatf("play %0d: core reset, then the first record without s_st_tuser", a));
+      end
+
+      // One surplus record, the next frame's first record offered in the cycle after it
+      4: begin
+        add_extra_records(a - 1, 1);
+        add_alternate();
+        add_alternate();
+        error_bits = RECORD_TUSER;
+        note($sformatf("play %0d: one surplus record after its frame", a - 1));
+      end
+
+      // A row less one of surplus records, still surplus
+      5: begin
+        add_extra_records(a - 1, row_beats - 1);
+        add_alternate();
+        add_alternate();
+        error_bits = RECORD_TUSER;
+        note($sformatf("play %0d: %0d surplus records after its frame", a - 1, row_beats - 1));
+      end
+
+      // tlast on both streams, on one edge and up to two edges apart
+      6: add_meeting_faults(SAMPLE_TLAST, RECORD_TLAST, 0, error_bits);
+      7: add_meeting_faults(SAMPLE_TLAST, RECORD_TLAST, 1, error_bits);
+      8: add_meeting_faults(SAMPLE_TLAST, RECORD_TLAST, -1, error_bits);
+      9: add_meeting_faults(SAMPLE_TLAST, RECORD_TLAST, 2, error_bits);
+      10: add_meeting_faults(SAMPLE_TLAST, RECORD_TLAST, -2, error_bits);
+
+      // Early starts on both streams
+      11: add_meeting_faults(SAMPLE_TUSER, RECORD_TUSER, 0, error_bits);
+      12: add_meeting_faults(SAMPLE_TUSER, RECORD_TUSER, 1, error_bits);
+      13: add_meeting_faults(SAMPLE_TUSER, RECORD_TUSER, -1, error_bits);
+
+      // An early start on one stream and tlast on the other
+      14: add_meeting_faults(SAMPLE_TLAST, RECORD_TUSER, 0, error_bits);
+      15: add_meeting_faults(SAMPLE_TUSER, RECORD_TLAST, 0, error_bits);
+
+      // Sample frame cut short by the next start before its record frame begins
+      16: begin
+        add_alternate(row_beats + 3, -1);
+        b = plays.size();
+        add_alternate();
+        expect_sample_break(a, row_beats + 3);
+        mark_records(a, 0, plays[a].record_count - 1, PASS);
+        meets.push_back('{plays[b].sample_first, plays[a].record_first, -1, 1'b0});
+        error_bits = SAMPLE_TUSER;
+        note($sformatf("play %0d: next start on sample beat %0d, its records held until that start is taken", a,
+                       row_beats + 3));
+      end
+
+      // s_smp_tlast missing at the end of row 1, and no frame until every record is back
+      17: begin
+        add_alternate();
+        samples[plays[a].sample_first + 2 * row_beats - 1].last = 1'b0;
+        expect_sample_break(a, 2 * row_beats - 1);
+        error_bits = SAMPLE_TLAST;
+        note($sformatf("play %0d: no tlast on the last sample beat of row 1, no frame after it", a));
+      end
+
+      // s_st_tlast missing at the end of row 0 of the last frame
+      default: begin
+        add_alternate();
+        records[plays[a].record_first + row_beats - 1].last = 1'b0;
+        expect_record_break(a, row_beats - 1);
+        error_bits = RECORD_TLAST;
+        note($sformatf("play %0d: no tlast on record beat %0d, no frame after it", a, row_beats - 1));
+      end
+    endcase
+  endtask
+
+  // Pairing of record frames with sample frames after framing faults and a core reset
+  task automatic run_pairing();
+    int          narrow;
+    int          settings;
+    int          first_scene;
+    int          last_scene;
+    int          lead;
+    int          error_bits;
+    int          previous_bits;
+    load_case("narrow", narrow);
+    load_case("settings", settings);
+    pairing_case = '{narrow, settings};
+    pairing_frame = '{0, 1};
+    pairing_turn = 0;
+    first_scene = 0;
+    last_scene = PAIRING_SCENES - 1;
+    if ($value$plusargs("scene=%d", first_scene)) begin
+      last_scene = first_scene;
+    end
+
+    // Each scene starts at a clean frame, once every record before it is back
+    previous_bits = 0;
+    for (int scene = first_scene; scene <= last_scene; scene++) begin
+      lead = plays.size();
+      note($sformatf("scene %0d from play %0d", scene, lead));
+      add_pairing_scene(scene, error_bits);
+      if (scene > first_scene) begin
+        plays[lead].released = 1'b0;
+        plays[lead].error_before = previous_bits;
+      end
+      previous_bits = error_bits;
+    end
+
+    start_traffic();
+    foreach (plays[p]) begin
+      if (!plays[p].released) begin
+        release_play(p);
+      end
+    end
+    wait_drained();
+    check_accounts();
+    step(8);
+    read_register(ERROR_ADDRESS, 32'(previous_bits));
+    note($sformatf("ERROR read %h after the last frame", previous_bits));
+    if (meets.size() != 0) fail("held beats of a scene were never offered");
   endtask
 
   // core_rst_n alone in mid-traffic
@@ -2231,7 +2674,7 @@ module xtc_top_tb;
     reset_core(CORE_RESET_MIN, 1'b1, 1'b1);
     axi_idle();
 
-    // Mid-row at the minimum length on the other phase; the frame in progress runs out
+    // Mid-row at the minimum length on the other phase; the sample frame in progress runs out
     wait_for_record(3, 21);
     reset_core(CORE_RESET_MIN, 1'b0, 1'b0);
 
@@ -2484,6 +2927,11 @@ module xtc_top_tb;
     records_passed = 0;
     abandoned_play = -1;
     record_discard = 1'b0;
+    pass_wait = 0;
+    progress_wait = 0;
+    meet_sample_go = 1'b0;
+    meet_record_go = 1'b0;
+    meet_cycle = 0;
     counter_mark = 0;
     frames_base = 0;
     pulses_base = 0;
@@ -2573,6 +3021,7 @@ module xtc_top_tb;
       "registers": run_registers();
       "backpressure": run_backpressure();
       "framing": run_framing();
+      "pairing": run_pairing();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "dark": run_dark();
