@@ -139,12 +139,13 @@ set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
 # Scan enable in the flow
 if {$mode eq "flow"} {
-  # Give scan_en five core_clk cycles and two axi_clk cycles, the most that
-  # fit in the 5 ns shift period, and keep its hold checks at the launching
-  # edge. It changes only between shift cycles, and the shift mode times it
-  # against the period itself.
+  # Give scan_en 4,715 ps, five core_clk cycles, the most that fit in the 5 ns
+  # shift period: into axi_clk that is its third edge after the launching
+  # core_clk edge. Keep its hold checks at the launching edge. It changes only
+  # between shift cycles, and the shift mode times it against the period
+  # itself.
   set_multicycle_path -setup -end 5 -from $scan_enable -to [get_clocks core_clk]
   set_multicycle_path -hold -end 4 -from $scan_enable -to [get_clocks core_clk]
-  set_multicycle_path -setup -end 2 -from $scan_enable -to [get_clocks axi_clk]
-  set_multicycle_path -hold -end 1 -from $scan_enable -to [get_clocks axi_clk]
+  set_multicycle_path -setup -end 3 -from $scan_enable -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 2 -from $scan_enable -to [get_clocks axi_clk]
 }

@@ -373,9 +373,10 @@ within one clock keep 28 and 8 ps.
 
 The flow leaves ``scan_en`` free, so that the tree reaches the registers
 behind every clock gate and the shift paths get hold repair. It changes only
-between shift cycles, so the flow gives its paths five ``core_clk`` cycles
-(4,715 ps) and two ``axi_clk`` cycles (3,772 ps) from a 2,000 ps input
-budget, within the 5 ns shift period. The ``shift`` mode leaves it free as
+between shift cycles, so the flow gives its paths 4,715 ps, five
+``core_clk`` cycles or the third ``axi_clk`` edge after the launching
+``core_clk`` edge, from a 2,000 ps input budget, within the 5 ns shift
+period. The ``shift`` mode leaves it free as
 well and times it against one 5 ns cycle with the same budget, between the
 last shift edge and the capture edge, together with the shift and capture
 paths, and the ``func`` mode holds it at 0. All cells and nets are derated by 5% early and late, and the SRAMs,
