@@ -63,3 +63,5 @@ xtc_top_eco_13,xtc_top,6485ae4,eco,-33.7,-160.4,-1.0,,936,,"closing ECO (make to
 xtc_top_eco_14,xtc_top,909bb0d,eco,-30.5,-134.8,-0.9,,2,,"marker ECO (make top-eco4) on xtc_top_eco_13's routed top, no repair: 205 nets at its markers unrouted, kept and rerouted alike, guides lifted (71 runs of 36 nets) and widened (822 runs); one route attempt, no DRT-1231 stop; 4618, 566, 347, 38, then 2 violations; the 2 are one M4 wire end of net25348 7 nm outside g_tile[5]'s west edge (Metal Spacing and Lef58SpacingEndOfLine); no open net; figures from the flow's final report, 6 slew pins; top-final builds this stage"
 xtc_top_signoff_6,xtc_top,b2822d4,signoff,-25.0,-55.4,-3.8,,2,10659,"sixth whole signoff run of the top (xtc_top_eco_14: marker ECO on the closing ECO xtc_top_eco_13 on xtc_top_eco_9) in func and shift at -j 10 in 52 min: SIGNOFF OPEN with 25 passed, no check failed; DRC LVS parasitics IR (1.18%) equiv rtl gatesim pass; setup -25.0 ps on 4 (core_rst_n into the skids' port_blocked, then m_cmp_tready -8.2); hold FF -3.8 ps on 1 (scan_in[32] into u_status/frames[23]/SI); port skew 50.7 SS / 55.2 FF; 6 slew pins at SS; 1 M4 wire end beside g_tile[5] (2 markers); record open"
 xtc_top_eco_15,xtc_top,386b0ba,eco,-30.5,-134.8,-0.9,,6,,"slew and marker ECO (make top-eco5, not in top-final) on xtc_top_eco_14: repair_design only (2 buffers in 2 nets), routing blockage outside g_tile[5]'s west edge at the marker; one route attempt, 168, 12, 5, 4, then 6 violations: 4 against the blockage (taken out after the route) and one M4 wire end of net25486 beside g_tile[5]'s west edge 0.3 um from the old place (the blockage overlapped that kept net beside its pin); no open net; flow's final report 0 slew pins; signoff --only electrical,slack: no slew pin, setup -25.0 and hold -3.8 as before"
+xtc_tile_signoff_8,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"tile rebuilt from synthesis (make tile-views NUM_CORES=12, files of 24d7c72) with scan_en free in shift and five cycles in the flow; 81 hold buffers in the ECO; whole signoff SIGNOFF FAIL on record only (exceptions 1 for 2, timed endpoints 26508 for 21282)"
+xtc_tile_signoff_9,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"signoff run --record -j 4 on the same database: SIGNOFF PASS, 27 checks; runs/signoff.csv holds its figures"

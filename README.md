@@ -15,37 +15,40 @@ and collection, and the AXI4-Lite registers.
 
 The picture is the routed top of the marker ECO that the sixth whole
 sign-off run of the top judged (`make top-picture` on the routed top of
-`xtc_top_eco_14`, files of 909bb0d; signal wires only, the M8 and M9 supply
-mesh left out).
-The placed top is in `doc/images/xtc_top_placed.png` and the routed tile in
-`doc/images/xtc_tile_routed.png`.
+`xtc_top_eco_14`, files of 909bb0d, RTL of 305086b; signal wires only, the
+M8 and M9 supply mesh left out). The top of the present RTL has not been
+routed. The placed top is in `doc/images/xtc_top_placed.png` and the routed
+tile in `doc/images/xtc_tile_routed.png`.
 
-The block is **not signed off**. The tile is: its whole `signoff run` with
-`--record` on the ECO's database ended SIGNOFF PASS with all 27 checks
-(`xtc_tile_signoff_7`, files of 72e14fc); its figures are in
-`runs/signoff.csv`. The top is routed to GDS through four ECO stages
-(`make top-final`):
-- the first round (`xtc_top_eco_5`) re-balances the clock on the flow's
-  extracted wires, repairs slew, setup and hold and routes the whole die
-  again;
-- the second round (`xtc_top_eco_9`) extracts that routed top with
-  sign-off's cut resistances, trims the clock branches and the tiles' clock
-  pins there, repairs on those wires, puts each new delay cell beside its
-  loads and M2 strips along the tiles' edges, and routes the whole die
-  again;
-- the closing ECO (`xtc_top_eco_13`) extracts the second round's routed
-  top, keeps its clock trees and wires, repairs slew, setup and hold on
-  them with a 3 ps hold margin, and routes only the changed nets among the
-  kept wires, with their guides lifted off the tiles' blocked layers;
-- the marker ECO (`xtc_top_eco_14`) makes no repair and routes again every
-  net at the closing ECO's 936 markers, the kept ones with the new. It
-  ended with 2 markers at one place and no net open.
+The block is **not signed off**.
 
-Its whole `signoff run` in both modes (`xtc_top_signoff_6`, files of
-b2822d4) ended SIGNOFF OPEN with 25 checks passed and none failed. DRC,
-LVS, parasitics, IR drop, equivalence, the RTL match and gate simulation
-pass. Routing, slack, clocks, electrical and the record are open, each miss
-listed in `signoff/pending`:
+- The tile is. Its RTL is unchanged, and it was built again from an empty
+  build folder with its present constraints. Its whole `signoff run` with
+  `--record` on the hold ECO's database ended SIGNOFF PASS with all 27
+  checks (`xtc_tile_signoff_9`, files of 9226cf3). Its figures are in
+  `runs/signoff.csv`.
+- The top's RTL and constraints changed after its last layout:
+  - The framing logic now pairs the two input streams by frame order, and
+    takes records of an abandoned frame without waiting for windows. The
+    bench's `pairing` run fails on the old RTL in 16 of its 19 scenes.
+  - `scan_en` is now timed within the 5 ns shift period at both levels.
+  - A skew budget of 30 ps between the `axi_clk` and `core_clk` pins is
+    timed in every mode.
+- The top of the present files has been built through global route and the
+  repair there (TOP_GRT_RUN, files of TOP_GRT_COMMIT). Its detailed route,
+  its four ECO stages and its sign-off have not run. From an empty build
+  folder, that chain took about 13 hours in earlier runs, more than one
+  working session on this machine, and the build folder did not survive
+  from the last one.
+
+Every routed figure of the top below comes from the layout of the RTL of
+305086b and the constraints of b2822d4. `make top-final` built that layout
+through four ECO stages (`xtc_top_eco_5`, `xtc_top_eco_9`, `xtc_top_eco_13`
+and `xtc_top_eco_14`). Its whole `signoff run` in both modes
+(`xtc_top_signoff_6`) ended SIGNOFF OPEN with 25 checks passed and none
+failed. DRC, LVS, parasitics, IR drop, equivalence, the RTL match and gate
+simulation passed there. Routing, slack, clocks, electrical and the record
+were open, each miss listed in `signoff/pending`:
 - setup -25.0 ps on 4 endpoints, the reset path into the skids' blocking
   registers;
 - hold -3.8 ps at FF on one scan input;
@@ -53,49 +56,11 @@ listed in `signoff/pending`:
 - 6 slew pins at SS;
 - one M4 wire end beside `g_tile[5]`, which counts as 2 markers.
 
-Against the fifth run (`xtc_top_signoff_5`, the second round alone), setup
-went from -67.0 ps on 31 endpoints to -25.0 on 4, hold at FF from -11.8 ps
-on 4 endpoints to -3.8 on 1, slew pins at SS from 9 to 6, and M4 markers
-from 15 to 2. The RTL is frozen at 305086b (see Freeze below).
-
-The top's figures come from `xtc_top_eco_14` and `xtc_top_signoff_6`,
-with the files of 909bb0d for the route and b2822d4 for sign-off. The
-commits after b2822d4 add the `top-eco5` stage and the `ECO_REPAIR=design`
-and marker-blockage options that only it uses (386b0ba), and change
-records, `signoff/pending` and this README. The routes between the two sign-off runs:
-- `xtc_top_eco_10` routed the second round with the trim allowed to take
-  out a register's only pad (`ECO_CLOCK_SOLE_PAD_REACH`), the clock pins
-  fine-tuned by threshold voltage (`ECO_CLOCK_FINE`) and edge strips on M4
-  as well as M2. It was stopped after two passes, with 8,195 markers in
-  the M4 strips' gaps, which were too narrow for the router's spacing to
-  a blockage. `flow/xtc_top/eco_edges.tcl` now widens those gaps, and the
-  three settings are out of the recipe again.
-- `xtc_top_eco_11` was the first closing ECO (`make top-eco3`). Its route
-  stopped on DRT-1231 at untouched scan pins in all three attempts, and it
-  kept 1,883 M1 spacing markers on clock wires that carry the tree
-  builder's non-default rules.
-- `xtc_top_eco_12` repeated it with those rules taken off the kept nets
-  (`ECO_CLEAR_KEPT_NDR`). The route ran to its end, but 1,573 markers
-  stayed, most of them shorts on the nets that the ECO made.
-- A session on `xtc_top_eco_12`'s database found why: the incremental
-  global route had run 26 of those nets straight over tiles on M2 and M4,
-  which the tiles' abstract blocks. `flow/xtc_top/eco_guides.tcl` now
-  lifts such runs to M6 and M7 and widens the routed nets' guides. With
-  that, `xtc_top_eco_13` ended at 936 markers, each between a new net and
-  a kept one on the same track, which the router's later passes left
-  alone.
-- `xtc_top_eco_14`, the marker ECO (`make top-eco4`), routed those 205
-  nets again together, in one attempt with no DRT-1231 stop, down to 2
-  markers.
-
-One stage since the sixth sign-off run is not part of `top-final`:
-`xtc_top_eco_15` (`make top-eco5`, files of 386b0ba) repairs slew only on
-the marker ECO's wires and puts a routing blockage outside the tile's edge
-at its marker. `signoff run --only electrical,slack` on it found no slew
-pin left and setup and hold as above. But the blockage overlapped a
-neighbouring net beside its tile pin, and the router left that net's wire
-end 7 nm outside the same edge, so the M4 marker moved rather than went
-(`runs/xtc_top_eco_15.rst`).
+`make top-eco5` (`xtc_top_eco_15`, files of 386b0ba) is a slew and marker
+ECO on that layout. It is not part of `top-final`, since its M4 marker moved
+to the next pin (`runs/xtc_top_eco_15.rst`). The run records
+`runs/xtc_top_eco_*.rst` and `runs/xtc_top_signoff_*.rst` tell how each ECO
+stage came about.
 
 ## Targets and results
 
@@ -110,13 +75,13 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | --- | --- | --- | --- |
 | Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 305086b |
 | Latency | at most 48 cycles | 40 | bench `workload` at 305086b |
-| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +6.5 ps at SS (after the hold ECO) | `xtc_tile_signoff_7` |
-| `xtc_tile` hold, routed, sign-off | 0 ps | +7.2 ps at FF (after the hold ECO, 48 buffers; -2.8 ps before it) | `xtc_tile_signoff_7` |
-| `xtc_tile` clock slew | at most 60 ps at TT | 42.5 ps | `xtc_tile_signoff_7` |
-| `xtc_tile` LVS, DRC, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_7` |
-| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_7` |
-| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_7` |
-| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_7` |
+| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +12.2 ps at SS (after the hold ECO) | `xtc_tile_signoff_9` |
+| `xtc_tile` hold, routed, sign-off | 0 ps | +6.9 ps at FF (after the hold ECO, 81 buffers; -3.8 ps before it) | `xtc_tile_signoff_9` |
+| `xtc_tile` clock slew | at most 60 ps at TT | 42.2 ps | `xtc_tile_signoff_9` |
+| `xtc_tile` LVS, DRC, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_9` |
+| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_9` |
+| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_9` |
+| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
@@ -139,7 +104,7 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | Bump sources for IR drop | on the straps, 50 um a rail | each on its strap; farthest place 41.9 um from a VDD bump, 47.5 um from a VSS bump | `flow/targets/bump_sources.tcl` |
 | Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 184.4 mW, partial 101.5 mW (55.1%), idle 12.6 mW (6.8%); the top alone 46.4, 31.4 and 9.3 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` (`make targets-power`), `flow/targets/power_ratios.tcl` |
 | Cross-level clock skew | at most 30 ps | 31.6 ps between the tiles' mean register arrival and the top's registers at SS on the routed SPEF (fails; the tiles 6.1 to 31.6 ps after the top's registers, aimed at 15; 32.0 ps in `xtc_top_signoff_5`, 32.6 ps in `xtc_top_signoff_4`, 57.0 ps after the first round); the top's own registers 815.2 to 1,022.1 ps | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_6` |
-| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
+| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_9` (tile) and of `xtc_tile_signoff_7` and `xtc_top_signoff_6` (top) |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
 | Block cells | about 430,000 | 896,246 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
 | Flat timing, both levels | as hierarchical | (estimate) fails: setup -82.8 ps at SS in `func` on 42 endpoints (hierarchical -25.0 on 4), the worst path into a tile (`g_lane[0]` window data into `g_tile[6]`, +8.4 ps hierarchical); hold -33.8 ps at FF on 325 endpoints, all of them port paths, whose budgets the flat session counts from a register in a tile, since it takes the mean over the tiles' registers too; register to register, hold -5.6 ps at FF out of `g_tile[2]` into `u_collect` (+3.4 ps hierarchical); inside a tile +7.2 ps; `shift` at SS passes | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
@@ -154,15 +119,19 @@ the count stays at 16 (specification, "Size and tile count").
 
 Closed: the specification, interface, floorplan and design review documents;
 the bit-exact reference model with its format study; the full RTL of both
-levels; the self-checking top-level testbench (ten runs, all
+levels; the self-checking top-level testbench (eleven runs, all
 passing bit-exact); constraints for the flow and the `func` and `shift`
-modes at both levels; the tile's flow to GDS with its hold and slew ECO,
+modes at both levels, with `scan_en` timed within the shift period and a
+30 ps budget for the skew between the clock pins; the tile's flow to GDS with its hold and slew ECO,
 its views for the top and its sign-off (SIGNOFF PASS, recorded); the RTL
 freeze; the top's flow to GDS (synthesis, balanced clock tree, global route
 with repair on its parasitics, detailed route, fill, final report, GDS with
 the tiles merged in), its two ECO rounds, each with a full detailed route,
 its closing ECO and marker ECO, which route among the kept wires, and six
-whole sign-off runs in both modes; the
+whole sign-off runs in both modes on the RTL of 305086b; the
+hand-off views of the top (`make handoff`, run only on the tile's database
+so far); the framing and pairing rule in the interface, the model, the RTL
+and the bench; the
 scan shift of the final netlists of both levels; the block's power at three
 load points and its power ratios; flat timing of the final netlists; the
 project's own scripts for every target the command does not measure, each
@@ -319,9 +288,11 @@ Open:
 - The specification gives no limit for the cross-level clock insertion, so
   its script fails the figure for want of a limit (1,022.1 ps to the latest
   top register at SS in `xtc_top_signoff_6`).
-- A surplus record beat after a frame's end, followed by the next start of
-  frame, leaves the two input streams a frame apart until the next framing
-  error or core reset.
+- The framing logic cannot tell a lost beat from a surplus one. A stream
+  that gains a row or more of surplus beats before a start, or keeps less
+  than a row of a frame that lost its start beat, is paired with the other
+  stream's next frame until a core reset (interface, "Framing errors and
+  discard"; the model's check of that limit).
 - The format study misses its bias rule for steady neighbors at k = 6 over
   20,000 updates (9.9 against 7.5 LSB), which longer runs do not show
   (`doc/format_study.rst`).
@@ -329,12 +300,17 @@ Open:
   well, because the simulation has no delays, so it cannot catch a reset
   that is too short but not zero. It treats `tlast`, `tuser`, `bresp` and
   `rresp` as payload, checked only while their valid is high.
-- Top mutant survivor 10 (tile 15's reset no longer clears its well
-  positions) cannot reach a port, and 11 cannot change any output.
+MUTANTS_TEXT
 
 ## Freeze
 
-The RTL is frozen at 305086b, the last commit that changed `rtl/`. The
+The RTL was frozen at 305086b. Since then one change was made, with failing
+tests as its reason: 9226cf3 rewrote the framing logic of `xtc_issue` and
+`xtc_sample_in`, because the bench's `pairing` run failed on the frozen RTL
+in 16 of its 19 scenes (a sample frame without its start, a record start
+lost after a fault or a core reset, a surplus record, faults on both
+streams in one frame, early starts, and records of an abandoned last frame
+that were never taken). The tile's RTL is unchanged. Before the freeze, the
 first full pass called for RTL changes, and each names the run behind it:
 the tile's multipliers no longer register constant carry-save bits (the
 `rtl` check of `xtc_tile_signoff_2`), and the top's output buffers, port
@@ -393,7 +369,7 @@ fifth beside a detailed route, the sixth beside flat timing and an ECO study), a
 `CI_CORES=2` at low priority beside a route (eb1f374 in about 23 minutes), at 9e2df8e with `CI_CORES=2` and at
 ca92dea with `CI_CORES=3`, each at low priority beside a route, in about 20 and 26 minutes, and at
 41bc596 and 386b0ba with `CI_CORES=3` at low priority beside flat timing and a route, in about 25 and
-22 minutes.
+22 minutes. CI_RUNS_TEXT
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
@@ -402,7 +378,7 @@ for the top (`top-final` runs the ECO stage, `top-final-flow` the flow's own fin
 without it, `top-eco2` the second ECO round on the first round's routed top, which `top-final` includes,
 `top-eco3` the closing ECO on the second round's routed top and `top-eco4` the marker ECO on the
 closing ECO's, both of which `top-final` includes, `top-eco5` the slew and marker ECO on the marker
-ECO's, which it does not, and `top-picture` draws the routed top), `make targets`, `make flat-timing` and `make signoff`, which
+ECO's, which it does not, and `top-picture` draws the routed top), `make handoff` (the hand-off views below), `make targets`, `make flat-timing` and `make signoff`, which
 builds both levels to GDS and runs the command and the project's own checks
 at each. From an empty build folder on 12 threads, the tile took 73 minutes
 to its views (23 of them in detailed route and 29 in the hold ECO), and
@@ -427,3 +403,26 @@ checkout of an old build folder every stage looks stale: where a stage's
 inputs are unchanged in content, name its result as old
 (`make -o build/xtc_top/results/5_route.odb top-final`, as for
 `xtc_top_eco_4` and `xtc_top_eco_5`).
+
+## Hand-off views
+
+`make handoff` writes the top's views from its final database into
+`build/handoff/`, and `make signoff` runs it after the top's sign-off. The
+Liberty views come from the flow's SPEF of the final database, in the
+`func` mode, one corner a session, without the ports' driving cell and with
+no source latency.
+
+| File | Contents |
+| --- | --- |
+| `xtc_top.gds` | the routed top, with the tiles merged in |
+| `xtc_top.lef` | abstract of the top |
+| `xtc_top_slow.lib`, `xtc_top_fast.lib` | timing views at SS and FF |
+| `xtc_top.v`, `xtc_tile.v` | netlists of the top and the tile |
+| `xtc_top.spef`, `xtc_tile.spef` | the flow's parasitics of each level |
+| `xtc_top_func.sdc` | the top's `func` constraints as applied, with resolved port references |
+| `xtc_top.sdc`, `xtc_tile.sdc` | the constraint sources of both levels |
+
+The views have not been written from a routed top of the present files,
+which has not been built. The script ran once on the tile's final database
+(`xtc_tile_signoff_8`'s), where it wrote a LEF, both Liberty views and the
+resolved SDC.
