@@ -65,7 +65,7 @@ ci-tile-unit:
 	FLOW_HOME=$(FLOW_HOME) bash tests/tile/run.sh
 
 ci-mutant-proofs:
-	@echo "== ci: constant-net proofs behind two mutant survivors"
+	@echo "== ci: proofs behind the mutant survivors that cannot change an output"
 	bash tests/mutants/run.sh
 
 # Four-state reset of the top, and once with no reset, where it must fail

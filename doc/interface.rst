@@ -247,7 +247,9 @@ data of a write may arrive in either order or together. The write takes
 effect on the ``axi_clk`` edge after the one that completes the later of the
 two, and ``BVALID`` rises on that edge. ``RVALID`` rises on the ``axi_clk``
 edge after the one that takes the read address. Each channel takes a new
-request only once its previous response has been taken.
+request only once its previous response has been taken, and is ready for it
+again from the edge that takes that response, so a request that waits then
+is taken on the next ``axi_clk`` edge.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -299,6 +299,8 @@ module xtc_top_tb;
   longint      axi_write_cycle;
   longint      axi_read_cycle;
   logic [31:0] axi_last_data;
+  longint      axi_finish_cycle;
+  longint      axi_previous_finish;
   bit          release_op_valid;
   axi_op_t     release_op;
 
@@ -1214,6 +1216,7 @@ module xtc_top_tb;
   // Start one register operation
   task automatic axi_start();
     axi_op = axi_queue.pop_front();
+    axi_previous_finish = axi_finish_cycle;
     axi_busy = 1'b1;
     axi_phase = PHASE_REQUEST;
     axi_wait = 0;
@@ -1261,6 +1264,7 @@ module xtc_top_tb;
     end
     axi_busy = 1'b0;
     axi_completed++;
+    axi_finish_cycle = cycle;
     s_axil_bready = 1'b0;
     s_axil_rready = 1'b0;
   endtask
@@ -2068,6 +2072,21 @@ module xtc_top_tb;
     axi_run(op);
     read_register(K_ADDRESS, 32'd6);
 
+    // A request offered as the previous response is taken goes in on the next axi_clk edge
+    for (int kind = OP_READ; kind <= OP_WRITE; kind++) begin
+      axi_idle();
+      axi_queue.push_back(make_op(kind, K_ADDRESS, 32'd7, OKAY));
+      axi_queue.push_back(make_op(kind, K_ADDRESS, 32'd6, OKAY));
+      axi_idle();
+      if (kind == OP_READ ? ar_cycle != axi_previous_finish + 2
+                          : aw_cycle != axi_previous_finish + 2 || w_cycle != axi_previous_finish + 2) begin
+        fail($sformatf("%0s after a response taken in cycle %0d went in in cycle %0d, not on the next axi_clk edge",
+                       kind == OP_READ ? "read" : "write", axi_previous_finish, kind == OP_READ ? ar_cycle : aw_cycle));
+      end
+    end
+    note("reads and writes back to back go in on the axi_clk edge after the previous response");
+    read_register(K_ADDRESS, 32'd6);
+
     // Restore reset values
     write_register(COLUMNS_ADDRESS, 32'd4096);
     write_register(THRESHOLD0_ADDRESS, 32'd2047);
@@ -2423,8 +2442,9 @@ module xtc_top_tb;
   int pairing_case [2];
   int pairing_frame [2];
   int pairing_turn;
+  int paced_plays [$];
 
-  localparam int PAIRING_SCENES = 19;
+  localparam int PAIRING_SCENES = 20;
 
   task automatic add_alternate(input int sample_limit = -1, input int record_limit = -1);
     add_play(pairing_case[pairing_turn % 2], pairing_frame[pairing_turn % 2], sample_limit, record_limit);
@@ -2581,8 +2601,17 @@ module xtc_top_tb;
                        row_beats + 3));
       end
 
-      // s_smp_tlast missing at the end of row 1, and no frame until every record is back
+      // Two clean frames from an always-valid source. Row 0 makes no window and the frame
+      // before has drained, so the rest of row 0 follows each start beat on consecutive edges.
       17: begin
+        add_alternate();
+        paced_plays.push_back(a - 1);
+        paced_plays.push_back(a);
+        note($sformatf("plays %0d and %0d: row 0 of each at one beat per edge", a - 1, a));
+      end
+
+      // s_smp_tlast missing at the end of row 1, and no frame until every record is back
+      18: begin
         add_alternate();
         samples[plays[a].sample_first + 2 * row_beats - 1].last = 1'b0;
         expect_sample_break(a, 2 * row_beats - 1);
@@ -2599,6 +2628,19 @@ module xtc_top_tb;
         note($sformatf("play %0d: no tlast on record beat %0d, no frame after it", a, row_beats - 1));
       end
     endcase
+  endtask
+
+  // Check that row 0 of a play came one beat per edge after its start beat
+  task automatic check_row_pace(input int play);
+    int first;
+    first = plays[play].sample_first;
+    for (int i = 1; i < plays[play].columns / 2; i++) begin
+      if (sample_cycle[first + i] != sample_cycle[first] + i) begin
+        fail($sformatf("sample beat %0d of play %0d taken %0d edges after its start beat, not %0d", i, play,
+                       sample_cycle[first + i] - sample_cycle[first], i));
+      end
+    end
+    note($sformatf("row 0 of play %0d taken on %0d consecutive edges", play, plays[play].columns / 2));
   endtask
 
   // Pairing of record frames with sample frames after framing faults and a core reset
@@ -2646,6 +2688,9 @@ module xtc_top_tb;
     read_register(ERROR_ADDRESS, 32'(previous_bits));
     note($sformatf("ERROR read %h after the last frame", previous_bits));
     if (meets.size() != 0) fail("held beats of a scene were never offered");
+    foreach (paced_plays[n]) begin
+      check_row_pace(paced_plays[n]);
+    end
   endtask
 
   // core_rst_n alone in mid-traffic
@@ -2970,6 +3015,8 @@ module xtc_top_tb;
     axi_write_cycle = 0;
     axi_read_cycle = 0;
     axi_last_data = '0;
+    axi_finish_cycle = 0;
+    axi_previous_finish = 0;
     release_op_valid = 1'b0;
     release_op = '{default: 0};
     sources_enable = 1'b0;

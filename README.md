@@ -300,7 +300,20 @@ Open:
   well, because the simulation has no delays, so it cannot catch a reset
   that is too short but not zero. It treats `tlast`, `tuser`, `bresp` and
   `rresp` as payload, checked only while their valid is high.
-MUTANTS_TEXT
+- Mutant survivors of the top (`signoff run --only bench,coverage,mutants`
+  on the RTL of 9226cf3 and the bench of MUTANT_COMMIT: 26 of 30 in the draw
+  `all`, 18 of 20 in `control`). 13 (an address compare that can only add a
+  mapped address), 27 (a carry-save bit that is always 0) and 93 (the
+  tile-pair busy counters without their core reset, for resets of at least
+  the 4 cycles that the interface asks) cannot change an output, which
+  `tests/mutants/run.sh` proves; the last proof starts both copies from
+  zeroed registers. Three stay open. 12 (tile 15 keeps its wells through a
+  core reset) changes no output in any bench run, since a lone result of
+  lane 1 makes no output beat, but has no proof. 21 (tile 12's root clock
+  gate always on) has neither a scene nor a proof. 109 lies in the issue
+  unit's held-record path, which no bench run reaches (its lines are the
+  ones that coverage misses), and it is not known whether any input order
+  reaches it.
 
 ## Freeze
 
@@ -331,7 +344,7 @@ change names its reason from a report, a review or a failing test.
 | `model/` | bit-exact reference model, vector generator, format study |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `tests/tile/`, `tests/top/` | unit and smoke benches of the RTL |
-| `tests/mutants/` | proofs that stand in for the command on two survivors |
+| `tests/mutants/` | proofs that stand in for the command on five survivors that cannot change an output |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of the gate netlists, four-state reset check of the top |
 | `tests/targets/` | bad inputs on which each target script must fail |
 | `tb/` | the top-level sign-off testbench |
@@ -355,7 +368,7 @@ The test command is
 
     make ci
 
-It runs the model's self-checks, the tile unit test, the constant-net proofs,
+It runs the model's self-checks, the tile unit test, the mutant survivors' proofs,
 the four-state reset check (once more without a core reset, where it must
 fail), `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the tile flow through placement with the placed-design and
