@@ -65,3 +65,4 @@ xtc_top_signoff_6,xtc_top,b2822d4,signoff,-25.0,-55.4,-3.8,,2,10659,"sixth whole
 xtc_top_eco_15,xtc_top,386b0ba,eco,-30.5,-134.8,-0.9,,6,,"slew and marker ECO (make top-eco5, not in top-final) on xtc_top_eco_14: repair_design only (2 buffers in 2 nets), routing blockage outside g_tile[5]'s west edge at the marker; one route attempt, 168, 12, 5, 4, then 6 violations: 4 against the blockage (taken out after the route) and one M4 wire end of net25486 beside g_tile[5]'s west edge 0.3 um from the old place (the blockage overlapped that kept net beside its pin); no open net; flow's final report 0 slew pins; signoff --only electrical,slack: no slew pin, setup -25.0 and hold -3.8 as before"
 xtc_tile_signoff_8,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"tile rebuilt from synthesis (make tile-views NUM_CORES=12, files of 24d7c72) with scan_en free in shift and five cycles in the flow; 81 hold buffers in the ECO; whole signoff SIGNOFF FAIL on record only (exceptions 1 for 2, timed endpoints 26508 for 21282)"
 xtc_tile_signoff_9,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"signoff run --record -j 4 on the same database: SIGNOFF PASS, 27 checks; runs/signoff.csv holds its figures"
+xtc_top_grt_6,xtc_top,c76e88c,grt,-169.9,,-19.3,135,,,"top of the framing RTL (9226cf3) and new constraints rebuilt from synthesis to the repair on global route on 12 threads in 100 min: 16151 hold buffers at the tree, 860 slew and 3702 hold buffers at global route; worst core_rst_n into the skids' port_blocked (-171.0 ps at SS, about 675 um from the pin), then m_st_tready to the read selects (-86.8)"

@@ -35,7 +35,7 @@ The block is **not signed off**.
   - A skew budget of 30 ps between the `axi_clk` and `core_clk` pins is
     timed in every mode.
 - The top of the present files has been built through global route and the
-  repair there (TOP_GRT_RUN, files of TOP_GRT_COMMIT). Its detailed route,
+  repair there (`xtc_top_grt_6`, files of c76e88c). Its detailed route,
   its four ECO stages and its sign-off have not run. From an empty build
   folder, that chain took about 13 hours in earlier runs, more than one
   working session on this machine, and the build folder did not survive
@@ -83,7 +83,8 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_9` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
-| `xtc_top` setup and hold at global route, repaired there | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
+| `xtc_top` setup and hold at global route, repaired there, present RTL and constraints | 0 ps | (estimate) setup -169.9 ps, hold -19.3 ps (flow SDC); worst `core_rst_n` into the skids' `port_blocked` at -171.0 ps at SS, about 675 um from the pin, then `m_st_tready` to the read selects at -86.8 ps | `xtc_top_grt_6` |
+| `xtc_top` setup and hold at global route, repaired there, RTL of 305086b | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` register clock arrivals | balanced | 854.9 to 896.0 ps at SS on the placement estimate, 769.6 to 1,063.9 ps routed (mean 874.3); after the first round's re-balance on the flow's extracted wires 951.0 to 991.1 ps, and 786.6 to 1,046.7 ps on its routed wires; the second round's trim 841.1–985.3 to 875.1–961.4 ps by the midpoint measure on those wires (`core_clk`, 13,704 registers, before its route), and, after its route, 815.4 to 1,021.5 ps from the earliest early to the latest late arrival (mean 906.3, by `flow/targets/clock_skew.tcl`, a wider measure than the trim's); the route kept the clock nets' delays (standard deviation 0.30 ps over 4,516 nets); after the closing and marker ECOs, which keep the trees, 815.2 to 1,022.1 ps (mean 906.3) | `xtc_top_cts_7`, `xtc_top_signoff_1`, `xtc_top_eco_5`, `xtc_top_signoff_3`, `xtc_top_eco_9`, `xtc_top_eco_14` |
@@ -140,6 +141,14 @@ check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
+- The top of the present RTL and constraints is built only through global
+  route (`xtc_top_grt_6`). Its detailed route, the four ECO stages of
+  `top-final`, its sign-off, its hand-off views, scan shift, power and flat
+  timing are to run, about 13 hours from an empty build folder. At global
+  route its reset path misses by 171 ps: the placer put the skids'
+  `port_blocked` registers about 675 um from the `core_rst_n` pin, and the
+  same reset also reaches the input streams' ready registers in the west
+  strip, so no single pin place serves both.
 - The top is not signed off (`xtc_top_signoff_6`, every miss in
   `signoff/pending`). The tree builder stopped the register root's H-tree
   at two levels, so each last-level net serves a region of 142 by 180 um
@@ -301,7 +310,7 @@ Open:
   that is too short but not zero. It treats `tlast`, `tuser`, `bresp` and
   `rresp` as payload, checked only while their valid is high.
 - Mutant survivors of the top (`signoff run --only bench,coverage,mutants`
-  on the RTL of 9226cf3 and the bench of MUTANT_COMMIT: 26 of 30 in the draw
+  on the RTL of 9226cf3 and the bench of be97747: 26 of 30 in the draw
   `all`, 18 of 20 in `control`). 13 (an address compare that can only add a
   mapped address), 27 (a carry-save bit that is always 0) and 93 (the
   tile-pair busy counters without their core reset, for resets of at least
@@ -382,7 +391,8 @@ fifth beside a detailed route, the sixth beside flat timing and an ECO study), a
 `CI_CORES=2` at low priority beside a route (eb1f374 in about 23 minutes), at 9e2df8e with `CI_CORES=2` and at
 ca92dea with `CI_CORES=3`, each at low priority beside a route, in about 20 and 26 minutes, and at
 41bc596 and 386b0ba with `CI_CORES=3` at low priority beside flat timing and a route, in about 25 and
-22 minutes. CI_RUNS_TEXT
+22 minutes. CI passed on a clean clone of be97747 with `CI_CORES=3` at low
+priority beside the top's global route, in about 27 minutes.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
