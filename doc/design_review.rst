@@ -41,9 +41,11 @@ flow run that shows it.
      - A core reset at beat 13 of a 16 x 2 frame restarts the block's counts
        while the sources go on, so every later frame is two beats off.
      - high
-     - After a core reset or a framing error, discard until ``tuser`` on each
-       stream and restart the counts there.
-     - bench runs ``framing`` and ``core_reset``
+     - After a core reset, drop samples until ``s_smp_tuser`` and expect a
+       start on the records. After a framing error, count the abandoned
+       frame to its end on each stream, and pair the two streams' frames in
+       the order in which they begin.
+     - bench runs ``framing``, ``pairing`` and ``core_reset``
    * - R5
      - Once the root gate of an idle tile closes, its wake and reset
        registers get no clock, and at power-up the gate is unknown.
