@@ -407,7 +407,10 @@ at each. From an empty build folder on 12 threads, the tile took 73 minutes
 to its views (23 of them in detailed route and 29 in the hold ECO), and
 the top 24 minutes from synthesis to its tree, 17 to its global route and
 31 to the repair on it (`xtc_tile_signoff_7`, `xtc_top_cts_7`,
-`xtc_top_grt_5`); the top's detailed route took 3 h 8 min at a peak of
+`xtc_top_grt_5`; the present files took 89 minutes for the tile to its
+views beside other runs, and 100 minutes for the top from synthesis through
+the repair on its global route, `xtc_tile_signoff_8` and `xtc_top_grt_6`);
+the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`) and its final report and GDS 26 minutes. The
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
 it in full at 14 threads, 31 GB at its peak (`xtc_top_eco_5`); the second
