@@ -30,7 +30,8 @@ The block is **not signed off**.
 - The top's RTL and constraints changed after its last layout:
   - The framing logic now pairs the two input streams by frame order, and
     takes records of an abandoned frame without waiting for windows. The
-    bench's `pairing` run fails on the old RTL in 16 of its 19 scenes.
+    bench's `pairing` run failed on the old RTL in 16 of the 19 scenes it
+    had then.
   - `scan_en` is now timed within the 5 ns shift period at both levels.
   - A skew budget of 30 ps between the `axi_clk` and `core_clk` pins is
     timed in every mode.
@@ -329,7 +330,7 @@ Open:
 The RTL was frozen at 305086b. Since then one change was made, with failing
 tests as its reason: 9226cf3 rewrote the framing logic of `xtc_issue` and
 `xtc_sample_in`, because the bench's `pairing` run failed on the frozen RTL
-in 16 of its 19 scenes (a sample frame without its start, a record start
+in 16 of the 19 scenes it then had (a sample frame without its start, a record start
 lost after a fault or a core reset, a surplus record, faults on both
 streams in one frame, early starts, and records of an abandoned last frame
 that were never taken). The tile's RTL is unchanged. Before the freeze, the
