@@ -17,8 +17,9 @@ The picture is the routed top of the marker ECO that the sixth whole
 sign-off run of the top judged (`make top-picture` on the routed top of
 `xtc_top_eco_14`, files of 909bb0d, RTL of 305086b; signal wires only, the
 M8 and M9 supply mesh left out). The top of the present RTL has not been
-routed. The placed top is in `doc/images/xtc_top_placed.png` and the routed
-tile in `doc/images/xtc_tile_routed.png`.
+routed. Its placement (`make top-report` on the placed top of
+`xtc_top_grt_6`) is in `doc/images/xtc_top_placed.png`, and the routed tile
+of `xtc_tile_signoff_9` in `doc/images/xtc_tile_routed.png`.
 
 The block is **not signed off**.
 
