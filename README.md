@@ -394,7 +394,9 @@ fifth beside a detailed route, the sixth beside flat timing and an ECO study), a
 ca92dea with `CI_CORES=3`, each at low priority beside a route, in about 20 and 26 minutes, and at
 41bc596 and 386b0ba with `CI_CORES=3` at low priority beside flat timing and a route, in about 25 and
 22 minutes. CI passed on a clean clone of be97747 with `CI_CORES=3` at low
-priority beside the top's global route, in about 27 minutes.
+priority beside the top's global route, in about 27 minutes, and on
+7470bf0 and 4814390 with `CI_CORES=6` and nothing else running, in about
+26 and 25 minutes.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
