@@ -193,12 +193,21 @@ a few spans within them.
 
 * ``core_clk`` sits within 10 um of the middle of the south edge, so the
   tree starts at the centre of the array.
-* ``core_rst_n`` clears both output valids directly. The handshake pins
-  (``tvalid``, ``tready``, ``tlast``, ``tuser``) of ``m_st`` and ``m_cmp``
-  therefore take the 30 um of the east edge just above the south strip,
-  nearer the reset pin, which also reaches the input streams' registers in
-  the west strip and is left free on the south edge (a trial at its east
-  end missed by 145 ps on those).
+* The handshake pins (``tvalid``, ``tready``, ``tlast``, ``tuser``) of
+  ``m_st`` and ``m_cmp`` take the 30 um at the middle of the east edge. Each
+  output buffer spans the edge, and its control sits in the middle, from
+  where ``TREADY`` reaches every copy of the read select.
+* ``core_rst_n`` sits on the south edge below the west strip's channel. It
+  reaches five registers within its half-period budget. The input streams'
+  ready registers take it several gates ahead of their D pins, so the pin
+  sits below them. The reset pipeline's first register is placed beside the
+  pin. The skids' blocking registers go into the south strip, 85% of the
+  way from the pin to the east edge, because their own paths (the buffer
+  pops against a whole period and ``TVALID`` against the output budget)
+  share the run to the middle of the east edge with the reset. Beside the
+  buffers' control they were about 680 um from the pin
+  (``xtc_top_grt_6``), and halfway along the strip the placed slack was
+  +174 ps on the reset and -31 ps on ``TVALID`` (``xtc_top_place_5``).
 * Each tile's scan ports (``scan_in`` and ``scan_out`` of its two chains)
   sit on the west edge for the two western tile columns and on the east
   edge for the two eastern ones, within 8 um of the tile's south edge, where

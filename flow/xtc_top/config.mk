@@ -56,8 +56,10 @@ export IO_PLACER_V = M5 M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Stitch before the pins are placed, so that each scan port lands beside its chain.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+# Fix the reset port registers and stitch before the pins are placed, so that
+# each scan port lands beside its chain.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_release.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10

@@ -15,10 +15,11 @@ set_io_pin_constraint -region left:* \
   -pin_names {s_smp_tvalid s_smp_tready s_smp_tlast s_smp_tuser s_st_*}
 
 # State out and compensated output on the east edge
-# core_rst_n clears both output valids directly, so the handshakes of the
-# output streams take the 30 um of the edge just above the south strip,
-# where the reset comes from.
-set_io_pin_constraint -region [format "right:%.3f-%.3f" $array_y [expr {$array_y + 30}]] \
+# Each output buffer spans the edge, and its control sits in the middle,
+# where TREADY reaches every copy of the read select. The handshakes take the
+# 30 um at the middle of the edge.
+set east_middle [expr {$array_y + $array_height / 2}]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$east_middle - 15}] [expr {$east_middle + 15}]] \
   -pin_names {m_st_tvalid m_st_tready m_st_tlast m_st_tuser m_cmp_tvalid m_cmp_tready m_cmp_tlast m_cmp_tuser}
 set_io_pin_constraint -region right:* -pin_names {m_st_tdata* m_cmp_tdata*}
 
@@ -45,14 +46,19 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
   lappend tile_scan_pins {*}$pins
 }
 
-# The top's own chains, registers, clocks and resets on the south edge
-# core_rst_n stays free on the edge: a trial that put it at the east end,
-# beside the output handshakes, moved its worst placed slack from +10.6 to
-# -144.9 ps, on the input stream's ready register in the west strip.
+# Core reset below the west strip's channel
+# The input streams' ready registers take core_rst_n several gates before
+# their D pins, so the pin sits below them. reset_registers.tcl brings the
+# other registers that take it into the south strip.
+set reset_x [expr {$sram_west_x + $sram_width + $sram_channel / 2}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$reset_x - 4}] [expr {$reset_x + 4}]] \
+  -pin_names {core_rst_n}
+
+# The top's own chains, registers, clocks and axi_rst_n on the south edge
 set top_scan_pins {scan_en}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind chain] && $chain >= 2 * $tile_count} {
     lappend top_scan_pins [$bterm getName]
   }
 }
-set_io_pin_constraint -region bottom:* -pin_names [concat {s_axil_* axi_clk core_rst_n axi_rst_n} $top_scan_pins]
+set_io_pin_constraint -region bottom:* -pin_names [concat {s_axil_* axi_clk axi_rst_n} $top_scan_pins]

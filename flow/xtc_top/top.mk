@@ -90,8 +90,9 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUT
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_FLOW) do-floorplan
 
-# Global placement, scan chains, pins, repair and detailed placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/xtc_top/scan_stitch.tcl flow/common/scan_stitch.tcl
+# Global placement, reset registers, scan chains, pins, repair and detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/xtc_top/scan_stitch.tcl flow/common/scan_stitch.tcl \
+	flow/xtc_top/place_skip_io.tcl flow/xtc_top/reset_registers.tcl flow/xtc_top/place_release.tcl
 	@echo "== xtc_top: placement"
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) do-place
