@@ -207,7 +207,7 @@ a few spans within them.
   share the run to the middle of the east edge with the reset. Beside the
   buffers' control they were about 680 um from the pin
   (``xtc_top_grt_6``), and halfway along the strip the placed slack was
-  +174 ps on the reset and -31 ps on ``TVALID`` (``xtc_top_place_5``).
+  +168 ps on the reset and -31 ps on ``TVALID`` (``xtc_top_place_5``).
 * Each tile's scan ports (``scan_in`` and ``scan_out`` of its two chains)
   sit on the west edge for the two western tile columns and on the east
   edge for the two eastern ones, within 8 um of the tile's south edge, where

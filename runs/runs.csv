@@ -66,3 +66,5 @@ xtc_top_eco_15,xtc_top,386b0ba,eco,-30.5,-134.8,-0.9,,6,,"slew and marker ECO (m
 xtc_tile_signoff_8,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"tile rebuilt from synthesis (make tile-views NUM_CORES=12, files of 24d7c72) with scan_en free in shift and five cycles in the flow; 81 hold buffers in the ECO; whole signoff SIGNOFF FAIL on record only (exceptions 1 for 2, timed endpoints 26508 for 21282)"
 xtc_tile_signoff_9,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"signoff run --record -j 4 on the same database: SIGNOFF PASS, 27 checks; runs/signoff.csv holds its figures"
 xtc_top_grt_6,xtc_top,c76e88c,grt,-169.9,,-19.3,135,,,"top of the framing RTL (9226cf3) and new constraints rebuilt from synthesis to the repair on global route on 12 threads in 100 min: 16151 hold buffers at the tree, 860 slew and 3702 hold buffers at global route; worst core_rst_n into the skids' port_blocked (-171.0 ps at SS, about 675 um from the pin), then m_st_tready to the read selects (-86.8)"
+xtc_top_place_5,xtc_top,ddf91ea,place,27.7,0.0,-68.7,,,,reset port registers fixed in the south strip (85% of the way east) and output handshakes at mid-east edge; placed worst from -138.8 (3) to +27.7 (0); halfway trial -31.2 on TVALID
+xtc_top_grt_7,xtc_top,ddf91ea,grt,-62.9,-962.1,-72.0,146,,,"placement of xtc_top_place_5 to the repair on global route on 12 threads in 74 min: 8046 hold buffers at the tree (setup met there), 869 slew and about 3100 hold buffers at global route; reset paths +9.0; worst u_issue/freeze into the issue's clock gates -63.7, m_st_tready to the read selects -47.8; hold -72.0 at u_reset_pipe/south_first (late leaf)"

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 # leaves no room for the reset's half-period budget. Their own paths run
 # from a register to the buffer pops (a whole period) and to TVALID (the
 # output budget), so they go into the south strip, between the pin and the
-# east edge. Halfway along, the placed slack was +174 ps on the reset and
+# east edge. Halfway along, the placed slack was +168 ps on the reset and
 # -31 ps on TVALID, and either moves about 0.75 ps a micron, so they sit 85%
 # of the way. The reset pipeline's first register goes beside the pin. They
 # stay firm through the global placement with the pins and are legalized

@@ -16,10 +16,11 @@ and collection, and the AXI4-Lite registers.
 The picture is the routed top of the marker ECO that the sixth whole
 sign-off run of the top judged (`make top-picture` on the routed top of
 `xtc_top_eco_14`, files of 909bb0d, RTL of 305086b; signal wires only, the
-M8 and M9 supply mesh left out). The top of the present RTL has not been
-routed. Its placement (`make top-report` on the placed top of
-`xtc_top_grt_6`) is in `doc/images/xtc_top_placed.png`, and the routed tile
-of `xtc_tile_signoff_9` in `doc/images/xtc_tile_routed.png`.
+M8 and M9 supply mesh left out). The top of the present files has not been
+through its ECO stages. Its placement (`make top-report` on the placed top
+of `xtc_top_place_5`, files of ddf91ea) is in
+`doc/images/xtc_top_placed.png`, and the routed tile of
+`xtc_tile_signoff_9` in `doc/images/xtc_tile_routed.png`.
 
 The block is **not signed off**.
 
@@ -37,11 +38,13 @@ The block is **not signed off**.
   - A skew budget of 30 ps between the `axi_clk` and `core_clk` pins is
     timed in every mode.
 - The top of the present files has been built through global route and the
-  repair there (`xtc_top_grt_6`, files of c76e88c). Its detailed route,
-  its four ECO stages and its sign-off have not run. From an empty build
-  folder, that chain took about 13 hours in earlier runs, more than one
-  working session on this machine, and the build folder did not survive
-  from the last one.
+  repair there (`xtc_top_grt_7`, files of ddf91ea). Its placement now fixes
+  the registers that take `core_rst_n` straight from its pin in the south
+  strip, which took the reset paths from -171.0 ps (`xtc_top_grt_6`) to
+  +9.0 ps, and setup stands at -62.9 ps on 33 endpoints. Its four ECO
+  stages and its sign-off have not run. That chain took about 10 hours
+  after the detailed route in earlier runs, more than one working session
+  on this machine.
 
 Every routed figure of the top below comes from the layout of the RTL of
 305086b and the constraints of b2822d4. `make top-final` built that layout
@@ -85,7 +88,7 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_9` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
-| `xtc_top` setup and hold at global route, repaired there, present RTL and constraints | 0 ps | (estimate) setup -169.9 ps, hold -19.3 ps (flow SDC); worst `core_rst_n` into the skids' `port_blocked` at -171.0 ps at SS, about 675 um from the pin, then `m_st_tready` to the read selects at -86.8 ps | `xtc_top_grt_6` |
+| `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -62.9 ps on 33 endpoints, hold -72.0 ps on 2 (flow SDC); worst `u_issue/freeze` into the issue's clock gates at -63.7 ps at SS, then `g_lane[1]` into a tile's `wake` at -56.6 ps and `m_st_tready` to the read selects at -47.8 ps; `core_rst_n` into the skids' `port_blocked` at +9.0 ps (-171.0 ps in `xtc_top_grt_6`, where they stood about 675 um from the pin); both hold misses at `u_reset_pipe/south_first`, whose clock arrives 114 ps after the registers' mean | `xtc_top_grt_7` |
 | `xtc_top` setup and hold at global route, repaired there, RTL of 305086b | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
@@ -144,13 +147,16 @@ check, the tile's scan shift and the target scripts' self-tests.
 Open:
 
 - The top of the present RTL and constraints is built only through global
-  route (`xtc_top_grt_6`). Its detailed route, the four ECO stages of
-  `top-final`, its sign-off, its hand-off views, scan shift, power and flat
-  timing are to run, about 13 hours from an empty build folder. At global
-  route its reset path misses by 171 ps: the placer put the skids'
-  `port_blocked` registers about 675 um from the `core_rst_n` pin, and the
-  same reset also reaches the input streams' ready registers in the west
-  strip, so no single pin place serves both.
+  route (`xtc_top_grt_7`). The four ECO stages of `top-final`, its sign-off,
+  its hand-off views, scan shift, power and flat timing are to run, about
+  10 hours after the detailed route. Its reset paths pass at global route
+  since the skids' blocking registers and the reset pipeline's first
+  register are fixed in the south strip (`xtc_top_place_5`). The misses
+  there are the issue's clock-gate enables, the tiles' `wake` and
+  `issue_valid` pins of lane 1 and the ready fan-out of `m_st` (-63.7 to
+  -47.8 ps), and hold at `u_reset_pipe/south_first`, whose leaf of the
+  tree is late; the ECO rounds re-balance and trim the tree on routed
+  wires.
 - The top is not signed off (`xtc_top_signoff_6`, every miss in
   `signoff/pending`). The tree builder stopped the register root's H-tree
   at two levels, so each last-level net serves a region of 142 by 180 um
@@ -413,7 +419,8 @@ the top 24 minutes from synthesis to its tree, 17 to its global route and
 31 to the repair on it (`xtc_tile_signoff_7`, `xtc_top_cts_7`,
 `xtc_top_grt_5`; the present files took 89 minutes for the tile to its
 views beside other runs, and 100 minutes for the top from synthesis through
-the repair on its global route, `xtc_tile_signoff_8` and `xtc_top_grt_6`);
+the repair on its global route, `xtc_tile_signoff_8` and `xtc_top_grt_6`,
+and 74 minutes from the placement through that repair, `xtc_top_grt_7`);
 the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`) and its final report and GDS 26 minutes. The
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
