@@ -68,3 +68,4 @@ xtc_tile_signoff_9,xtc_tile,9226cf3,signoff,12.2,,6.9,,,6853,"signoff run --reco
 xtc_top_grt_6,xtc_top,c76e88c,grt,-169.9,,-19.3,135,,,"top of the framing RTL (9226cf3) and new constraints rebuilt from synthesis to the repair on global route on 12 threads in 100 min: 16151 hold buffers at the tree, 860 slew and 3702 hold buffers at global route; worst core_rst_n into the skids' port_blocked (-171.0 ps at SS, about 675 um from the pin), then m_st_tready to the read selects (-86.8)"
 xtc_top_place_5,xtc_top,ddf91ea,place,27.7,0.0,-68.7,,,,reset port registers fixed in the south strip (85% of the way east) and output handshakes at mid-east edge; placed worst from -138.8 (3) to +27.7 (0); halfway trial -31.2 on TVALID
 xtc_top_grt_7,xtc_top,ddf91ea,grt,-62.9,-962.1,-72.0,146,,,"placement of xtc_top_place_5 to the repair on global route on 12 threads in 74 min: 8046 hold buffers at the tree (setup met there), 869 slew and about 3100 hold buffers at global route; reset paths +9.0; worst u_issue/freeze into the issue's clock gates -63.7, m_st_tready to the read selects -47.8; hold -72.0 at u_reset_pipe/south_first (late leaf)"
+xtc_top_route_4,xtc_top,22fd0a5,route,,,,146,36,,"detailed route of xtc_top_grt_7 on 12 threads: 59531 15502 11090 3845 2603 1978 1328 1128 606 467 175 58 38 36 36 after iterations 0 to 14 (24 M2, 11 M3, 1 M4 spacing); stopped in iteration 15 after 3 h 25 min for the landing; no database"

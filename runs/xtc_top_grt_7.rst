@@ -68,3 +68,14 @@ the issue's clock-gate enables from ``freeze`` are new.
 
 Next: the detailed route of this database (``xtc_top_route_4``), then the
 ECO stages.
+
+Scan chains
+-----------
+
+``tests/scan/run.sh top`` on this database (written out as Verilog) with
+the tile netlist of ``xtc_tile_signoff_9`` traced all 37 chains, 13,911
+scan flops, every one on a chain (chain 32, which now starts at
+``u_reset_pipe/south_first``, holds 3,438). Its shift simulation did not
+run: Verilator refused the netlist written from this stage, in which some
+nets carry the names of cells (``core_clock_root``), which the flow's final
+stage renames. The shift is checked on final netlists only.

@@ -41,10 +41,12 @@ The block is **not signed off**.
   repair there (`xtc_top_grt_7`, files of ddf91ea). Its placement now fixes
   the registers that take `core_rst_n` straight from its pin in the south
   strip, which took the reset paths from -171.0 ps (`xtc_top_grt_6`) to
-  +9.0 ps, and setup stands at -62.9 ps on 33 endpoints. Its four ECO
-  stages and its sign-off have not run. That chain took about 10 hours
-  after the detailed route in earlier runs, more than one working session
-  on this machine.
+  +9.0 ps, and setup stands at -62.9 ps on 33 endpoints. Its detailed
+  route reached 36 markers after 15 of its 22 passes and was stopped for
+  the landing, with no database (`xtc_top_route_4`). Its four ECO stages
+  and its sign-off have not run. From the global route, that chain took
+  about 13 hours in earlier runs, more than one working session on this
+  machine.
 
 Every routed figure of the top below comes from the layout of the RTL of
 305086b and the constraints of b2822d4. `make top-final` built that layout
@@ -147,9 +149,10 @@ check, the tile's scan shift and the target scripts' self-tests.
 Open:
 
 - The top of the present RTL and constraints is built only through global
-  route (`xtc_top_grt_7`). The four ECO stages of `top-final`, its sign-off,
-  its hand-off views, scan shift, power and flat timing are to run, about
-  10 hours after the detailed route. Its reset paths pass at global route
+  route (`xtc_top_grt_7`). Its detailed route was stopped at 36 markers
+  after 3 h 25 min (`xtc_top_route_4`). The detailed route, the four ECO
+  stages of `top-final`, its sign-off, its hand-off views, scan shift,
+  power and flat timing are to run, about 13 hours from the global route. Its reset paths pass at global route
   since the skids' blocking registers and the reset pipeline's first
   register are fixed in the south strip (`xtc_top_place_5`). The misses
   there are the issue's clock-gate enables, the tiles' `wake` and
