@@ -44,7 +44,7 @@ signoff-reset:
 CI_DIR := $(BUILD_DIR)/ci
 CI_CORES ?= 6
 
-.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-mutant-proofs ci-reset ci-signoff-function ci-tile-checks \
+.PHONY: ci ci-function ci-flow ci-model ci-tile-unit ci-mutant-proofs ci-reset ci-signoff-function ci-pairing-tiles ci-tile-checks \
 	ci-tile-scan ci-targets-selftest ci-top-early
 
 ci:
@@ -54,7 +54,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	@echo "== ci: PASS"
 
-ci-function: ci-model ci-tile-unit ci-mutant-proofs ci-reset ci-signoff-function
+ci-function: ci-model ci-tile-unit ci-mutant-proofs ci-reset ci-signoff-function ci-pairing-tiles
 
 ci-model:
 	@echo "== ci: model self-checks"
@@ -81,6 +81,11 @@ ci-signoff-function:
 	@echo "== ci: sign-off function checks"
 	signoff run signoff/xtc_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_tile
 	signoff run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/xtc_top
+
+# Pairing run of the top bench with 12 tiles, which sign-off does not build
+ci-pairing-tiles:
+	@echo "== ci: pairing run of the top bench with 12 tiles"
+	OUT=$(CI_DIR)/pairing_12 JOBS=$(CI_CORES) FLOW_HOME=$(FLOW_HOME) bash tests/top/pairing.sh 12
 
 ci-flow: ci-tile-checks ci-tile-scan ci-targets-selftest ci-top-early
 

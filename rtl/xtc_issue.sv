@@ -538,6 +538,9 @@ module xtc_issue
   // it may be processed, and its tile pair must have had eight advancing
   // cycles. The tile pair check covers every pair the record could get, so
   // it does not wait for the classification of the record ahead of it.
+  // Where a due start may be the record taken next, because a start is due
+  // now, after the record at the port or after the record on its way, the
+  // check covers the pairs of the start and the two records behind it.
   // Records of an abandoned frame need no window, but the beat after its
   // last one is due to start the next frame.
   state_t               state_after;
@@ -608,7 +611,8 @@ module xtc_issue
     pair_first = port_valid ? pair_after(next_pair) : next_pair;
     pair_second = pair_after(pair_first);
     pair_ok = pair_soon[pair_first] && (!s_st_tready || pair_soon[pair_second]);
-    if ((state == EXPECT_START) || (port_valid && port_user)) begin
+    if ((state == EXPECT_START) || (state_after == EXPECT_START) || (port_valid && port_user)
+        || (s_st_tready && last_next)) begin
       pair_ok = pair_ok && pair_soon[0] && pair_soon[1] && pair_soon[2];
     end
 

@@ -1,6 +1,10 @@
 // Barisal-XTC top testbench
 
-module xtc_top_tb;
+module xtc_top_tb #(
+  // Tiles of the design, its default in sign-off; tests/top/pairing.sh builds a copy of this bench whose
+  // design takes this number
+  parameter int NUM_TILES = 16
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -76,7 +80,7 @@ module xtc_top_tb;
   // Port register, eight cycles of tile reset and the TREADY register after release
   localparam int READY_AFTER_RESET = 10;
 
-  localparam int SCAN_CHAINS = 37;
+  localparam int SCAN_CHAINS = 2 * NUM_TILES + 5;
   localparam int LOAD_DEPTH = 4096;
   localparam int AXI_TIMEOUT = 64;
 
@@ -2444,7 +2448,7 @@ module xtc_top_tb;
   int pairing_turn;
   int paced_plays [$];
 
-  localparam int PAIRING_SCENES = 20;
+  localparam int PAIRING_SCENES = 21;
 
   task automatic add_alternate(input int sample_limit = -1, input int record_limit = -1);
     add_play(pairing_case[pairing_turn % 2], pairing_frame[pairing_turn % 2], sample_limit, record_limit);
@@ -2500,6 +2504,7 @@ module xtc_top_tb;
     int a;
     int b;
     int row_beats;
+    int lead;
     add_alternate();
     a = plays.size();
     row_beats = plays[a - 1].columns / 2;
@@ -2617,6 +2622,31 @@ module xtc_top_tb;
         expect_sample_break(a, 2 * row_beats - 1);
         error_bits = SAMPLE_TLAST;
         note($sformatf("play %0d: no tlast on the last sample beat of row 1, no frame after it", a));
+      end
+
+      // A frame of 64 records abandoned at its sample beat 1, then the next frame's start taken on the
+      // edge of that frame's offending sample beat, row 1 column 10, right behind the passed records.
+      // With fewer than 16 tiles 64 is no multiple of the tile pairs, and the last passed
+      // record to take tile pair 0 is taken as many edges before the start as records follow it, so
+      // that pair is still busy where the start becomes due. With both sinks ready no hold comes, so
+      // the start is issued at once and processed.
+      20: begin
+        add_play(pairing_case[1], 0);
+        samples[plays[a].sample_first + 1].last = 1'b1;
+        expect_sample_break(a, 1);
+        b = plays.size();
+        add_alternate();
+        samples[plays[b].sample_first + row_beats + 5].last = 1'b1;
+        expect_sample_break(b, row_beats + 5);
+        mark_records(b, 0, 0, STRICT);
+        lead = ((plays[a].record_count - 1) / (NUM_TILES / 2)) * (NUM_TILES / 2);
+        meets.push_back('{plays[b].sample_first + row_beats + 5 - (plays[a].record_count - lead),
+                          plays[a].record_first + lead, 0, 1'b1});
+        meets.push_back('{plays[b].sample_first + row_beats + 5, plays[b].record_first, 0, 1'b1});
+        add_alternate();
+        error_bits = SAMPLE_TLAST;
+        note($sformatf("play %0d: tlast on sample beat 1; play %0d: tlast on sample beat %0d, taken with its start",
+                       a, b, row_beats + 5));
       end
 
       // s_st_tlast missing at the end of row 0 of the last frame
