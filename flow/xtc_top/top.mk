@@ -118,11 +118,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb flow/xtc_top/grt_re
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill cells
-# The route stops after 22 iterations: the last run (runs/xtc_top_route_2.rst) stood at 9 markers after 21
-# and then spent rounds of several minutes on them. The ECO stage routes the markers' nets again with its
-# timing repair, in one more detailed route of the whole die. The kit has no antenna rules (signoff's antenna
-# check has nothing to judge), so the flow's antenna round after the route is skipped.
-TOP_DRT_ITERATIONS := 22
+# The route stops after 4 iterations. The ECO stage takes every signal net's wires off and routes the whole
+# die again with its timing repair (ECO_REROUTE=all), so this route serves only the ECO's extraction and its
+# markers are not read. In runs/xtc_top_route_4.rst iterations 0 to 3 took 2 h 31 min of 3 h 25 min and left
+# 3,845 violations, against 36 after iteration 14; each later pass took 2 to 7 minutes. The kit has no
+# antenna rules (signoff's antenna check has nothing to judge), so the flow's antenna round after the route
+# is skipped.
+TOP_DRT_ITERATIONS := 4
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	@echo "== xtc_top: detailed route"
