@@ -158,7 +158,9 @@ TOP_ECO_FLOW_ARGS := --no-print-directory -C $(FLOW_HOME) \
 TOP_ECO_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_DIR=$(TOP_ECO)/logs \
 	REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
-TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
+# The second round routes every signal net again and reads no marker of this round, so this round's route
+# stops after 4 iterations as the flow's does (ECO_DRT_ITERATIONS after TOP_ECO_COMMON's).
+TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DRT_ITERATIONS=4 ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
 TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_guides.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
