@@ -17,8 +17,9 @@ The picture is the routed top of the marker ECO that the sixth whole
 sign-off run of the top judged (`make top-picture` on the routed top of
 `xtc_top_eco_14`, files of 909bb0d, RTL of 305086b; signal wires only, the
 M8 and M9 supply mesh left out). The top of the present files has not been
-through its ECO stages. Its placement (`make top-report` on the placed top
-of `xtc_top_place_5`, files of ddf91ea) is in
+through its ECO stages. Its placement (`flow/xtc_top/report_placed.tcl`
+and `flow/xtc_top/picture.py`, as `make top-report` runs them, on the placed
+top of `xtc_top_grt_8`, RTL of 678e562) is in
 `doc/images/xtc_top_placed.png`, and the routed tile of
 `xtc_tile_signoff_9` in `doc/images/xtc_tile_routed.png`.
 
@@ -34,19 +35,29 @@ The block is **not signed off**.
     takes records of an abandoned frame without waiting for windows. The
     bench's `pairing` run failed on the old RTL in 16 of the 19 scenes it
     had then.
+  - The issue stage checks the tile pairs of a start wherever a due start
+    may be the next record taken (678e562). With fewer than 16 tiles a
+    start taken right behind the passed records of an abandoned frame
+    could wait for its tile pair and come back unchanged; scene 20 of the
+    `pairing` run, built with 12 tiles by `tests/top/pairing.sh`, failed
+    on the RTL before the change and passes now.
   - `scan_en` is now timed within the 5 ns shift period at both levels.
   - A skew budget of 30 ps between the `axi_clk` and `core_clk` pins is
     timed in every mode.
-- The top of the present files has been built through global route and the
-  repair there (`xtc_top_grt_7`, files of ddf91ea). Its placement now fixes
-  the registers that take `core_rst_n` straight from its pin in the south
-  strip, which took the reset paths from -171.0 ps (`xtc_top_grt_6`) to
-  +9.0 ps, and setup stands at -62.9 ps on 33 endpoints. Its detailed
-  route reached 36 markers after 15 of its 22 passes and was stopped for
-  the landing, with no database (`xtc_top_route_4`). Its four ECO stages
-  and its sign-off have not run. From the global route, that chain took
-  about 13 hours in earlier runs, more than one working session on this
-  machine.
+- The top of the present files (RTL of 678e562) has been built from
+  synthesis through global route and the repair there (`xtc_top_grt_8`,
+  2 h 4 min on 12 threads). Setup stands at -58.4 ps on 25 endpoints and
+  hold at -1.5 ps on one, as global-route estimates: the issue's
+  clock-gate enables, the settings copies from `u_regs` into
+  `u_sample_in`, the reset into the skids' blocking registers and the
+  sample inputs, three of those families slowed by hold buffers on their
+  long paths. Its placement keeps the registers that take `core_rst_n`
+  straight from its pin in the south strip (`xtc_top_place_5`). Its
+  detailed route, now capped at 4 iterations since the first ECO round
+  routes every net again, was started from that database
+  (`xtc_top_route_5`). Its ECO stages and its sign-off have not run; from
+  the detailed route they took about 9 hours in earlier runs, more than
+  one working session on this machine.
 
 Every routed figure of the top below comes from the layout of the RTL of
 305086b and the constraints of b2822d4. `make top-final` built that layout
@@ -90,7 +101,7 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_9` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
-| `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -62.9 ps on 33 endpoints, hold -72.0 ps on 2 (flow SDC); worst `u_issue/freeze` into the issue's clock gates at -63.7 ps at SS, then `g_lane[1]` into a tile's `wake` at -56.6 ps and `m_st_tready` to the read selects at -47.8 ps; `core_rst_n` into the skids' `port_blocked` at +9.0 ps (-171.0 ps in `xtc_top_grt_6`, where they stood about 675 um from the pin); both hold misses at `u_reset_pipe/south_first`, whose clock arrives 114 ps after the registers' mean | `xtc_top_grt_7` |
+| `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -58.4 ps on 25 endpoints, hold -1.5 ps on 1 (flow SDC); worst `u_issue/port_user` into the issue's clock gates at -58.4 ps at SS, then the settings copies from `u_regs` into `u_sample_in`'s frame limits at -49.2 ps (14 hold buffers on that path), `core_rst_n` into the skids' `port_blocked` at -32.3 ps (+9.0 ps in `xtc_top_grt_7`, whose clock there came 31.9 ps later) and `s_smp_tdata` at -23.7 ps; the hold miss `scan_in[32]` into `u_reset_pipe/south_first` (-72.0 ps in `xtc_top_grt_7`) | `xtc_top_grt_8` |
 | `xtc_top` setup and hold at global route, repaired there, RTL of 305086b | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
@@ -148,18 +159,20 @@ check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
-- The top of the present RTL and constraints is built only through global
-  route (`xtc_top_grt_7`). Its detailed route was stopped at 36 markers
-  after 3 h 25 min (`xtc_top_route_4`). The detailed route, the four ECO
-  stages of `top-final`, its sign-off, its hand-off views, scan shift,
-  power and flat timing are to run, about 13 hours from the global route. Its reset paths pass at global route
-  since the skids' blocking registers and the reset pipeline's first
-  register are fixed in the south strip (`xtc_top_place_5`). The misses
-  there are the issue's clock-gate enables, the tiles' `wake` and
-  `issue_valid` pins of lane 1 and the ready fan-out of `m_st` (-63.7 to
-  -47.8 ps), and hold at `u_reset_pipe/south_first`, whose leaf of the
-  tree is late; the ECO rounds re-balance and trim the tree on routed
-  wires.
+- The top of the present RTL (678e562) and constraints is built through
+  global route (`xtc_top_grt_8`); its detailed route, capped at 4
+  iterations, was started from there (`xtc_top_route_5`). The ECO stages
+  of `top-final`, its sign-off, its hand-off views, scan shift, power and
+  flat timing are to run, about 9 hours from the detailed route. The
+  misses at global route are the issue's clock-gate enables, the settings
+  copies into `u_sample_in`, the reset into the skids' blocking registers
+  and the sample inputs (-58.4 to -23.7 ps); the settings copies and the
+  sample inputs carry hold buffers from the tree's hold repair on their
+  long paths (`runs/xtc_top_grt_8.rst`). The ECO rounds re-balance and
+  trim the tree and repair on routed wires.
+- Issue-stage start fix (678e562): the top bench's `pairing` run passes
+  with 12 tiles in CI and with 16 in sign-off's bench; the top is not yet
+  laid out to the end or signed off with it.
 - The top is not signed off (`xtc_top_signoff_6`, every miss in
   `signoff/pending`). The tree builder stopped the register root's H-tree
   at two levels, so each last-level net serves a region of 142 by 180 um
@@ -337,8 +350,13 @@ Open:
 
 ## Freeze
 
-The RTL was frozen at 305086b. Since then one change was made, with failing
-tests as its reason: 9226cf3 rewrote the framing logic of `xtc_issue` and
+The RTL was frozen at 305086b. Since then two changes were made, with failing
+tests as their reason. 678e562 makes the issue stage's ready prediction
+check the tile pairs of a start wherever a due start may be the next record
+taken, because scene 20 of the bench's `pairing` run failed with 12 tiles
+(`tests/top/pairing.sh 12`): a start taken on the edge of its frame's
+offending sample beat, right behind the passed records of the frame before,
+waited for tile pair 0 and came back unchanged although no hold came. 9226cf3 rewrote the framing logic of `xtc_issue` and
 `xtc_sample_in`, because the bench's `pairing` run failed on the frozen RTL
 in 16 of the 19 scenes it then had (a sample frame without its start, a record start
 lost after a fault or a core reset, a surplus record, faults on both
@@ -363,7 +381,7 @@ change names its reason from a report, a review or a failing test.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, vector generator, format study |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
-| `tests/tile/`, `tests/top/` | unit and smoke benches of the RTL |
+| `tests/tile/`, `tests/top/` | unit and smoke benches of the RTL; `tests/top/pairing.sh` runs the sign-off bench's `pairing` test with another tile count |
 | `tests/mutants/` | proofs that stand in for the command on five survivors that cannot change an output |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of the gate netlists, four-state reset check of the top |
 | `tests/targets/` | bad inputs on which each target script must fail |
@@ -391,7 +409,9 @@ The test command is
 It runs the model's self-checks, the tile unit test, the mutant survivors' proofs,
 the four-state reset check (once more without a core reset, where it must
 fail), `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the tile flow through placement with the placed-design and
+levels, the sign-off bench's `pairing` test built with 12 tiles
+(`tests/top/pairing.sh 12`, which sign-off's bench, built with the design's
+16, does not cover), the tile flow through placement with the placed-design and
 floorplan checks and the scan shift simulation (each also run once on a
 broken input, where it must fail), the self-tests of the target scripts, and
 `signoff run --early` on the placed tile and on the synthesized top. `.ci/run`
@@ -423,9 +443,13 @@ the top 24 minutes from synthesis to its tree, 17 to its global route and
 `xtc_top_grt_5`; the present files took 89 minutes for the tile to its
 views beside other runs, and 100 minutes for the top from synthesis through
 the repair on its global route, `xtc_tile_signoff_8` and `xtc_top_grt_6`,
-and 74 minutes from the placement through that repair, `xtc_top_grt_7`);
-the top's detailed route took 3 h 8 min at a peak of
-34 GB (`xtc_top_route_3`) and its final report and GDS 26 minutes. The
+and 74 minutes from the placement through that repair, `xtc_top_grt_7`;
+the top of 678e562 took 2 h 4 min from synthesis through that repair,
+`xtc_top_grt_8`); the top's detailed route took 3 h 8 min at a peak of
+34 GB (`xtc_top_route_3`), when it ran to its end, and its final report and
+GDS 26 minutes. The flow's route now stops after 4 iterations, and the
+first ECO round's after 4 as well: both are routed again whole by the next
+stage. In `xtc_top_route_4` the first 4 iterations took 2 h 31 min. The
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
 it in full at 14 threads, 31 GB at its peak (`xtc_top_eco_5`); the second
 round 12 minutes to its placed database and 2 h 33 min to route it in full
