@@ -118,10 +118,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb flow/xtc_top/grt_re
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill cells
-# The route stops after 4 iterations. The ECO stage takes every signal net's wires off and routes the whole
-# die again with its timing repair (ECO_REROUTE=all), so this route serves only the ECO's extraction and its
-# markers are not read. In runs/xtc_top_route_4.rst iterations 0 to 3 took 2 h 31 min of 3 h 25 min and left
-# 3,845 violations, against 36 after iteration 14; each later pass took 2 to 7 minutes. The kit has no
+# The route ends with iteration 4 (passes 0 to 4). The ECO stage takes every signal net's wires off and routes
+# the whole die again with its timing repair (ECO_REROUTE=all), so this route serves only the ECO's extraction
+# and its markers are not read. xtc_top_route_5 took 2 h 47 min to 673 violations this way
+# (runs/xtc_top_route_5.rst); xtc_top_route_4 had stood at 36 after iteration 14, 3 h 25 min in. The kit has no
 # antenna rules (signoff's antenna check has nothing to judge), so the flow's antenna round after the route
 # is skipped.
 TOP_DRT_ITERATIONS := 4
@@ -159,7 +159,7 @@ TOP_ECO_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_
 	REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
 # The second round routes every signal net again and reads no marker of this round, so this round's route
-# stops after 4 iterations as the flow's does (ECO_DRT_ITERATIONS after TOP_ECO_COMMON's).
+# ends with iteration 4 as the flow's does (ECO_DRT_ITERATIONS after TOP_ECO_COMMON's).
 TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DRT_ITERATIONS=4 ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all

@@ -53,11 +53,11 @@ The block is **not signed off**.
   sample inputs, three of those families slowed by hold buffers on their
   long paths. Its placement keeps the registers that take `core_rst_n`
   straight from its pin in the south strip (`xtc_top_place_5`). Its
-  detailed route, now capped at 4 iterations since the first ECO round
-  routes every net again, was started from that database
-  (`xtc_top_route_5`). Its ECO stages and its sign-off have not run; from
-  the detailed route they took about 9 hours in earlier runs, more than
-  one working session on this machine.
+  detailed route, which now ends with iteration 4 since the first ECO
+  round routes every net again, reached 673 markers in 2 h 47 min and
+  wrote its database (`xtc_top_route_5`). Its ECO stages and its sign-off
+  have not run; from the detailed route they took about 9 hours in
+  earlier runs, more than one working session on this machine.
 
 Every routed figure of the top below comes from the layout of the RTL of
 305086b and the constraints of b2822d4. `make top-final` built that layout
@@ -160,8 +160,8 @@ check, the tile's scan shift and the target scripts' self-tests.
 Open:
 
 - The top of the present RTL (678e562) and constraints is built through
-  global route (`xtc_top_grt_8`); its detailed route, capped at 4
-  iterations, was started from there (`xtc_top_route_5`). The ECO stages
+  detailed route (`xtc_top_grt_8`, `xtc_top_route_5`, 673 markers after
+  iteration 4, which the first ECO round routes again). The ECO stages
   of `top-final`, its sign-off, its hand-off views, scan shift, power and
   flat timing are to run, about 9 hours from the detailed route. The
   misses at global route are the issue's clock-gate enables, the settings
@@ -425,7 +425,10 @@ ca92dea with `CI_CORES=3`, each at low priority beside a route, in about 20 and 
 22 minutes. CI passed on a clean clone of be97747 with `CI_CORES=3` at low
 priority beside the top's global route, in about 27 minutes, and on
 7470bf0 and 4814390 with `CI_CORES=6` and nothing else running, in about
-26 and 25 minutes.
+26 and 25 minutes. It passed on clean clones of eef46bf and 1740228 with
+`CI_CORES=3` at low priority beside the top's layout runs, in about 35 and
+45 minutes; the later commits change only comments, run records and this
+file.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
@@ -447,9 +450,9 @@ and 74 minutes from the placement through that repair, `xtc_top_grt_7`;
 the top of 678e562 took 2 h 4 min from synthesis through that repair,
 `xtc_top_grt_8`); the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`), when it ran to its end, and its final report and
-GDS 26 minutes. The flow's route now stops after 4 iterations, and the
-first ECO round's after 4 as well: both are routed again whole by the next
-stage. In `xtc_top_route_4` the first 4 iterations took 2 h 31 min. The
+GDS 26 minutes. The flow's route now ends with iteration 4, and the
+first ECO round's as well: both are routed again whole by the next stage.
+The flow's route took 2 h 52 min that way (`xtc_top_route_5`). The
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
 it in full at 14 threads, 31 GB at its peak (`xtc_top_eco_5`); the second
 round 12 minutes to its placed database and 2 h 33 min to route it in full
