@@ -163,6 +163,11 @@ TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO
 TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DRT_ITERATIONS=4 ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
+# The second round extracts this round's routed pad nets and trims the trees on them, so this round's pads
+# may stand a little farther from their loads than the second round's, which the later ECOs keep. Beside
+# the dense u_window_fifo rows, legalization put three of this round's pads 20.0 to 22.4 um from their
+# registers (xtc_top_eco_16).
+TOP_ECO_PAD_REACH := 25
 TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_guides.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
 	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/eco_edges.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
 	flow/xtc_top/layer_rc.tcl constraints/xtc_top.sdc
@@ -177,7 +182,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 	$(TOP_ECO_ENV) ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO_RESULTS)/5_5_eco.odb
-	PADS_ODB=$(TOP_ECO_RESULTS)/5_5_eco.odb ECO_PAD_REACH=20 openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
+	PADS_ODB=$(TOP_ECO_RESULTS)/5_5_eco.odb ECO_PAD_REACH=$(TOP_ECO_PAD_REACH) openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	OPEN_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
