@@ -164,9 +164,9 @@ TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DRT_ITERATIONS=4 ECO_ODB=$(TOP_RESULTS)/5_r
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
 # The second round extracts this round's routed pad nets and trims the trees on them, so this round's pads
-# may stand a little farther from their loads than the second round's, which the later ECOs keep. Beside
-# the dense u_window_fifo rows, legalization put three of this round's pads 20.0 to 22.4 um from their
-# registers (xtc_top_eco_16).
+# (clock_eco) may stand a little farther from their loads than the second round's own (clock_trim, 20 um),
+# and the second round checks them at this reach too. Beside the dense u_window_fifo rows, legalization put
+# three of this round's pads 20.0 to 22.4 um from their registers (xtc_top_eco_16).
 TOP_ECO_PAD_REACH := 25
 TOP_ECO_SCRIPTS := flow/xtc_top/eco_extract.tcl flow/xtc_top/eco.tcl flow/xtc_top/eco_guides.tcl flow/xtc_top/eco_route.tcl flow/xtc_top/eco_drt.tcl \
 	flow/xtc_top/eco_open.tcl flow/xtc_top/eco_pads.tcl flow/xtc_top/eco_edges.tcl flow/xtc_top/clock_eco.tcl flow/xtc_top/names.tcl \
@@ -182,7 +182,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 	$(TOP_ECO_ENV) ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO_RESULTS)/5_5_eco.odb
-	PADS_ODB=$(TOP_ECO_RESULTS)/5_5_eco.odb ECO_PAD_REACH=$(TOP_ECO_PAD_REACH) openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
+	PADS_ODB=$(TOP_ECO_RESULTS)/5_5_eco.odb ECO_PAD_REACH="clock_eco $(TOP_ECO_PAD_REACH)" openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	OPEN_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
@@ -231,7 +231,11 @@ TOP_ECO2_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_NA
 
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 
-$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) flow/xtc_top/tile_clock_mean.tcl \
+# The round is saved after its repair and its pads' check (5_5_eco.odb and the check's log), so that its
+# route, about three hours of the round, can start from there in a session of its own.
+TOP_ECO2_PLACED := $(TOP_ECO2_RESULTS)/5_5_eco_pads.log
+
+$(TOP_ECO2_PLACED): $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) flow/xtc_top/tile_clock_mean.tcl \
 	$(TILE_ECO_RESULTS)/6_final.odb
 	@echo "== xtc_top: second ECO round on the first round's routed top"
 	rm -rf $(TOP_ECO2)
@@ -248,7 +252,14 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPT
 	$(TOP_ECO2_ENV) ECO_ODB=$(TOP_ECO2_RESULTS)/5_route.odb \
 		$(TOP_ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_ECO2_RESULTS)/5_5_eco.odb
-	PADS_ODB=$(TOP_ECO2_RESULTS)/5_5_eco.odb ECO_PAD_REACH=20 openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl
+	PADS_ODB=$(TOP_ECO2_RESULTS)/5_5_eco.odb ECO_PAD_REACH="clock_eco $(TOP_ECO_PAD_REACH) clock_trim 20" openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_pads.tcl \
+		> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_PLACED)
+	@echo "== xtc_top: route of the second ECO round"
+	rm -rf $(TOP_ECO2)/logs/5_6_eco_route.log $(TOP_ECO2_RESULTS)/6_1_fill.odb
 	$(TOP_ECO2_ENV) $(TOP_ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $(TOP_ECO2_RESULTS)/6_1_fill.odb
 	OPEN_ODB=$(TOP_ECO2_RESULTS)/6_1_fill.odb openroad -no_init -exit $(CURDIR)/flow/xtc_top/eco_open.tcl
