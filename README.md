@@ -102,6 +102,7 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -58.4 ps on 25 endpoints, hold -1.5 ps on 1 (flow SDC); worst `u_issue/port_user` into the issue's clock gates at -58.4 ps at SS, then the settings copies from `u_regs` into `u_sample_in`'s frame limits at -49.2 ps (14 hold buffers on that path), `core_rst_n` into the skids' `port_blocked` at -32.3 ps (+9.0 ps in `xtc_top_grt_7`, whose clock there came 31.9 ps later) and `s_smp_tdata` at -23.7 ps; the hold miss `scan_in[32]` into `u_reset_pipe/south_first` (-72.0 ps in `xtc_top_grt_7`) | `xtc_top_grt_8` |
+| `xtc_top` after the first ECO round, present files | 0 ps, at most 320 ps slew | (estimate) `signoff --only parasitics,electrical,slack,clocks`, not a sign-off: setup -44.5 ps at SS on 297 endpoints (`u_collect/row_valid[2]` into `u_state_skid`); hold -82.0 ps at SS on the reset into `u_compensated_skid/port_blocked` (its clock about 105 ps after the round's target), -35.5 ps at FF on 229 endpoints; 100 slew pins at SS; clock port skew 114.4 ps at SS on `u_state_skid/port_blocked` (limit 47.2); route 603 markers after iteration 4, no net open; the second round's repair then read setup -0.2 ps and hold at least +7.2 ps on wire-load models for its new nets | `xtc_top_eco_16` |
 | `xtc_top` setup and hold at global route, repaired there, RTL of 305086b | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
@@ -160,16 +161,21 @@ check, the tile's scan shift and the target scripts' self-tests.
 Open:
 
 - The top of the present RTL (678e562) and constraints is built through
-  detailed route (`xtc_top_grt_8`, `xtc_top_route_5`, 673 markers after
-  iteration 4, which the first ECO round routes again). The ECO stages
-  of `top-final`, its sign-off, its hand-off views, scan shift, power and
-  flat timing are to run, about 9 hours from the detailed route. The
-  misses at global route are the issue's clock-gate enables, the settings
-  copies into `u_sample_in`, the reset into the skids' blocking registers
-  and the sample inputs (-58.4 to -23.7 ps); the settings copies and the
-  sample inputs carry hold buffers from the tree's hold repair on their
-  long paths (`runs/xtc_top_grt_8.rst`). The ECO rounds re-balance and
-  trim the tree and repair on routed wires.
+  the first ECO round (`xtc_top_grt_8`, `xtc_top_route_5`,
+  `xtc_top_eco_16`: 603 markers after its route's iteration 4, which the
+  second round routes again) and through the second round's repair
+  (`eco2/results/5_5_eco_pads.log`, setup -0.2 ps on one clock-gate
+  enable and hold at least +7.2 ps on wire-load models for its new nets,
+  `runs/xtc_top_eco_16.rst`). The second round's route (about three
+  hours), the closing and marker ECOs, the top's sign-off, its hand-off
+  views, scan shift, power and flat timing are to run. A partial sign-off
+  of the first round (parasitics, electrical, slack and clocks, not a
+  sign-off) read setup -44.5 ps on 297 endpoints, hold -82.0 ps at SS on
+  the reset into `u_compensated_skid/port_blocked`, whose clock branch
+  the first round had made about 105 ps late, hold -35.5 ps on 229
+  endpoints at FF, 100 slew pins at SS and a port skew of 114.4 ps at
+  SS on the same branch; the second round trims and repairs again
+  (`runs/xtc_top_eco_16.rst`).
 - Issue-stage start fix (678e562): the top bench's `pairing` run passes
   with 12 tiles in CI and with 16 in sign-off's bench; the top is not yet
   laid out to the end or signed off with it.
@@ -206,7 +212,9 @@ Open:
   macro, which sent the tiles' clocks 41 um and two SRAMs' 86 and 101 um
   to a pad and back, unseen by the re-balance, whose pads' nets have no
   wires in its timing. `flow/xtc_top/eco_pads.tcl` fails the stage when a
-  pad's load is over 20 um away.
+  pad's load is farther than its round's reach: 25 um for the first
+  round's pads, whose routed nets the second round extracts and times,
+  and 20 um for the second round's, which the later ECOs keep.
 - Hold and setup on the routed top. The first ECO round repairs on the
   flow's extracted wires and then routes every net again, which left hold
   at -25 to -28 ps at every corner (`xtc_top_signoff_3`). The second round
@@ -452,7 +460,11 @@ the top of 678e562 took 2 h 4 min from synthesis through that repair,
 34 GB (`xtc_top_route_3`), when it ran to its end, and its final report and
 GDS 26 minutes. The flow's route now ends with iteration 4, and the
 first ECO round's as well: both are routed again whole by the next stage.
-The flow's route took 2 h 52 min that way (`xtc_top_route_5`). The
+The flow's route took 2 h 52 min that way (`xtc_top_route_5`), and the
+first ECO round 3 h 6 min, 2 h 40 min of it in its route
+(`xtc_top_eco_16`). The second round stops after its repair and pads'
+check (`build/xtc_top/eco2/results/5_5_eco_pads.log`, 10 minutes), so
+that its route can start there in a session of its own. Earlier, the
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
 it in full at 14 threads, 31 GB at its peak (`xtc_top_eco_5`); the second
 round 12 minutes to its placed database and 2 h 33 min to route it in full
