@@ -460,19 +460,25 @@ proc clock_trim_tree {clock port window step master} {
       }
       lassign [clock_spread $clock_below($input)] first last
       set count 0
+      set wanted 0
       if {$last < $target - $window} {
         set count [expr {int(round(($target - $last) / $step))}]
+        set wanted $count
         if {$count > 0} {
           clock_add_pads $input $count $master
           incr added $count
         }
       } elseif {$first > $target + $window} {
         set chain [clock_chain $input]
-        set count [clock_remove_pads $chain [expr {int(round(($first - $target) / $step))}] [clock_keep $chain]]
+        set wanted [expr {int(round(($first - $target) / $step))}]
+        set count [clock_remove_pads $chain $wanted [clock_keep $chain]]
         incr removed $count
       }
-      if {$count > 0} {
-        # Leave the branch's own sub-branches alone once it has moved
+      # Leave the branch's own sub-branches alone once it has moved as far as it should. A branch whose
+      # chain kept pads that it could not give up leaves its sub-branches free to move the rest: in
+      # xtc_top_eco_16 the skids' port_blocked registers stood 65 ps after the mean behind four kept pads,
+      # one above each long-wire buffer down to the south edge, after their branch gave up 2 of 5 pads.
+      if {$count > 0 && $count >= $wanted} {
         foreach iterm $clock_below($input) {
           dict set moved $iterm 1
         }

@@ -208,14 +208,17 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 # (ECO_HOLD_DELAY_REACH, in um) and an M2 blockage along every tile edge in place of those at the markers
 # (ECO_EDGE_BLOCKAGES); both were judged at the placed stage only (runs/xtc_top_eco_8.rst).
 # This recipe routed to 15 M4 markers in xtc_top_eco_9, whose database the closing ECO starts from.
-# clock_eco.tcl can also take out a register's sole pad where the pad's driver stands within 20 um
-# (ECO_CLOCK_SOLE_PAD_REACH=20) and bring each tile's and SRAM's clock pin nearer its target by the
+# The trim takes out a register's sole pad where the pad's driver stands within 20 um
+# (ECO_CLOCK_SOLE_PAD_REACH=20), and a branch that keeps pads it cannot give up leaves its sub-branches to
+# move the rest: on xtc_top_eco_16's database the latest register came from 65 ps after the registers'
+# mean (the skids' port_blocked) to 41.5 ps with both, judged at the placed stage (runs/xtc_top_eco_16.rst).
+# clock_eco.tcl can also bring each tile's and SRAM's clock pin nearer its target by the
 # threshold voltage of its pads (ECO_CLOCK_FINE=1), and eco_edges.tcl can run the strips on M4 as well
 # (ECO_EDGE_LAYERS="M2 M4"). xtc_top_eco_10 routed with all three and was stopped after two passes: the
 # M4 strips left each pin's track too narrow a gap, and 8,195 of its markers were M4 wires in those
 # gaps against the strips (runs/xtc_top_eco_10.rst). eco_edges.tcl now widens each gap by the spacing
-# that the router keeps from a blockage, which a session checked on xtc_top_eco_9's database only. The
-# clock settings have not been routed without the strips.
+# that the router keeps from a blockage, which a session checked on xtc_top_eco_9's database only.
+# ECO_CLOCK_FINE has not been routed without the strips.
 TOP_ECO2 := $(TOP_BUILD)/eco2
 TOP_ECO2_RESULTS := $(TOP_ECO2)/results
 TOP_ECO2_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO2_RESULTS) LOG_DIR=$(TOP_ECO2)/logs \
@@ -227,7 +230,7 @@ TOP_ECO2_ENV := $(TOP_ECO_COMMON) ECO_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_NA
 	ECO_CUT_OHMS="$(TOP_ECO_CUT_OHMS)" ECO_CLOCK=trim ECO_CLOCK_WINDOW=40 ECO_TILE_OFFSET=15 \
 	ECO_HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L" ECO_HOLD_DELAY_REACH=15 \
 	ECO_TILE_MEAN=$(TOP_ECO2_RESULTS)/tile_clock_mean.txt ECO_SLEW_DRIVERS=1 ECO_MARKER_BLOCKAGES=0 ECO_EDGE_BLOCKAGES=1 \
-	ECO_REROUTE=all
+	ECO_REROUTE=all ECO_CLOCK_SOLE_PAD_REACH=20
 
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 
