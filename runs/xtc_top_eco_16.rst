@@ -133,7 +133,20 @@ ps late, ``u_issue/issue_window[141]`` at 1,057.1 and a row of
 trim takes pads out only where every register of a branch is more than 40
 ps after the mean, and keeps the sole pad of a register's chain, so
 ``port_blocked`` stays about 65 ps after the mean; the port-skew limit is
-47.2 ps. Not yet changed: the second round's recipe is as committed.
+47.2 ps.
+
+The branch, traced on the same database from ``port_blocked`` up: one pad
+of each register's own (``clock_eco_776``, ``clock_eco_777``) below the
+leaf ``clkbuf_leaf_57_core_clk_regs`` at (363.1, 1.6) um by the south
+edge, which only these two registers hang from; above it one pad in front
+of each of two long-wire buffers (``clock_eco_726`` below ``wire26180`` at
+(398.7, 95.6), ``clock_eco_546`` below ``max_length26181`` at (363.1,
+170.4)), and the one pad left of three in front of ``max_length26181``,
+fed from ``clkbuf_3_4_0_core_clk_regs`` at (317.1, 199.0), whose 23
+registers read 954.0 to 1,013.5 ps. The trim had taken 2 of the 5 pads
+that branch wanted from the chain at ``max_length26181``, kept its first
+pad, and then left every sub-branch alone, so the four single pads below
+stayed.
 
 The second round's repair and pads' check (``make
 .../eco2/results/5_5_eco_pads.log``, 12:48 to 12:57, files of 00d21ea)
@@ -143,5 +156,28 @@ endpoint, ``u_issue/_8136__split14/ENA``) and hold at least +7.2 ps with
 its 10 ps margin not reached (RSZ-0064), on wire-load models for its new
 nets; 219 delay cells were put beside their loads, 7 of them farther than
 15 um after legalization (farthest 30.7 um); 895 pads within their reach.
+That database was replaced by the one below.
+
+A study of the same repair with the trim also taking out a register's sole
+pad where the pad's driver stands within 20 um
+(``ECO_CLOCK_SOLE_PAD_REACH=20`` in the environment, ``TOP_ECO2`` in a
+scratch folder, 13:24 to 13:34): 131 pads out in place of 64, registers
+still 916.5 to 1,013.5 ps, setup -1.3 ps at the same clock-gate enable,
+hold unchanged. It leaves ``port_blocked`` where it was: the branch at
+``max_length26181`` moves first and its sub-branches are then skipped.
+
+A second study (13:45 to 13:54) with that option and a trim that leaves
+a branch's sub-branches free to move when its chain kept pads that the
+branch wanted out: 133 pads out, registers 916.5 to 989.7 ps against a
+mean of 948.2 ps (41.5 ps after it at the latest), ``port_blocked`` at
+988.4 ps by the same timing session (the pads ``clock_eco_776`` and
+``777`` out), setup -1.3 ps at the same clock-gate enable, hold at least
++7.2 ps as before. 6a7e9bf commits both (``ECO_CLOCK_SOLE_PAD_REACH=20`` in
+the second round, the sub-branch rule in ``clock_eco.tcl``), judged at the
+placed stage only, and the second round's repair ran again with them
+(13:55 to 14:03) to the same figures: 1,807 cells added or resized, 16
+threshold swaps, 5 delay cells farther than 15 um after legalization
+(farthest 30.1 um), every pad within its reach. Its route starts from that
+database.
 
 Not run: the rest of sign-off on this round; the second round's route.

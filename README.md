@@ -102,7 +102,7 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -58.4 ps on 25 endpoints, hold -1.5 ps on 1 (flow SDC); worst `u_issue/port_user` into the issue's clock gates at -58.4 ps at SS, then the settings copies from `u_regs` into `u_sample_in`'s frame limits at -49.2 ps (14 hold buffers on that path), `core_rst_n` into the skids' `port_blocked` at -32.3 ps (+9.0 ps in `xtc_top_grt_7`, whose clock there came 31.9 ps later) and `s_smp_tdata` at -23.7 ps; the hold miss `scan_in[32]` into `u_reset_pipe/south_first` (-72.0 ps in `xtc_top_grt_7`) | `xtc_top_grt_8` |
-| `xtc_top` after the first ECO round, present files | 0 ps, at most 320 ps slew | (estimate) `signoff --only parasitics,electrical,slack,clocks`, not a sign-off: setup -44.5 ps at SS on 297 endpoints (`u_collect/row_valid[2]` into `u_state_skid`); hold -82.0 ps at SS on the reset into `u_compensated_skid/port_blocked` (its clock about 105 ps after the round's target), -35.5 ps at FF on 229 endpoints; 100 slew pins at SS; clock port skew 114.4 ps at SS on `u_state_skid/port_blocked` (limit 47.2); route 603 markers after iteration 4, no net open; the second round's repair then read setup -0.2 ps and hold at least +7.2 ps on wire-load models for its new nets | `xtc_top_eco_16` |
+| `xtc_top` after the first ECO round, present files | 0 ps, at most 320 ps slew | (estimate) `signoff --only parasitics,electrical,slack,clocks`, not a sign-off: setup -44.5 ps at SS on 297 endpoints (`u_collect/row_valid[2]` into `u_state_skid`); hold -82.0 ps at SS on the reset into `u_compensated_skid/port_blocked` (its clock about 105 ps after the round's target), -35.5 ps at FF on 229 endpoints; 100 slew pins at SS; clock port skew 114.4 ps at SS on `u_state_skid/port_blocked` (limit 47.2); route 603 markers after iteration 4, no net open; the second round's repair then read setup -1.3 ps and hold at least +7.2 ps on wire-load models for its new nets (files of 6a7e9bf) | `xtc_top_eco_16` |
 | `xtc_top` setup and hold at global route, repaired there, RTL of 305086b | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
@@ -164,9 +164,10 @@ Open:
   the first ECO round (`xtc_top_grt_8`, `xtc_top_route_5`,
   `xtc_top_eco_16`: 603 markers after its route's iteration 4, which the
   second round routes again) and through the second round's repair
-  (`eco2/results/5_5_eco_pads.log`, setup -0.2 ps on one clock-gate
-  enable and hold at least +7.2 ps on wire-load models for its new nets,
-  `runs/xtc_top_eco_16.rst`). The second round's route (about three
+  (`eco2/results/5_5_eco_pads.log`, files of 6a7e9bf: setup -1.3 ps on
+  one clock-gate enable and hold at least +7.2 ps on wire-load models for
+  its new nets, registers 916.5 to 989.7 ps against a mean of 948.2 ps
+  after the trim, `runs/xtc_top_eco_16.rst`). The second round's route (about three
   hours), the closing and marker ECOs, the top's sign-off, its hand-off
   views, scan shift, power and flat timing are to run. A partial sign-off
   of the first round (parasitics, electrical, slack and clocks, not a
@@ -174,8 +175,11 @@ Open:
   the reset into `u_compensated_skid/port_blocked`, whose clock branch
   the first round had made about 105 ps late, hold -35.5 ps on 229
   endpoints at FF, 100 slew pins at SS and a port skew of 114.4 ps at
-  SS on the same branch; the second round trims and repairs again
-  (`runs/xtc_top_eco_16.rst`).
+  SS on the same branch. The second round's trim now takes out a
+  register's sole pad where its driver is near and lets a branch's
+  sub-branches move what the branch could not, which brought
+  `port_blocked` from 65 to 40 ps after the registers' mean at the placed
+  stage (`runs/xtc_top_eco_16.rst`).
 - Issue-stage start fix (678e562): the top bench's `pairing` run passes
   with 12 tiles in CI and with 16 in sign-off's bench; the top is not yet
   laid out to the end or signed off with it.
@@ -435,8 +439,9 @@ priority beside the top's global route, in about 27 minutes, and on
 7470bf0 and 4814390 with `CI_CORES=6` and nothing else running, in about
 26 and 25 minutes. It passed on clean clones of eef46bf and 1740228 with
 `CI_CORES=3` at low priority beside the top's layout runs, in about 35 and
-45 minutes; the later commits change only comments, run records and this
-file.
+45 minutes, on f852c76 the same way in about 33 minutes, and on 00d21ea
+with `CI_CORES=6` beside a partial sign-off and ECO studies in about 31
+minutes.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
