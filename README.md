@@ -21,15 +21,16 @@ through its ECO stages. Its placement (`flow/xtc_top/report_placed.tcl`
 and `flow/xtc_top/picture.py`, as `make top-report` runs them, on the placed
 top of `xtc_top_grt_8`, RTL of 678e562) is in
 `doc/images/xtc_top_placed.png`, and the routed tile of
-`xtc_tile_signoff_9` in `doc/images/xtc_tile_routed.png`.
+`xtc_tile_signoff_10` in `doc/images/xtc_tile_routed.png`.
 
 The block is **not signed off**.
 
-- The tile is. Its RTL is unchanged, and it was built again from an empty
-  build folder with its present constraints. Its whole `signoff run` with
-  `--record` on the hold ECO's database ended SIGNOFF PASS with all 27
-  checks (`xtc_tile_signoff_9`, files of 9226cf3). Its figures are in
-  `runs/signoff.csv`.
+- The tile is. Its RTL and constraints are unchanged since its figures
+  were recorded (`xtc_tile_signoff_9`, files of 9226cf3, in
+  `runs/signoff.csv`). Built again from an empty build folder with the
+  files of ba9cfcd, its whole `signoff run` on the hold ECO's database
+  ended SIGNOFF PASS with all 28 checks, the record check among them
+  (`xtc_tile_signoff_10`). The top reads this build's views.
 - The top's RTL and constraints changed after its last layout:
   - The framing logic now pairs the two input streams by frame order, and
     takes records of an abandoned frame without waiting for windows. The
@@ -93,13 +94,13 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | --- | --- | --- | --- |
 | Throughput | at least 1.96 wells per cycle | 2.00 | bench `workload` at 305086b |
 | Latency | at most 48 cycles | 40 | bench `workload` at 305086b |
-| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +12.2 ps at SS (after the hold ECO) | `xtc_tile_signoff_9` |
-| `xtc_tile` hold, routed, sign-off | 0 ps | +6.9 ps at FF (after the hold ECO, 81 buffers; -3.8 ps before it) | `xtc_tile_signoff_9` |
-| `xtc_tile` clock slew | at most 60 ps at TT | 42.2 ps | `xtc_tile_signoff_9` |
-| `xtc_tile` LVS, DRC, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_9` |
-| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 27 of 27 checks, recorded | `xtc_tile_signoff_9` |
-| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_9` |
-| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_9` |
+| `xtc_tile` setup, routed, sign-off | 0 ps at SS and FF | +6.0 ps at SS (after the hold ECO) | `xtc_tile_signoff_10` |
+| `xtc_tile` hold, routed, sign-off | 0 ps | +7.1 ps at FF (after the hold ECO, 51 buffers; -3.3 ps before it) | `xtc_tile_signoff_10` |
+| `xtc_tile` clock slew | at most 60 ps at TT | 42.5 ps | `xtc_tile_signoff_10` |
+| `xtc_tile` LVS, DRC, routing, rtl, equivalence | clean | all pass | `xtc_tile_signoff_10` |
+| `xtc_tile` whole sign-off on the ECO's database | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks, the record check among them against the figures that `xtc_tile_signoff_9` recorded | `xtc_tile_signoff_10` |
+| `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_10` |
+| `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_10` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
 | `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -58.4 ps on 25 endpoints, hold -1.5 ps on 1 (flow SDC); worst `u_issue/port_user` into the issue's clock gates at -58.4 ps at SS, then the settings copies from `u_regs` into `u_sample_in`'s frame limits at -49.2 ps (14 hold buffers on that path), `core_rst_n` into the skids' `port_blocked` at -32.3 ps (+9.0 ps in `xtc_top_grt_7`, whose clock there came 31.9 ps later) and `s_smp_tdata` at -23.7 ps; the hold miss `scan_in[32]` into `u_reset_pipe/south_first` (-72.0 ps in `xtc_top_grt_7`) | `xtc_top_grt_8` |
 | `xtc_top` after the first ECO round, present files | 0 ps, at most 320 ps slew | (estimate) `signoff --only parasitics,electrical,slack,clocks`, not a sign-off: setup -44.5 ps at SS on 297 endpoints (`u_collect/row_valid[2]` into `u_state_skid`); hold -82.0 ps at SS on the reset into `u_compensated_skid/port_blocked` (its clock about 105 ps after the round's target), -35.5 ps at FF on 229 endpoints; 100 slew pins at SS; clock port skew 114.4 ps at SS on `u_state_skid/port_blocked` (limit 47.2); route 603 markers after iteration 4, no net open; the second round's repair then read setup -1.3 ps and hold at least +7.2 ps on wire-load models for its new nets (files of 6a7e9bf) | `xtc_top_eco_16` |
