@@ -74,3 +74,4 @@ xtc_top_route_5,xtc_top,1740228,route,,,,159,673,,"detailed route of xtc_top_grt
 xtc_top_eco_16,xtc_top,f852c76,eco,-44.5,-5100.8,-35.5,,603,,"first ECO round (make top-final's first stage) on xtc_top_route_5 at 12 threads in 3 h 6 min: re-balance 969 pads (tile pins 655.8 to 674.6 ps, target 663.6), 166 slew buffers, 164 resized, 171 hold buffers; full route 69075 10693 7934 1614 603 after iterations 0 to 4 in 2 h 40 min, 27.8 GB; no open net; a first attempt at 84d903d stopped on the pads' 20 um reach (3 pads beside u_window_fifo at 20.0 to 22.4 um); setup from the flow's final report, hold -35.5 at FF and slew 100 pins at SS from signoff --only parasitics,electrical,slack,clocks (hold -82.0 at SS on the reset into u_compensated_skid/port_blocked)"
 xtc_tile_signoff_10,xtc_tile,ba9cfcd,signoff,6.0,,7.1,,,6851,"tile rebuilt from an empty build folder (make tile-views NUM_CORES=12, 76 min; 51 hold buffers in the ECO) and signed off with make tile-signoff NUM_CORES=3 in 32 min: SIGNOFF PASS, 28 checks, the record check passing against xtc_tile_signoff_9's figures"
 xtc_top_grt_9,xtc_top,ba9cfcd,grt,-48.1,-737.8,-33.9,248,,,"top rebuilt from an empty build folder with the views of xtc_tile_signoff_10, synthesis to the repair on global route on 12 threads in 1 h 47 min: placed +35.1 ps; 10254 hold buffers at the tree (setup -18.8 ps there), 878 slew and 174 hold buffers at global route; setup -48.1 ps (core_rst_n into the skids' port_blocked, 73 endpoints), hold -33.9 ps at FF on scan inputs into u_collect (7 endpoints)"
+xtc_top_route_6,xtc_top,afed7c1,route,,,,248,14997,,"detailed route of xtc_top_grt_9 on 12 threads, now capped at iteration 1 since the first ECO round routes every net again: 63323 14997 after iterations 0 and 1 in 1 h 38 min, 29.1 GB peak; 1 h 42 min with fill; eco_open.tcl: no signal net open"

@@ -120,9 +120,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb flow/xtc_top/grt_re
 # Detailed route and fill cells
 # The route ends with iteration 1 (passes 0 and 1). The ECO stage takes every signal net's wires off and routes
 # the whole die again with its timing repair (ECO_REROUTE=all), so this route serves only the ECO's extraction
-# and its markers are not read. Every net is routed from pass 0 on; the later passes rip up and route again
-# the boxes around markers. xtc_top_route_5 left 10,749 violations after iteration 1 (2 h 0 min) and 673 after
-# iteration 4 (2 h 47 min); xtc_top_route_4 had stood at 36 after iteration 14, 3 h 25 min in. The kit has no
+# and its markers are not read. The later passes rip up and route again the boxes around markers.
+# xtc_top_route_5 left 10,749 violations after iteration 1 (2 h 0 min) and 673 after iteration 4 (2 h 47 min);
+# xtc_top_route_6 left 14,997 after iteration 1 (1 h 38 min), every signal net with a wire (eco_open.tcl);
+# xtc_top_route_4 had stood at 36 after iteration 14, 3 h 25 min in. The kit has no
 # antenna rules (signoff's antenna check has nothing to judge), so the flow's antenna round after the route
 # is skipped.
 TOP_DRT_ITERATIONS := 1

@@ -16,11 +16,10 @@ and collection, and the AXI4-Lite registers.
 The picture is the routed top of the marker ECO that the sixth whole
 sign-off run of the top judged (`make top-picture` on the routed top of
 `xtc_top_eco_14`, files of 909bb0d, RTL of 305086b; signal wires only, the
-M8 and M9 supply mesh left out). The top of the present files has not been
-through its ECO stages. Its placement (`flow/xtc_top/report_placed.tcl`
-and `flow/xtc_top/picture.py`, as `make top-report` runs them, on the placed
-top of `xtc_top_grt_8`, RTL of 678e562) is in
-`doc/images/xtc_top_placed.png`, and the routed tile of
+M8 and M9 supply mesh left out). The placement of the top of the present
+files (`flow/xtc_top/report_placed.tcl` and `flow/xtc_top/picture.py`, as
+`make top-report` runs them, on the placed top of `xtc_top_grt_9`, RTL of
+678e562) is in `doc/images/xtc_top_placed.png`, and the routed tile of
 `xtc_tile_signoff_10` in `doc/images/xtc_tile_routed.png`.
 
 The block is **not signed off**.
@@ -45,20 +44,9 @@ The block is **not signed off**.
   - `scan_en` is now timed within the 5 ns shift period at both levels.
   - A skew budget of 30 ps between the `axi_clk` and `core_clk` pins is
     timed in every mode.
-- The top of the present files (RTL of 678e562) has been built from
-  synthesis through global route and the repair there (`xtc_top_grt_8`,
-  2 h 4 min on 12 threads). Setup stands at -58.4 ps on 25 endpoints and
-  hold at -1.5 ps on one, as global-route estimates: the issue's
-  clock-gate enables, the settings copies from `u_regs` into
-  `u_sample_in`, the reset into the skids' blocking registers and the
-  sample inputs, three of those families slowed by hold buffers on their
-  long paths. Its placement keeps the registers that take `core_rst_n`
-  straight from its pin in the south strip (`xtc_top_place_5`). Its
-  detailed route, which now ends with iteration 4 since the first ECO
-  round routes every net again, reached 673 markers in 2 h 47 min and
-  wrote its database (`xtc_top_route_5`). Its ECO stages and its sign-off
-  have not run; from the detailed route they took about 9 hours in
-  earlier runs, more than one working session on this machine.
+- The top of the present files (RTL of 678e562) is not laid out to the
+  end: the first item of the Open list below says where its layout
+  stands and what is still to run.
 
 Every routed figure of the top below comes from the layout of the RTL of
 305086b and the constraints of b2822d4. `make top-final` built that layout
@@ -102,8 +90,8 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | `xtc_tile` static IR drop | at most 0.5% | 0.13% | `xtc_tile_signoff_10` |
 | `xtc_tile` power at full load | | 8.62 mW | `xtc_tile_signoff_10` |
 | `xtc_top` setup after the clock tree | 0 ps | (estimate) -70.8 ps at SS (the flow's line, placement estimate) | `xtc_top_cts_7` |
-| `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -58.4 ps on 25 endpoints, hold -1.5 ps on 1 (flow SDC); worst `u_issue/port_user` into the issue's clock gates at -58.4 ps at SS, then the settings copies from `u_regs` into `u_sample_in`'s frame limits at -49.2 ps (14 hold buffers on that path), `core_rst_n` into the skids' `port_blocked` at -32.3 ps (+9.0 ps in `xtc_top_grt_7`, whose clock there came 31.9 ps later) and `s_smp_tdata` at -23.7 ps; the hold miss `scan_in[32]` into `u_reset_pipe/south_first` (-72.0 ps in `xtc_top_grt_7`) | `xtc_top_grt_8` |
-| `xtc_top` after the first ECO round, present files | 0 ps, at most 320 ps slew | (estimate) `signoff --only parasitics,electrical,slack,clocks`, not a sign-off: setup -44.5 ps at SS on 297 endpoints (`u_collect/row_valid[2]` into `u_state_skid`); hold -82.0 ps at SS on the reset into `u_compensated_skid/port_blocked` (its clock about 105 ps after the round's target), -35.5 ps at FF on 229 endpoints; 100 slew pins at SS; clock port skew 114.4 ps at SS on `u_state_skid/port_blocked` (limit 47.2); route 603 markers after iteration 4, no net open; the second round's repair then read setup -1.3 ps and hold at least +7.2 ps on wire-load models for its new nets (files of 6a7e9bf) | `xtc_top_eco_16` |
+| `xtc_top` setup and hold at global route, repaired there, present files | 0 ps | (estimate) setup -48.1 ps (flow's repair; -50.2 ps in a session on its database) on 73 endpoints at SS, hold -33.9 ps at FF on 7 (flow SDC); worst `core_rst_n` into the skids' `port_blocked`, then `u_collect/row_valid[0]` into the skids' buffers at -21.7 ps; the hold misses are `scan_in[33]` to `scan_in[35]` into `u_collect` row registers, `core_rst_n` and `scan_in[32]` into `u_reset_pipe/south_first` and two `u_state_skid` scan inputs; 248 overflow units, 223 of them on M6 (setup -58.4 ps on 25 endpoints, hold -1.5 ps on 1 and 159 overflow units in `xtc_top_grt_8`, an earlier build of the same files) | `xtc_top_grt_9`, `xtc_top_grt_8` |
+| `xtc_top` after the first ECO round, present files, on the route of `xtc_top_grt_8`'s build | 0 ps, at most 320 ps slew | (estimate) `signoff --only parasitics,electrical,slack,clocks`, not a sign-off: setup -44.5 ps at SS on 297 endpoints (`u_collect/row_valid[2]` into `u_state_skid`); hold -82.0 ps at SS on the reset into `u_compensated_skid/port_blocked` (its clock about 105 ps after the round's target), -35.5 ps at FF on 229 endpoints; 100 slew pins at SS; clock port skew 114.4 ps at SS on `u_state_skid/port_blocked` (limit 47.2); route 603 markers after iteration 4, no net open; the second round's repair then read setup -1.3 ps and hold at least +7.2 ps on wire-load models for its new nets (files of 6a7e9bf) | `xtc_top_eco_16` |
 | `xtc_top` setup and hold at global route, repaired there, RTL of 305086b | 0 ps | (estimate) setup -66.9 ps on 55 paths, hold -17.7 ps on one path (sign-off SDC) | `xtc_top_grt_5` |
 | `xtc_top` setup, routed, sign-off | 0 ps at SS and FF | (estimate) -25.0 ps at SS in `func`, 4 of 35,135 endpoints (worst `core_rst_n` into `u_state_skid/port_blocked`, about 520 um from the reset pin; then `m_cmp_tready` into `u_compensated_skid` at -8.2 ps); -67.0 ps in `xtc_top_signoff_5` (the second round alone), -112.1 ps in `xtc_top_signoff_4`, -35.4 ps in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
 | `xtc_top` hold, routed, sign-off | 0 ps | (estimate) -3.8 ps at FF on 1 endpoint (`scan_in[32]` into `u_status/frames[23]/SI`); met at SS and TT; -11.8 ps on 4 in `xtc_top_signoff_5`, -9.5 ps on 2 in `xtc_top_signoff_4`, -25.3 ps on 289 in `xtc_top_signoff_3` | `xtc_top_signoff_6` |
@@ -161,26 +149,34 @@ check, the tile's scan shift and the target scripts' self-tests.
 
 Open:
 
-- The top of the present RTL (678e562) and constraints is built through
-  the first ECO round (`xtc_top_grt_8`, `xtc_top_route_5`,
-  `xtc_top_eco_16`: 603 markers after its route's iteration 4, which the
-  second round routes again) and through the second round's repair
-  (`eco2/results/5_5_eco_pads.log`, files of 6a7e9bf: setup -1.3 ps on
-  one clock-gate enable and hold at least +7.2 ps on wire-load models for
-  its new nets, registers 916.5 to 989.7 ps against a mean of 948.2 ps
-  after the trim, `runs/xtc_top_eco_16.rst`). The second round's route (about three
-  hours), the closing and marker ECOs, the top's sign-off, its hand-off
-  views, scan shift, power and flat timing are to run. A partial sign-off
-  of the first round (parasitics, electrical, slack and clocks, not a
+- The top of the present RTL (678e562) and constraints is laid out
+  through the flow's detailed route, on a build from an empty build folder
+  that reads the views of `xtc_tile_signoff_10`: global route and its
+  repair (`xtc_top_grt_9`, 1 h 47 min: setup -48.1 ps on 73 endpoints,
+  the reset into the skids' `port_blocked` registers first, and hold -33.9
+  ps at FF on 7, scan inputs into `u_collect` first, as global-route
+  estimates; 248 overflow units), then the flow's detailed route, which
+  now ends with iteration 1 since the first ECO round routes every net
+  again (`xtc_top_route_6`: 14,997 markers after iteration 1 in 1 h 42 min,
+  every signal net with a wire). The first ECO round starts
+  from that database (`make top-final` builds every later stage); the
+  second round, the closing and marker ECOs, the top's sign-off in both
+  modes, its hand-off views, scan shift, power, flat timing and the axi
+  crossings against the 30 ps budget are to run.
+  An earlier build of the same files (`xtc_top_grt_8`, whose detailed
+  route, `xtc_top_route_5`, ran to iteration 4) went through the first ECO
+  round (`xtc_top_eco_16`) and the second round's repair; the stages
+  above start again from the new build's route. A partial sign-off of
+  that first round (parasitics, electrical, slack and clocks, not a
   sign-off) read setup -44.5 ps on 297 endpoints, hold -82.0 ps at SS on
   the reset into `u_compensated_skid/port_blocked`, whose clock branch
   the first round had made about 105 ps late, hold -35.5 ps on 229
-  endpoints at FF, 100 slew pins at SS and a port skew of 114.4 ps at
-  SS on the same branch. The second round's trim now takes out a
-  register's sole pad where its driver is near and lets a branch's
-  sub-branches move what the branch could not, which brought
-  `port_blocked` from 65 to 40 ps after the registers' mean at the placed
-  stage (`runs/xtc_top_eco_16.rst`).
+  endpoints at FF, 100 slew pins at SS and a port skew of 114.4 ps at SS
+  on the same branch. The second round's trim now takes out a register's
+  sole pad where its driver is near and lets a branch's sub-branches move
+  what the branch could not, which brought `port_blocked` from 65 to 40
+  ps after the registers' mean at the placed stage of that build
+  (`runs/xtc_top_eco_16.rst`).
 - Issue-stage start fix (678e562): the top bench's `pairing` run passes
   with 12 tiles in CI and with 16 in sign-off's bench; the top is not yet
   laid out to the end or signed off with it.
@@ -442,7 +438,9 @@ priority beside the top's global route, in about 27 minutes, and on
 `CI_CORES=3` at low priority beside the top's layout runs, in about 35 and
 45 minutes, on f852c76 the same way in about 33 minutes, and on 00d21ea
 with `CI_CORES=6` beside a partial sign-off and ECO studies in about 31
-minutes.
+minutes, on ba9cfcd with `CI_CORES=12` and nothing else running in about
+30, and on 65f4c0a and bda6ec8 with `CI_CORES=3` beside the tile's
+sign-off and the top's layout runs in about 23 and 29 minutes.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
@@ -462,11 +460,14 @@ views beside other runs, and 100 minutes for the top from synthesis through
 the repair on its global route, `xtc_tile_signoff_8` and `xtc_top_grt_6`,
 and 74 minutes from the placement through that repair, `xtc_top_grt_7`;
 the top of 678e562 took 2 h 4 min from synthesis through that repair,
-`xtc_top_grt_8`); the top's detailed route took 3 h 8 min at a peak of
+`xtc_top_grt_8`; from an empty build folder at ba9cfcd the tile took 76
+minutes to its views and the top 1 h 47 min through that repair,
+`xtc_tile_signoff_10` and `xtc_top_grt_9`); the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`), when it ran to its end, and its final report and
-GDS 26 minutes. The flow's route now ends with iteration 4, and the
-first ECO round's as well: both are routed again whole by the next stage.
-The flow's route took 2 h 52 min that way (`xtc_top_route_5`), and the
+GDS 26 minutes. The flow's route now ends with iteration 1, and the
+first ECO round's with iteration 4: both are routed again whole by the
+next stage. The flow's route took 1 h 42 min that way (`xtc_top_route_6`)
+and 2 h 52 min to iteration 4 (`xtc_top_route_5`), and the
 first ECO round 3 h 6 min, 2 h 40 min of it in its route
 (`xtc_top_eco_16`). The second round stops after its repair and pads'
 check (`build/xtc_top/eco2/results/5_5_eco_pads.log`, 10 minutes), so
