@@ -161,8 +161,10 @@ TOP_ECO_FLOW := $(MAKE) $(TOP_ECO_FLOW_ARGS) RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_
 	REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 TOP_ECO_COMMON := ECO_HOLD_MARGIN=10 ECO_TILE_SLEW=250 ECO_DRT_ITERATIONS=22 ECO_DRT_ATTEMPTS=3
 # The second round routes every signal net again and reads no marker of this round, so this round's route
-# ends with iteration 4 as the flow's does (ECO_DRT_ITERATIONS after TOP_ECO_COMMON's).
-TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DRT_ITERATIONS=4 ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
+# ends with iteration 1 as the flow's does (ECO_DRT_ITERATIONS after TOP_ECO_COMMON's); it serves only the
+# second round's extraction. xtc_top_eco_16's route took 2 h 40 min to iteration 4, 52 minutes and about an
+# hour of it in passes 0 and 1.
+TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DRT_ITERATIONS=1 ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_NAMED_ODB=$(TOP_ECO_RESULTS)/5_route.odb \
 	ECO_SPEF=$(TOP_ECO_RESULTS)/5_route.spef ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	ECO_CLOCK=rebalance ECO_SLEW_DRIVERS=0 ECO_MARKER_BLOCKAGES=0 ECO_REROUTE=all
 # The second round extracts this round's routed pad nets and trims the trees on them, so this round's pads

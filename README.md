@@ -465,11 +465,11 @@ minutes to its views and the top 1 h 47 min through that repair,
 `xtc_tile_signoff_10` and `xtc_top_grt_9`); the top's detailed route took 3 h 8 min at a peak of
 34 GB (`xtc_top_route_3`), when it ran to its end, and its final report and
 GDS 26 minutes. The flow's route now ends with iteration 1, and the
-first ECO round's with iteration 4: both are routed again whole by the
-next stage. The flow's route took 1 h 42 min that way (`xtc_top_route_6`)
+first ECO round's as well: both are routed again whole by the next stage,
+and serve only its extraction. The flow's route took 1 h 42 min that way (`xtc_top_route_6`)
 and 2 h 52 min to iteration 4 (`xtc_top_route_5`), and the
-first ECO round 3 h 6 min, 2 h 40 min of it in its route
-(`xtc_top_eco_16`). The second round stops after its repair and pads'
+first ECO round 3 h 6 min with its route to iteration 4, 2 h 40 min of it
+in that route (`xtc_top_eco_16`). The second round stops after its repair and pads'
 check (`build/xtc_top/eco2/results/5_5_eco_pads.log`, 10 minutes), so
 that its route can start there in a session of its own. Earlier, the
 ECO stage took 10 minutes to its placed database and 2 h 37 min to route
