@@ -42,5 +42,66 @@ The first ECO round extracts these wires, 3,926 shorts among them, where
 round's own routed figures cannot be set against that run's, since the
 placement and the tree differ between the builds.
 
+Study: the first ECO round's repair on this route
+--------------------------------------------------
+
+The first round's target (``make -o .../5_route.odb TOP_ECO=<scratch
+folder> NUM_CORES=3 <scratch folder>/results/6_final.gds``, files of
+5781844, beside a CI run) ran its extraction, re-balance, repair and pads'
+check and was stopped when its route began, so that nothing of it stands
+in the build. At three threads it is a study, not the round:
+
+.. code-block:: text
+
+   eco.tcl: routed                    worst slack max -132.7, min -97.0, tns max -33115.9
+   clock_eco.tcl: core_clk 13754 registers from 940.2 to 1127.1 ps, mean 989.3 ps, before
+   clock_eco.tcl: core_clk target 1077.1 ps
+   clock_eco.tcl: core_clk 2 pads out, 786 in, registers from 1047.9 to 1079.2 ps, mean 1064.5 ps
+   clock_eco.tcl: 838 pads added, 1086 clock nets to route again
+   eco.tcl: clock edited (rebalance)  worst slack max -178.5, min -12.0, tns max -76260.6
+   [INFO RSZ-0094] Found 1205 endpoints with setup violations.
+       final |       0 |     191 |        0 |      4 |    18 |    +0.0% |    0.222 |    -7671.0 |        0.0 |      0 | u_state_skid/u_buffer/entries\[2\]\[180\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 860 endpoints with hold violations.
+       final |       0 |      22 |            0 |    +0.0% | -23.662 | -87.080 | u_collect/row_record[0][58]$_DFFE_PP_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco_pads.tcl: 838 pads, farthest load 10.0 um, reach clock_eco 25
+
+``xtc_top_eco_16`` on the earlier build read 927.1 to 1,100.4 ps (mean
+1,004.7) before its re-balance, a target of 1,020.1 ps, setup +0.5 ps
+after its repair and 171 hold buffers. Here the target stands 88 ps above
+the registers' mean, so the re-balance delays nearly every register by
+about 75 ps; the setup repair then came to +0.2 ps on wire-load models for
+the new nets (191 cells resized, 4 cloned), and the hold repair left
+-23.7 ps on a scan input of ``u_collect/row_record[0][58]`` after 22
+buffers. A timing
+session on the study's extraction (SS, late arrivals at the registers'
+clock pins) names the latest registers: ``u_collect/row_record[0]`` and
+``u_collect/row_residual[0]`` at 1,125 to 1,127 ps, 1,118 clock pins in
+all after 1,060 ps. These are the registers into whose scan inputs hold
+misses by 23.9 to 33.9 ps at FF after the global route's repair
+(``runs/xtc_top_grt_9.rst``).
+
+Their clock branch, walked up from ``u_collect/row_record[0][67]`` in the
+same session (late arrivals at SS at each cell's input, locations in um):
+
+.. code-block:: text
+
+      596.1 clock_balance_5_buffer_0/A   below clkbuf_3_2_0_core_clk (144.3, 231.7)
+      638.4 wire26151/A                  BUFx6f  at (231.0, 232.2)
+      746.5 wire26150/A                  BUFx12f at (316.9, 232.2)
+      842.1 wire26149/A                  BUFx10  at (406.6, 175.8)
+      932.4 clkbuf_leaf_94_core_clk/A    BUFx12  at (313.5, 107.2)
+     1015.1 u_collect/_5376_/CLK         ICGx1   at (313.0, 43.2)
+     1053.3 clkbuf_0_u_collect/_2404_/A  BUFx12  at (313.0, 43.5)
+     1091.6 clkbuf_3_5__f_u_collect/_2404_/A
+     1127.1 u_collect/row_record[0][67]/CLK
+
+The leaf that feeds row 0's clock gate is reached through three long-wire
+buffers of about 100 ps each, on a run that goes east to x = 406.6 um and
+back west to the leaf at x = 313.5 um, and the gate's own tree adds 112
+ps below it. Row 1's gate (``u_collect/_5375_`` at (313.3, 176.6)) gets its
+clock at 898.9 ps and its registers at about 992 ps. The next step is the
+tree's route to that leaf, ahead of the first round.
+
 Not run: the flow's final report and GDS of this route
 (``top-final-flow``), the ECO stages and everything after them.

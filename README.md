@@ -159,7 +159,13 @@ Open:
   now ends with iteration 1 since the first ECO round routes every net
   again (`xtc_top_route_6`: 14,997 markers after iteration 1 in 1 h 42 min,
   every signal net with a wire). The first ECO round starts
-  from that database (`make top-final` builds every later stage); the
+  from that database (`make top-final` builds every later stage). A
+  study of that round's repair on this route, stopped before its route,
+  read its re-balance target 88 ps above the registers' mean, set by a
+  late `u_collect` row-0 branch (1,125 to 1,127 ps), which delays nearly
+  every other register by about 75 ps: its leaf is fed through three
+  long-wire buffers of about 100 ps each on a run that overshoots it by
+  93 um to the east (`runs/xtc_top_route_6.rst`). The first round itself, the
   second round, the closing and marker ECOs, the top's sign-off in both
   modes, its hand-off views, scan shift, power, flat timing and the axi
   crossings against the 30 ps budget are to run.
@@ -439,8 +445,10 @@ priority beside the top's global route, in about 27 minutes, and on
 45 minutes, on f852c76 the same way in about 33 minutes, and on 00d21ea
 with `CI_CORES=6` beside a partial sign-off and ECO studies in about 31
 minutes, on ba9cfcd with `CI_CORES=12` and nothing else running in about
-30, and on 65f4c0a and bda6ec8 with `CI_CORES=3` beside the tile's
-sign-off and the top's layout runs in about 23 and 29 minutes.
+30, on 65f4c0a and bda6ec8 with `CI_CORES=3` beside the tile's
+sign-off and the top's layout runs in about 23 and 29 minutes, and on
+5781844 with `CI_CORES=12` beside an ECO study at three threads in about
+22 minutes.
 
 Stage targets rebuild every result from committed files into `build/`:
 `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-eco tile-signoff`
