@@ -113,7 +113,7 @@ top's setup, hold and flat-timing figures at SS and FF are estimates, marked
 | Bump sources for IR drop | on the straps, 50 um a rail | each on its strap; farthest place 41.9 um from a VDD bump, 47.5 um from a VSS bump | `flow/targets/bump_sources.tcl` |
 | Power ratios, standard cells | idle at most 15%, partial at most 62% of full | block (16 tiles and the top): full 184.4 mW, partial 101.5 mW (55.1%), idle 12.6 mW (6.8%); the top alone 46.4, 31.4 and 9.3 mW of standard cells | `signoff run --only power` at three load points on the final databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` (`make targets-power`), `flow/targets/power_ratios.tcl` |
 | Cross-level clock skew | at most 30 ps | 31.6 ps between the tiles' mean register arrival and the top's registers at SS on the routed SPEF (fails; the tiles 6.1 to 31.6 ps after the top's registers, aimed at 15; 32.0 ps in `xtc_top_signoff_5`, 32.6 ps in `xtc_top_signoff_4`, 57.0 ps after the first round); the top's own registers 815.2 to 1,022.1 ps | `flow/targets/clock_skew.tcl` on the database of `xtc_top_signoff_6` |
-| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_9` (tile) and of `xtc_tile_signoff_7` and `xtc_top_signoff_6` (top) |
+| Scan shift | every chain | tile 2,572 and 2,573 flops; top 37 chains, 13,861 flops, on the final netlists | `tests/scan/run.sh` on the netlists of `xtc_tile_signoff_10` (tile) and of `xtc_tile_signoff_7` and `xtc_top_signoff_6` (top) |
 | Four-state reset | no control output unknown | pass | `tests/reset/run.sh` at 305086b |
 | Block cells | about 430,000 | 896,246 with 16 tiles | `flow/targets/slvt_share.tcl` on the databases of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
 | Flat timing, both levels | as hierarchical | (estimate) fails: setup -82.8 ps at SS in `func` on 42 endpoints (hierarchical -25.0 on 4), the worst path into a tile (`g_lane[0]` window data into `g_tile[6]`, +8.4 ps hierarchical); hold -33.8 ps at FF on 325 endpoints, all of them port paths, whose budgets the flat session counts from a register in a tile, since it takes the mean over the tiles' registers too; register to register, hold -5.6 ps at FF out of `g_tile[2]` into `u_collect` (+3.4 ps hierarchical); inside a tile +7.2 ps; `shift` at SS passes | `make flat-timing` on the netlists and SPEF of `xtc_tile_signoff_7` and `xtc_top_signoff_6` |
